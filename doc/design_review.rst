@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
+A second set of cases came from a later reading of the plan against the requirements, and further findings came up while the specification and the tests were written.
+Each row gives the failing case, its severity, the fix (or the reason for none) and the bench run or flow run that covers it.
+Bench runs are named by their `+test` plusarg (see doc/plan.rst, "Verification").
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Window slot taken as row mod 10 with rows counted mod 96: the next frame's rows 0 to 3 overwrite slots that rows 92 to 95 still search upward.
+     - high
+     - The slot comes from its own counter, advanced modulo 10 at every row start; the row number serves only the picture edges.
+     - frame_boundary
+   * - R2
+     - Row r's processing runs past row start r+5, when input row r+5 overwrites row r-5.
+     - high
+     - Processing of row r ends at row start r+5; undecided blocks keep their vector and count as overruns.
+     - overrun
+   * - R3
+     - After a core reset alone in mid-frame, the next row start is taken as row 0, so picture edges are wrong until the next reset.
+     - high
+     - A frame starts at the first row start after a gap of at least FRAME_GAP cycles, counted from reset release; rows pass through until then.
+     - core_reset
+   * - R4
+     - Configuration crossing by toggles: after an even number of writes a core reset leaves the core on defaults while ring reads return programmed values.
+     - high
+     - The whole set crosses under a four-phase handshake, resent continuously, whose ends both return to idle on either reset.
+     - ring_reset, core_reset
+   * - R5
+     - Verify split V1 to V4 leaves the compare stage at 39% of the interpolation stage, against the 75% balance rule.
+     - high
+     - Six cycles to the verdict in five stages split on measured delays.
+     - Stage-balance script on routed slow-corner timing
+   * - R6
+     - Two window banks side by side and lanes in the direct 2-D form do not fit the core or the lane channels.
+     - high
+     - Separable interpolation with the same bits; every macro upright; lane channels of about 460 um open to the south band.
+     - First synthesis (cells per lane) and placed density of the lane channels
+   * - R7
+     - Core reset alone with 16 requests outstanding and a response half sent: stale rows arrive untagged and shift every later patch.
+     - medium
+     - The fetch unit resets with core_rst_n, drops queued requests and partial responses, and starts again at 18 credits; the block grants no credit burst.
+     - core_reset
+   * - R8
+     - A short row leaves stale columns; a long row's column 172 lands in the next slot.
+     - medium
+     - Columns past a row's last entry read as unlabelled zero vectors (a written-length count per slot); entries past column 170 are dropped; both are counted.
+     - short_long; four-state Icarus run
+   * - R9
+     - A fallback reach of eight blocks misses the nearest background in a 40-block band.
+     - medium
+     - The fallback is the nearest passing block of the whole row, found by a walk of four columns a cycle.
+     - fallback
+   * - R10
+     - The stated row time left out search cycles that yield no candidate.
+     - medium
+     - The specification derives the worst-case row time with search and fallback walks; overruns cover a shortfall.
+     - worst_row
+   * - R11
+     - Clones at 32 loads still break the kit's fan-out limit of 8.
+     - medium
+     - A register's loads are counted through buffers and inverters; every net obeys the fan-out limit of 8.
+     - Fan-out script after cloning; sign-off electrical check
+   * - R12
+     - The slots read alternately, so one slot's lanes idle while the other's work.
+     - medium
+     - No change: the requirements plan 16 lanes with two candidates in flight.
+     - workload (cycles per candidate and per block)
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The last four rows of a frame are processed while the next frame's rows 0 to 3 arrive, and a fetch unit that advances frame n with the new field verifies them on the wrong frame pair.
+     - high
+     - The fetch unit binds n when it accepts a request and advances it at the fifth row start of a new frame (doc/interface.rst, "Patch request").
+     - frame_boundary
+   * - S2
+     - Patches still in flight at an overrun are matched to the next row's candidates.
+     - high
+     - At the row start, unrequested entries are dropped and requested ones are marked cancelled; they drain through the verify pipeline and their verdicts are discarded.
+     - overrun
+   * - S3
+     - A ring reset during the core's capture of the configuration changes the held data under the capture.
+     - high
+     - Each direction sends from a transfer register with no functional reset, loaded only while its handshake is idle.
+     - ring_reset
+   * - S4
+     - A row start that waits for ready, or a pulse missed while ready is low, breaks row tracking at a stalled row boundary.
+     - high
+     - Row start is a one-cycle pulse independent of valid and ready; each skid entry carries its slot and column.
+     - row_stall
+   * - S5
+     - A ring reset released in mid-frame turns another node's payload byte into a header.
+     - medium
+     - A frame is an unbroken run of valid bytes; after reset the node takes no frame until it has seen an idle cycle.
+     - ring_reset
+
+Findings while writing the specification
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Only a search along the row can collect eight candidates; a vertical or diagonal search stops at the window after five rows up or three down. A row therefore holds at most 855 candidates, so the budget of 1,100 is never reached and its logic could not be tested, and the plan's worst-case row of 137 eight-candidate blocks cannot occur.
+     - medium
+     - The budget is a register (BUDGET, reset value 1,100, never more), so that a user can bound row time further and the bench can exhaust it. The worst-case row is derived for the real geometry.
+     - budget, worst_row
+   * - W2
+     - In the plan's fallback example (band at columns 60 to 99), column 100 is nearer to block 80 than column 59, so block 80 takes column 59's vector only when column 100 fails the distance test.
+     - low
+     - No change to the rule; the bench case makes column 100 fail the distance test and adds a right-side win and a tie.
+     - fallback

@@ -1,0 +1,265 @@
+Occlusion filler
+================
+
+The occlusion filler sits between the motion estimator and the frame interpolator of a 100 Hz frame-rate converter.
+It receives the 8x8-block vector field of a 1366x768 panel, 171 blocks a row and 96 rows a frame, one row at a time.
+Every block that the estimator labels as covering or uncovering gets a background vector: the filler searches along the foreground motion for background candidates, verifies each one by a one-sided match error on luma patches from the frame store, and writes the best one back.
+Each row leaves exactly five row starts after it arrived, because the interpolator's line timing is built on that delay.
+
+The block is flat, on IHP SG13G2, clocked at 120 MHz, with eight SRAM macros.
+The port-level behaviour is specified in the interface description (doc/interface.rst), which you need beside this guide when you build a testbench or a neighbouring unit.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Normal operation
+----------------
+
+A row enters on the west port as 171 vector entries after a one-cycle row start.
+It is written into the vector window, four single-port banks that hold the last ten rows.
+At the fifth row start after its own, row r has rows r-5 to r+3 around it in the window, and its processing begins.
+
+Processing scans row r in column order.
+For each labelled block the search unit steps along the block's own vector and collects up to eight background candidates into a 16-entry queue.
+At the same time it walks the row for the fallback vector.
+The patch request unit sends each committed candidate north to the fetch unit, which returns two 9x9 luma patches, one from each frame of the pair in which the background is visible.
+The rows of the patches land in a pair of patch buffers, and the verify pipeline interpolates both patches to the candidate's quarter-pel position and sums the absolute differences over the 8x8 block.
+The fill decision takes the passing candidate with the lowest SAD, or else the fallback, and writes the result back into the window in place.
+At row start r+5 row r leaves on the east port, 171 consecutive entries from a fixed cycle after the row start.
+
+The configuration registers sit on the chip's daisy-chained register ring, which runs on its own 25 MHz clock.
+The ring side sends the whole configuration set to the core continuously, and the core side sends the status back the same way.
+
+Units
+~~~~~
+
+================  ==========================================================================
+Unit              Job
+================  ==========================================================================
+occlusion_filler  Top: units, wrappers, reset synchronizers, scan ports
+row_control       Frame start, row number, row slots, processing and output schedule, budget
+vector_window     Four window_bank wrappers (512x32), addressing, arbitration, input buffer
+block_search      Row scan, label test, direction, steps, candidate test, fallback walk
+candidate_queue   16-entry register queue of candidates
+patch_request     Patch origins and fractions, request register
+patch_buffer      Four buffer_ram wrappers (512x64), ninth-pel registers, credits, read order
+verify_lane       One pel column: horizontal and vertical interpolation of both frames, difference
+sad_accumulator   One per slot: adder tree over its lanes, accumulation over the block
+verdict_stage     Threshold and best-so-far compares, registered verdict
+fill_decision     Per-block decision, write-back, row status
+vector_output     Output row read and emission
+ring_node         Ring protocol and configuration registers (ring_clk)
+config_sync       Configuration to core_clk and status back, each under a four-phase handshake
+reset_sync        Reset synchronizer with scan bypass
+bit_sync          Two-stage synchronizer
+clock_gate        Wrapper of the kit's clock gate with test enable
+================  ==========================================================================
+
+Clocks and modes
+----------------
+
+=========  ========  =======  ==========================================================
+Clock      Period    Source   Use
+=========  ========  =======  ==========================================================
+core_clk   8.333 ns  pin      Everything but the ring
+ring_clk   40 ns     pin      ring_node and the ring half of config_sync
+=========  ========  =======  ==========================================================
+
+The two clocks are asynchronous.
+Every signal that crosses between them goes through config_sync.
+
+The block has two modes.
+In the functional mode both clocks run at speed with scan_en and scan_mode low.
+In the shift mode both clocks run at 40 ns with scan_mode high, and scan_en is free.
+Timing is signed off at the slow corner (1.08 V, 125 C) for setup and hold, and at the fast corner (1.32 V, -40 C) for hold, with 5% on-chip variation on cells and nets, 0.25 ns setup and 0.05 ns hold uncertainty.
+
+Resets
+------
+
+Each clock domain has its own reset pin, asserted asynchronously and released through a two-stage synchronizer of its own clock.
+With scan_mode high the synchronizers are bypassed, so that the tester controls the resets directly.
+
+A core reset alone clears the window's row tags, the queue, the patch buffers' state, the verify pipeline's control and the row schedule.
+While it is asserted no vector, request or credit moves: vec_in_ready, vec_out_valid, patch_req_valid and patch_rsp_credit are low.
+The fetch unit across the channel resets with the same pin and starts again at 18 credits.
+After release the block counts the frame gap from the release, so rows pass through unfilled until the first row start that follows a gap of at least FRAME_GAP cycles.
+No output leaves for a row that started before the reset.
+The core uses the configuration reset values until the ring side's next set arrives, within about 1 us.
+
+A ring reset alone clears the ring registers to their reset values and stops the ring: nothing is forwarded while it is asserted.
+The core keeps its last configuration meanwhile.
+After release the reset values are sent to the core and take effect at the next row start, and the node ignores frame contents until it has seen an idle cycle on ring_in.
+
+Row schedule
+------------
+
+=====================  ==============================================================
+Row period (from its row start)  What happens to row r
+=====================  ==============================================================
+r                      Row r is written into the window
+r+1 to r+3             Row r is a lower neighbour of the rows being processed
+r+4                    Row r is processed (scan, search, verify, fill)
+r+5                    Row r leaves on the east port; rows above it are still searched
+r+10                   Row r's slot is overwritten by row r+10
+=====================  ==============================================================
+
+The slot of a row comes from a counter that advances modulo 10 at every row start, whatever the frame, so a slot is reused exactly ten row starts later.
+The row number (0 to 95) is kept beside the slot and serves only the picture-edge tests.
+Each slot also keeps how many columns its row wrote; because entries arrive in column order, columns past that count read as unlabelled zero vectors.
+
+Bank map
+~~~~~~~~
+
+A block in column c of the row in slot s is held in bank c mod 4 at word 43s + floor(c/4).
+Ten slots use 430 of the 512 words of each bank.
+Four consecutive columns lie in four different banks at the same word, which lets the fallback walk and the row scan read four columns in one cycle.
+
+Bank access
+~~~~~~~~~~~
+
+Each bank is single-ported.
+The output read has the highest priority, because its timing is fixed and it has no back-pressure.
+Then come the fill write-back, the search reads and last the input write.
+An input entry that cannot be written waits in the two-entry buffer behind the west port, and vec_in_ready falls.
+Every entry of that buffer carries its slot and column, so a stalled entry still lands in its own row when a row start arrives meanwhile.
+
+Frames
+~~~~~~
+
+The input carries no frame marker.
+A row start that follows a gap of at least FRAME_GAP cycles is a frame start, and its row is row 0.
+Rows before the first frame start after core reset, rows numbered above 95 and every row while ENABLE is 0 pass through unfilled.
+
+Search
+------
+
+For a labelled block at p with its own vector v as the foreground vector, the step d is v quantized to one of the eight neighbouring blocks (doc/interface.rst, "Search").
+A covering block steps along +d, where the foreground moves to, and an uncovering block along -d.
+A visited block is a candidate if it is unlabelled, lies at least DISTANCE from v in the sum of absolute component differences, and differs from every candidate already collected for the block.
+The search stops at eight candidates, after STEPS steps, at the picture edge and at the window's rows.
+
+FILL: search timing from the RTL (row scan, two-cycle step loop, candidate test cycle, fallback walk).
+
+Only a search along a row can collect eight candidates.
+A vertical or diagonal search stops after five rows up or three rows down, at the edge of the window, so a row can hold at most 171 x 5 = 855 candidates.
+
+Budget
+~~~~~~
+
+A row verifies at most BUDGET candidates, 1,100 after reset.
+A block is verified only if all its candidates fit in what is left of the budget; otherwise that block and every later block of the row take the fallback.
+Because of the geometry above, the reset value is not reached by any input, and the budget bounds the row time only when you program it lower.
+The queue holds a block's candidates tentatively until its search ends, then commits or drops them together.
+
+Patch port and buffers
+----------------------
+
+Candidate k goes to slot k mod 2.
+Slot s has buffer A_s for frame a and buffer B_s for frame b, each holding pels 0 to 7 of a patch row in one 64-bit word; pel 8 of each row is kept in registers.
+A slot's nine rows are read out in the nine cycles after its ninth row is written, while the next candidate fills the other slot.
+
+A write never meets a read on one buffer.
+The responses arrive one row a cycle at most and in order, so the next row for slot s (candidate k+2's first row) arrives at least ten cycles after candidate k's ninth row, by which time candidate k's nine reads are done.
+
+The fetch unit starts with 18 credits, two candidates' worth, and the block returns one credit for each row read.
+At most 16 candidates are outstanding, since the queue frees an entry only when its verdict arrives.
+FILL: fetch latency bound for full throughput, derived from the queue depth and the verify latency.
+
+Verify pipeline
+---------------
+
+For each patch with fraction (fx, fy) the interpolated pel is
+
+.. math::
+
+   q = ((4-f_x)(4-f_y)p_{00} + f_x(4-f_y)p_{01} + (4-f_x)f_y p_{10} + f_x f_y p_{11} + 8) \gg 4
+
+The lanes compute it in separable form.
+The horizontal pass h = (4-fx)p0 + fx p1 runs on each row as it is read, and the vertical pass (4-fy)h0 + fy h1 combines the held row with the new one.
+Expanding the vertical pass gives the four weights exactly, and the only rounding comes at the end, so the result equals the direct form bit for bit at about half the area.
+Nine reads give eight interpolated rows.
+
+Each slot has eight lanes, one per pel column, and an adder tree that sums the eight absolute differences of a row and accumulates the block SAD over eight rows.
+A candidate passes when its SAD is below THRESHOLD.
+
+FILL: stage map and measured stage delays.
+
+The verify latency, from a candidate's last patch-buffer read to its registered verdict, is FILL cycles and fixed, against the limit of 10.
+
+Fill decision and output
+------------------------
+
+Verdicts arrive in candidate order.
+The lowest passing SAD of a block wins, with ties going to the earlier candidate.
+With none passing, the block takes the fallback vector: the nearest unlabelled block of the row that lies at least DISTANCE from v, left before right at equal distance.
+With no such block the block keeps its own vector.
+The decision is written back in place with the block's own label and an error class that names its source.
+A write-back only changes a labelled block, and the search never takes a labelled block, so no search result depends on when a write-back lands.
+
+At row start r+5 processing of row r ends.
+Undecided blocks leave unchanged and count as overruns.
+Requested candidates still in flight drain through the verify pipeline, and their verdicts are discarded, so the next row's candidates are never matched with stale patches.
+The output unit reads row r in column order and drives it east from registers beside the east pins.
+
+Worst-case row time
+~~~~~~~~~~~~~~~~~~~
+
+FILL: derivation of the worst-case processing time of a row against the 12,000-cycle row period.
+
+Configuration ring and crossings
+--------------------------------
+
+The ring is a byte stream on ring_clk.
+Every byte entering the node leaves it two cycles later, and a six-byte frame addressed to the node reads or writes one 32-bit register (doc/interface.rst, "Configuration ring").
+The ring registers are the one copy of the configuration.
+
+Both directions cross between the clocks as held data under a four-phase request and acknowledge handshake.
+The sending side loads a transfer register, which has no functional reset, only while its handshake is idle, and then raises its request.
+The receiving side captures the transfer register when the synchronized request rises and acknowledges.
+Because the transfer register keeps its contents through a reset of either side, a reset that lands during a capture cannot change the data under it.
+Each side returns its own end of the handshake to idle on its own reset.
+The configuration is sent again and again, so the core picks up a new set within about 1 us of a ring write or of its own reset, and applies it at the next row start.
+
+Scan and clock gating
+---------------------
+
+The block has full scan with sg13g2_sdfrbpq_1 flip-flops in eight chains.
+Chains 0 to 6 hold core_clk flops and chain 7 the ring_clk flops; no chain crosses a clock domain and none ends on a synchronizer's first stage.
+The flow swaps the flops after the floorplan and stitches the chains by location after global placement.
+Clock gates use sg13g2_slgcp_1 with scan_en on the test enable, both those in the RTL's clock_gate wrapper and those that synthesis infers.
+
+Floorplan
+---------
+
+FILL: outline, derived from the synthesized area at 54% utilization; macro placement; channels; pins.
+
+Power grid
+----------
+
+FILL: grid and IR drop budget.
+
+Budgets
+-------
+
+=====================================  ==================================================
+Item                                   Figure
+=====================================  ==================================================
+Period, setup and hold uncertainty     8.333 ns, 0.25 ns, 0.05 ns
+Input to first register, west          8.333 - 3.3 - 0.25 = 4.78 ns
+Input to first register, north         8.333 - 4.2 - 0.25 = 3.88 ns
+Last register to output, east          8.333 - 3.8 - 0.25 = 4.28 ns
+Last register to output, north         8.333 - 4.2 - 0.25 = 3.88 ns
+Ring ports                             40 - 16 - 0.25 = 23.75 ns
+Scan ports in shift                    40 - 10 - 0.25 = 29.75 ns
+SRAM read to register                  8.333 - 0.25 - 6.42 x 1.05 = 1.34 ns, less setup and skew
+Crossing bound                         8.0 ns, with the hold check removed
+=====================================  ==================================================
+
+Every SRAM input has a slow-corner hold time of 0.85 to 1.05 ns, so each driven address and data pin gets a delay cell from hold repair.
+The bit-mask pins are tied high, because words are always written whole.
+
+Verification
+------------
+
+FILL: bench runs, own checks, sign-off.

@@ -1,0 +1,99 @@
+# Occlusion filler flow
+
+FLOW_THREADS ?= 6
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := build/flow/results/ihp-sg13g2/occlusion_filler/base
+FLOW_REPORTS := build/flow/reports/ihp-sg13g2/occlusion_filler/base
+FLOW_STAMPS := build/flow/stamps
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
+FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+STAGE := $(FLOW_PYTHON) flow/scripts/stage.py
+TOOLS := --tools "openroad -version"
+
+# Inputs of each stage
+# A stage is redone when the content of one of its inputs changes, and each
+# stage reads the database of the one before it.
+RTL_FILES = $(shell $(FLOW_PYTHON) flow/scripts/design_files.py --relative .)
+FLOW_COMMON = flow/config.mk constraints/occlusion_filler.sdc
+SYNTH_INPUTS = $(FLOW_COMMON) $(RTL_FILES) $(wildcard design.json) flow/settings/synth.mk \
+  flow/scripts/synth.tcl flow/scripts/design_files.py
+FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/settings/floorplan.mk $(FLOW_RESULTS)/1_synth.odb \
+  $(FLOW_RESULTS)/1_synth.sdc flow/scripts/core_size.tcl flow/scripts/make_tracks.tcl \
+  flow/scripts/fastroute.tcl flow/scripts/scan_insert.tcl flow/scripts/pins.tcl \
+  flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
+GPLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/2_floorplan.odb \
+  $(FLOW_RESULTS)/2_floorplan.sdc flow/scripts/global_place_post.tcl flow/scripts/clone_registers.tcl \
+  flow/scripts/scan_stitch.tcl
+PLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/3_3_place_gp.odb
+CTS_INPUTS = $(FLOW_COMMON) flow/settings/cts.mk $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
+  flow/scripts/cts_post.tcl
+ROUTE_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+FINAL_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+
+.PHONY: synth synth-count floorplan gplace place cts route final flow-ci flow-report
+
+# Synthesize the flat block
+synth:
+	@$(STAGE) synth --stamp $(FLOW_STAMPS)/synth.json --inputs $(SYNTH_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
+	  --tools "yosys -V" "openroad -version" \
+	  --run '$(ORFS) do-yosys-canonicalize do-yosys do-1_synth'
+
+# Count cells and area by unit in a hierarchical run
+synth-count: synth
+	@$(STAGE) synth-count --stamp $(FLOW_STAMPS)/synth_count.json \
+	  --inputs flow/config.mk flow/settings/synth.mk $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  flow/scripts/synth_count.tcl flow/scripts/unit_cells.py \
+	  --outputs $(FLOW_REPORTS)/unit_cells.txt --tools "yosys -V" \
+	  --run '$(ORFS) run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/flow/scripts/synth_count.tcl" \
+	  && $(FLOW_PYTHON) flow/scripts/unit_cells.py $(FLOW_REPORTS)/unit_stat.json $(FLOW_REPORTS)/unit_cells.txt'
+
+# Size the core, then floorplan, scan flops, pins, macros and grid
+floorplan: synth
+	@$(STAGE) floorplan --stamp $(FLOW_STAMPS)/floorplan.json --inputs $(FLOORPLAN_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(TOOLS) \
+	  --run '$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_size.tcl RUN_LOG_NAME_STEM=2_0_core_size \
+	  && $(ORFS) do-floorplan'
+
+# Place globally, clone wide registers and stitch the chains
+gplace: floorplan
+	@$(STAGE) gplace --stamp $(FLOW_STAMPS)/gplace.json --inputs $(GPLACE_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/3_3_place_gp.odb $(TOOLS) \
+	  --run '$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp'
+
+# Repair and legalize the placement
+place: gplace
+	@$(STAGE) place --stamp $(FLOW_STAMPS)/place.json --inputs $(PLACE_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(TOOLS) \
+	  --run '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc'
+
+cts: place
+	@$(STAGE) cts --stamp $(FLOW_STAMPS)/cts.json --inputs $(CTS_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(TOOLS) \
+	  --run '$(ORFS) do-cts'
+
+route: cts
+	@$(STAGE) route --stamp $(FLOW_STAMPS)/route.json --inputs $(ROUTE_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(TOOLS) \
+	  --run '$(ORFS) do-route'
+
+final: route
+	@$(STAGE) final --stamp $(FLOW_STAMPS)/final.json --inputs $(FINAL_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(TOOLS) \
+	  --run '$(ORFS) do-finish do-gds'
+
+# Check the globally placed block for CI in each mode
+flow-ci: gplace
+	@for mode in flow func shift; do \
+	  SIGNOFF_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl \
+	    RUN_LOG_NAME_STEM=3_check_$$mode CHECK_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb || exit 1; \
+	done
+
+# Report placed timing, congestion and a picture of the block
+flow-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_picture.tcl \
+	  RUN_LOG_NAME_STEM=3_picture OR_ARGS=-gui

@@ -1,0 +1,37 @@
+# Occlusion filler sign-off configuration
+include = "signoff/occlusion_filler.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/occlusion_filler/base"
+
+[files]
+synth = "$results/1_synth.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/occlusion_filler.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/occlusion_filler.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps scan flops after the floorplan and stitches eight chains after global placement"
