@@ -1,7 +1,6 @@
 {
   "top": "occlusion_filler",
   "files": [
-    "rtl/clock_gate.sv",
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
     "rtl/window_bank.sv",
@@ -72,7 +71,8 @@
       "+test=budget",
       "+test=row_stall",
       "+test=random_mix"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/occlusion_filler_model.py",

@@ -18,7 +18,6 @@ module candidate_queue (
   output logic [4:0]  queue_free,
 
   output logic        request_available,
-  output logic [3:0]  request_tag,
   output logic [21:0] request_vector,
   output logic [7:0]  request_column,
   output logic        request_side,
@@ -26,7 +25,6 @@ module candidate_queue (
   input  logic        request_take,
 
   input  logic        verdict_valid,
-  input  logic [3:0]  verdict_tag,
   output logic [21:0] verdict_vector,
   output logic [7:0]  verdict_column,
   output logic        verdict_side,
@@ -137,20 +135,21 @@ module candidate_queue (
 
   // Read the next entry to request
   assign request_available = issue_pointer != commit_pointer;
-  assign request_tag = issue_pointer[3:0];
   assign request_vector = vector[issue_pointer[3:0]];
   assign request_column = column[issue_pointer[3:0]];
   assign request_side = side[issue_pointer[3:0]];
   assign request_first = first[issue_pointer[3:0]];
 
   // Read the entry of the verdict
-  assign verdict_vector = vector[verdict_tag];
-  assign verdict_column = column[verdict_tag];
-  assign verdict_side = side[verdict_tag];
-  assign verdict_first = first[verdict_tag];
-  assign verdict_last = last[verdict_tag];
-  assign verdict_cancelled = cancelled[verdict_tag];
-  assign verdict_fallback = fallback[verdict_tag];
-  assign verdict_fallback_found = fallback_found[verdict_tag];
+  // Verdicts return in request order and dropped entries never were requested,
+  // so the oldest entry awaiting a verdict is always the verdict's own.
+  assign verdict_vector = vector[free_pointer[3:0]];
+  assign verdict_column = column[free_pointer[3:0]];
+  assign verdict_side = side[free_pointer[3:0]];
+  assign verdict_first = first[free_pointer[3:0]];
+  assign verdict_last = last[free_pointer[3:0]];
+  assign verdict_cancelled = cancelled[free_pointer[3:0]];
+  assign verdict_fallback = fallback[free_pointer[3:0]];
+  assign verdict_fallback_found = fallback_found[free_pointer[3:0]];
 
 endmodule

@@ -131,7 +131,6 @@ module occlusion_filler #(
   logic        decision_fallback_found;
   logic        decision_ready;
   logic        request_available;
-  logic [3:0]  request_tag;
   logic [21:0] request_vector;
   logic [7:0]  request_column;
   logic        request_side;
@@ -149,7 +148,6 @@ module occlusion_filler #(
   // Patch issue and verify
   logic             issue_valid;
   logic [7:0]       issue_frac;
-  logic [3:0]       issue_tag;
   logic             issue_first;
   logic [1:0]       row_valid;
   logic [1:0]       row_first;
@@ -157,7 +155,6 @@ module occlusion_filler #(
   logic [1:0][71:0] row_pels_a;
   logic [1:0][71:0] row_pels_b;
   logic [1:0][7:0]  slot_frac;
-  logic [1:0][3:0]  slot_tag;
   logic [1:0]       slot_first;
   logic [1:0][SLOT_LANES-1:0][7:0] difference;
   logic [1:0]       done;
@@ -166,7 +163,6 @@ module occlusion_filler #(
   logic [1:0]       below_best;
   logic [13:0]      best_sad;
   logic             verdict_valid;
-  logic [3:0]       verdict_tag;
   logic [13:0]      verdict_sad;
   logic             verdict_best;
 
@@ -362,14 +358,12 @@ module occlusion_filler #(
     .drop,
     .queue_free,
     .request_available,
-    .request_tag,
     .request_vector,
     .request_column,
     .request_side,
     .request_first,
     .request_take,
     .verdict_valid,
-    .verdict_tag,
     .verdict_vector,
     .verdict_column,
     .verdict_side,
@@ -387,7 +381,6 @@ module occlusion_filler #(
     .row_start,
     .proc_row,
     .request_available,
-    .request_tag,
     .request_vector,
     .request_column,
     .request_side,
@@ -398,7 +391,6 @@ module occlusion_filler #(
     .patch_req_ready,
     .issue_valid,
     .issue_frac,
-    .issue_tag,
     .issue_first
   );
 
@@ -411,7 +403,6 @@ module occlusion_filler #(
     .patch_rsp_credit,
     .issue_valid,
     .issue_frac,
-    .issue_tag,
     .issue_first,
     .row_valid,
     .row_first,
@@ -419,7 +410,6 @@ module occlusion_filler #(
     .row_pels_a,
     .row_pels_b,
     .slot_frac,
-    .slot_tag,
     .slot_first
   );
 
@@ -464,11 +454,9 @@ module occlusion_filler #(
     .sad,
     .below_threshold,
     .below_best,
-    .slot_tag,
     .slot_first,
     .best_sad,
     .verdict_valid,
-    .verdict_tag,
     .verdict_sad,
     .verdict_best
   );

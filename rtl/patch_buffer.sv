@@ -10,7 +10,6 @@ module patch_buffer (
 
   input  logic              issue_valid,
   input  logic [7:0]        issue_frac,
-  input  logic [3:0]        issue_tag,
   input  logic              issue_first,
 
   output logic [1:0]        row_valid,
@@ -19,11 +18,10 @@ module patch_buffer (
   output logic [1:0][71:0]  row_pels_a,
   output logic [1:0][71:0]  row_pels_b,
   output logic [1:0][7:0]   slot_frac,
-  output logic [1:0][3:0]   slot_tag,
   output logic [1:0]        slot_first
 );
 
-  localparam int ENTRY_BITS = 13;
+  localparam int ENTRY_BITS = 9;
 
   logic                       response_valid;
   logic [143:0]               response_data;
@@ -73,7 +71,7 @@ module patch_buffer (
       request_entry <= '0;
     end else begin
       request_valid <= issue_valid;
-      request_entry <= {issue_first, issue_tag, issue_frac};
+      request_entry <= {issue_first, issue_frac};
     end
   end
 
@@ -139,12 +137,11 @@ module patch_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_frac <= '0;
-      slot_tag <= '0;
       slot_first <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (slot_complete[s]) begin
-          {slot_first[s], slot_tag[s], slot_frac[s]} <= queue_head;
+          {slot_first[s], slot_frac[s]} <= queue_head;
         end
       end
     end

@@ -8,7 +8,6 @@ module patch_request (
   input  logic [6:0]  proc_row,
 
   input  logic        request_available,
-  input  logic [3:0]  request_tag,
   input  logic [21:0] request_vector,
   input  logic [7:0]  request_column,
   input  logic        request_side,
@@ -21,7 +20,6 @@ module patch_request (
 
   output logic        issue_valid,
   output logic [7:0]  issue_frac,
-  output logic [3:0]  issue_tag,
   output logic        issue_first
 );
 
@@ -32,7 +30,6 @@ module patch_request (
 
   logic        side;
   logic        first;
-  logic [3:0]  tag;
   logic [11:0] pel_x;
   logic [9:0]  pel_y;
   logic [10:0] vector_x;
@@ -91,7 +88,6 @@ module patch_request (
     if (!rst_n) begin
       side <= 1'b0;
       first <= 1'b0;
-      tag <= '0;
       pel_x <= '0;
       pel_y <= '0;
       vector_x <= '0;
@@ -99,7 +95,6 @@ module patch_request (
     end else if (load) begin
       side <= request_side;
       first <= request_first;
-      tag <= request_tag;
       pel_x <= {1'b0, request_column, 3'd0};
       pel_y <= {proc_row, 3'd0};
       vector_x <= request_vector[21:11];
@@ -150,13 +145,11 @@ module patch_request (
       patch_req_valid <= 1'b0;
       patch_req_data <= '0;
       issue_frac <= '0;
-      issue_tag <= '0;
       issue_first <= 1'b0;
     end else if (raise) begin
       patch_req_valid <= 1'b1;
       patch_req_data <= {side, b_y, b_x, a_y, a_x};
       issue_frac <= {far_y[1:0], far_x[1:0], a_fy, a_fx};
-      issue_tag <= tag;
       issue_first <= first;
     end else if (patch_req_ready) begin
       patch_req_valid <= 1'b0;

@@ -7,11 +7,9 @@ module verdict_stage (
   input  logic [1:0][13:0] sad,
   input  logic [1:0]       below_threshold,
   input  logic [1:0]       below_best,
-  input  logic [1:0][3:0]  slot_tag,
   input  logic [1:0]       slot_first,
   output logic [13:0]      best_sad,
   output logic             verdict_valid,
-  output logic [3:0]       verdict_tag,
   output logic [13:0]      verdict_sad,
   output logic             verdict_best
 );
@@ -21,7 +19,6 @@ module verdict_stage (
   logic        best;
 
   logic        v5_valid;
-  logic [3:0]  v5_tag;
   logic [13:0] v5_sad;
   logic        v5_best;
   logic [13:0] v5_best_sad;
@@ -38,13 +35,11 @@ module verdict_stage (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v5_valid <= 1'b0;
-      v5_tag <= '0;
       v5_sad <= '0;
       v5_best <= 1'b0;
     end else begin
       v5_valid <= |done;
       if (|done) begin
-        v5_tag <= slot_tag[slot];
         v5_sad <= sad[slot];
         v5_best <= best;
       end
@@ -68,7 +63,6 @@ module verdict_stage (
 
   assign best_sad = v5_best_sad;
   assign verdict_valid = v5_valid;
-  assign verdict_tag = v5_tag;
   assign verdict_sad = v5_sad;
   assign verdict_best = v5_best;
 

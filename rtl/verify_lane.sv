@@ -15,6 +15,8 @@ module verify_lane (
   logic [7:0] vertical_b;
   logic [8:0] delta;
 
+  logic [7:0] rd_frac;
+
   logic [9:0] v1_horizontal_a;
   logic [9:0] v1_horizontal_b;
   logic [9:0] v1_upper_a;
@@ -22,9 +24,21 @@ module verify_lane (
   logic [7:0] v2_pel_a;
   logic [7:0] v2_pel_b;
 
+  // Copy the fractions into the lane
+  // The slot's fractions settle at least a cycle before its first row is read
+  // and hold until its last row has left V2, so a copy one cycle late is exact
+  // and keeps the slot-wide fan-out off the interpolation paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_frac <= '0;
+    end else begin
+      rd_frac <= frac;
+    end
+  end
+
   // Weigh each row horizontally
-  assign horizontal_a = blend_row(pels_a[7:0], pels_a[15:8], frac[1:0]);
-  assign horizontal_b = blend_row(pels_b[7:0], pels_b[15:8], frac[5:4]);
+  assign horizontal_a = blend_row(pels_a[7:0], pels_a[15:8], rd_frac[1:0]);
+  assign horizontal_b = blend_row(pels_b[7:0], pels_b[15:8], rd_frac[5:4]);
 
   // Keep the current and the previous row
   // The rows of a slot are read in nine consecutive cycles, so the register
@@ -44,8 +58,8 @@ module verify_lane (
   end
 
   // Weigh vertically and round
-  assign vertical_a = blend_column(v1_upper_a, v1_horizontal_a, frac[3:2]);
-  assign vertical_b = blend_column(v1_upper_b, v1_horizontal_b, frac[7:6]);
+  assign vertical_a = blend_column(v1_upper_a, v1_horizontal_a, rd_frac[3:2]);
+  assign vertical_b = blend_column(v1_upper_b, v1_horizontal_b, rd_frac[7:6]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -7,7 +7,7 @@ patience = 4
 results = "build/flow/results/ihp-sg13g2/occlusion_filler/base"
 
 [files]
-synth = "$results/1_synth.v"
+synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
