@@ -16,6 +16,7 @@ package case_data;
   localparam int KIND_RING_RESET = 'h04;
   localparam int KIND_RING_READ = 'h05;
   localparam int KIND_RING_READ_MAX = 'h06;
+  localparam int KIND_RING_FRAME = 'h07;
   localparam int KIND_FETCH_LATENCY = 'h08;
   localparam int KIND_FETCH_STALL = 'h09;
   localparam int KIND_END = 'h0F;

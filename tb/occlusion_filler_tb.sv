@@ -23,6 +23,7 @@ module occlusion_filler_tb;
   localparam int PATCH_ROWS = 9;
   localparam int BACKLOG = 2;
   localparam int MIN_STRETCH = 16;
+  localparam int WARMUP = 2;
   localparam int BLOCK_CANDIDATES = 8;
 
   real period_ns = 8.333;
@@ -209,6 +210,10 @@ module occlusion_filler_tb;
         start = i - run + 1;
       end
     end
+
+    // Leave out the pipeline fill at the head of the stretch
+    start += WARMUP;
+    length -= WARMUP;
     if (length < MIN_STRETCH) return;
 
     last = start + length - 1;

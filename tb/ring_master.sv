@@ -18,6 +18,7 @@ module ring_master (
   localparam logic [7:0] READ_FILL = 8'hA5;
   localparam int HISTORY = 8;
   localparam real DRIVE_DELAY_NS = 5.0;
+  localparam int SYNC_EDGES = 2;
 
   // Command queue
   int command_kind [$];
@@ -41,6 +42,9 @@ module ring_master (
   bit in_reset = 1'b0;
   int reset_falls;
   int falls_seen = 0;
+  int falls_at_edge = 0;
+  int release_edge = 0;
+  realtime rise_time = -1.0;
   bit keep_frame = 1'b0;
   bit armed = 1'b0;
   bit last_valid = 1'b0;
@@ -51,6 +55,7 @@ module ring_master (
   logic [7:0] history_data [HISTORY];
   bit history_care [HISTORY];
   int history_read [HISTORY];
+  int history_edge [HISTORY];
   int history_kind [HISTORY];
   int history_register [HISTORY];
   logic [31:0] history_value [HISTORY];
@@ -64,6 +69,7 @@ module ring_master (
       history_data[i] = 8'h00;
       history_care[i] = 1'b0;
       history_read[i] = -1;
+      history_edge[i] = 0;
       history_kind[i] = 0;
       history_register[i] = 0;
       history_value[i] = '0;
@@ -73,12 +79,29 @@ module ring_master (
 
   // Catch reset pulses shorter than a ring cycle
   always @(negedge ring_rst_n) reset_falls <= reset_falls + 1;
+  always @(posedge ring_rst_n) rise_time = $realtime;
+
+  // Number the ring_clk edges after the reset pin rises, 0 while it is low
+  task automatic count_edge();
+    if (!ring_rst_n) begin
+      release_edge = 0;
+    end else if ($realtime == rise_time) begin
+      // A release on the edge itself leaves the synchronizer's first sample open, so skip the check
+      release_edge = SYNC_EDGES + 1;
+      $display("ring cycle %0d: ring reset released on a ring_clk edge, first edges not checked", ring_cycle);
+    end else if (reset_falls != falls_at_edge) begin
+      release_edge = 1;
+    end else if (release_edge <= SYNC_EDGES) begin
+      release_edge++;
+    end
+    falls_at_edge = reset_falls;
+  endtask
 
   // Queue the ring events that are due
   task automatic take_events(int now);
     while (event_index < event_count && event_cycle(event_index) <= now) begin
       case (event_kind(event_index))
-        KIND_RING_WRITE, KIND_RING_READ, KIND_RING_READ_MAX: begin
+        KIND_RING_WRITE, KIND_RING_READ, KIND_RING_READ_MAX, KIND_RING_FRAME: begin
           command_kind.push_back(event_kind(event_index));
           command_register.push_back(event_arg(event_index));
           command_value.push_back(event_value(event_index));
@@ -90,13 +113,21 @@ module ring_master (
     end
   endtask
 
+  function automatic bit is_read(int kind);
+    return kind == KIND_RING_READ || kind == KIND_RING_READ_MAX;
+  endfunction
+
   // Start the next queued frame
   task automatic start_frame();
     frame_kind = command_kind.pop_front();
     frame_register = command_register.pop_front();
     frame_value = command_value.pop_front();
     frame_bytes[0] = NODE;
-    if (frame_kind == KIND_RING_WRITE) begin
+    if (frame_kind == KIND_RING_FRAME) begin
+      frame_bytes[0] = 8'(frame_register >> 8);
+      frame_bytes[1] = 8'(frame_register);
+      for (int i = 0; i < 4; i++) frame_bytes[2 + i] = frame_value[8 * i +: 8];
+    end else if (frame_kind == KIND_RING_WRITE) begin
       frame_bytes[1] = 8'h80 | 8'(frame_register & 'hF);
       for (int i = 0; i < 4; i++) frame_bytes[2 + i] = frame_value[8 * i +: 8];
     end else begin
@@ -131,7 +162,7 @@ module ring_master (
         frame_active = 1'b0;
         $display("ring cycle %0d: ring reset drops the frame to register %0d at byte %0d",
                  ring_cycle, frame_register, frame_position);
-        if (frame_kind != KIND_RING_WRITE)
+        if (is_read(frame_kind))
           mismatch("ring_read", $sformatf("ring cycle %0d: ring read of register %0d cut by ring reset",
                                           ring_cycle, frame_register));
       end
@@ -153,13 +184,13 @@ module ring_master (
       // A frame that the node meets in reset is never answered
       if ((in_reset || ring_cycle < release_cycle + 3) && !frame_broken) begin
         frame_broken = 1'b1;
-        if (frame_kind != KIND_RING_WRITE)
+        if (is_read(frame_kind))
           mismatch("ring_read", $sformatf("ring cycle %0d: ring read of register %0d cut by ring reset",
                                           ring_cycle, frame_register));
       end
       ring_in_valid = 1'b1;
       ring_in_data = frame_bytes[frame_position];
-      if (frame_kind != KIND_RING_WRITE && frame_position >= 2 && !frame_broken)
+      if (is_read(frame_kind) && frame_position >= 2 && !frame_broken)
         history_read[slot] = frame_position - 2;
       frame_position++;
       if (frame_position == 6) frame_active = 1'b0;
@@ -169,6 +200,7 @@ module ring_master (
     history_valid[slot] = ring_in_valid;
     history_data[slot] = ring_in_data;
     history_care[slot] = !reset_now && ring_cycle >= release_cycle + 2;
+    history_edge[slot] = release_edge;
     history_kind[slot] = frame_kind;
     history_register[slot] = frame_register;
     history_value[slot] = frame_value;
@@ -189,6 +221,15 @@ module ring_master (
     end
 
     if (ring_cycle < 2) return;
+
+    // Check that bytes taken on the first two edges after the release are dropped
+    if (history_edge[3'(ring_cycle - 1)] <= SYNC_EDGES) begin
+      if (ring_out_valid || ring_out_data != 8'h00)
+        mismatch("ring_reset", $sformatf("ring cycle %0d ring_out: valid %0d data 0x%02h from a byte taken on edge %0d after the ring reset release",
+                                         ring_cycle, ring_out_valid, ring_out_data, history_edge[3'(ring_cycle - 1)]));
+      return;
+    end
+
     slot = 3'(ring_cycle - 2);
     if (!history_care[slot]) return;
 
@@ -236,8 +277,8 @@ module ring_master (
   task automatic final_check();
     int reads = 0;
     for (int i = 0; i < command_kind.size(); i++)
-      if (command_kind[i] != KIND_RING_WRITE) reads++;
-    if (frame_active && frame_kind != KIND_RING_WRITE) reads++;
+      if (is_read(command_kind[i])) reads++;
+    if (frame_active && is_read(frame_kind)) reads++;
     if (reads > 0) mismatch("ring_read", $sformatf("end: %0d ring reads not done", reads));
     if (command_kind.size() > 0 || frame_active)
       $display("ring: %0d commands still queued at the end", command_kind.size());
@@ -250,6 +291,7 @@ module ring_master (
     forever begin
       @(posedge ring_clk);
       now = cycle;
+      count_edge();
       #(DRIVE_DELAY_NS);
       take_events(now);
       drive_cycle();

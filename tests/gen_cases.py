@@ -11,12 +11,17 @@
 # - An overrun row ends at the next row start, so its status is read 600
 #   cycles into the next period, whose own row cannot end that early. Its
 #   candidate count depends on timing, so STATUS_ROW is read there with
-#   RING_READ_MAX, which leaves the overrun field unchecked.
+#   RING_READ_MAX, which leaves the overrun field unchecked. Its STATUS_TIME
+#   is the row period, which the case fixes, so that one is read exactly.
 # - A core reset cuts the row in processing like a row start, so that row's
 #   requests carry bit 49.
 # - RING_WRITE can only address this node. The mid-frame ring reset sends such
 #   a write during the reset and releases it as the frame starts, so the node
 #   sees only a payload that reads as a write header.
+# - Event kind 0x07 (RING_FRAME) sends a six-byte frame to any node: arg[15:8]
+#   is the node address, arg[7:0] the command byte and value the data, least
+#   significant byte first. Every byte must come back unchanged, so it is used
+#   for frames that this node must let pass.
 # - No configuration change lands on a row start whose frame test it could
 #   change. The generator checks that the old and the new set agree.
 
@@ -38,6 +43,7 @@ CORE_RESET = 0x03
 RING_RESET = 0x04
 RING_READ = 0x05
 RING_READ_MAX = 0x06
+RING_FRAME = 0x07
 FETCH_LATENCY = 0x08
 FETCH_STALL = 0x09
 END = 0x0F
@@ -148,6 +154,11 @@ class Case:
         if expected is None:
             expected = self.ring.register(index)
         self.events.append((cycle, RING_READ, index, expected))
+        return cycle
+
+    def frame(self, node, command, value):
+        cycle = self.ring_slot()
+        self.events.append((cycle, RING_FRAME, (node << 8) | command, value))
         return cycle
 
     def read_config(self):
@@ -347,6 +358,17 @@ class Case:
             raise CaseError(f"register {index} is not a status register")
         return cycle
 
+    def read_passed_status(self):
+        # Both the row in processing and the one before pass through, so the status reads zero
+        for period in self.periods[-2:]:
+            if period.processed is None or not period.processed.passed_through or period.cut:
+                raise CaseError("zero status read needs two rows passing through")
+        period = self.periods[-1]
+        for index in (model.STATUS_ROW, model.STATUS_TIME):
+            cycle = self.status_slot(period, period.start + STATUS_SETTLE)
+            self.events.append((cycle, RING_READ, index, 0))
+        return cycle
+
     def read_cut_status(self):
         period, cut = self.periods[-1], self.periods[-2]
         if not cut.cut or cut.cut_length is None:
@@ -355,7 +377,7 @@ class Case:
         if busy < STATUS_SETTLE + 2 * RING_SPACING + STATUS_CROSSING:
             raise CaseError("row after the overrun may end before the status read")
         cycle = self.status_slot(period, period.start + STATUS_SETTLE)
-        self.events.append((cycle, RING_READ_MAX, model.STATUS_TIME, cut.cut_length))
+        self.events.append((cycle, RING_READ, model.STATUS_TIME, cut.cut_length))
         cycle = self.status_slot(period, period.start + STATUS_SETTLE)
         self.events.append((cycle, RING_READ_MAX, model.STATUS_ROW, cut.processed.candidates_verified))
         return cycle
@@ -652,7 +674,8 @@ def edges():
 
     # Second frame: fewer steps, wider distance, other threshold, ENABLE 0 for
     # a stretch. The new set applies from the row start that begins row 0's
-    # processing, so rows 92 to 95 still use the first frame's set.
+    # processing, so rows 92 to 95 still use the first frame's set. The status
+    # reads zero once a row has passed through.
     for number in range(14):
         row = background(rng, span=400)
         if number in (1, 5, 6, 7, 10):
@@ -672,6 +695,8 @@ def edges():
             case.write(model.STEPS, 1)
         if number == 7:
             case.write(model.ENABLE, 0)
+        if number == 9:
+            case.read_passed_status()
         if number == 10:
             case.write(model.ENABLE, 1)
             case.write(model.STEPS, 8)
@@ -721,6 +746,20 @@ def overrun():
     # requests in flight behind a fetch latency of 1000 cycles, the second has
     # its first request held by a fetch stall. The rows after each must come
     # out exact, so stale patches must not reach their candidates.
+    #
+    # Rows 16 and 17 are equal: a run of 28 labelled zero-vector blocks keeps
+    # the search walking for about 530 cycles, then eight-candidate blocks
+    # follow. Their periods are cut at 539 and 566 cycles, which fall inside
+    # the candidate bursts of the first two of those blocks in the current
+    # design at opposite parity, so that one of the two row starts meets a
+    # candidate in the cycle it is found. Such a candidate must be dropped, and
+    # rows 17 and 18 commit blocks that would carry it into the request stream.
+    # Check the two lengths again when the search timing changes.
+    #
+    # Rows 24 and 25 hold two-candidate blocks (STEPS 2) that all pass, and
+    # 20-cycle fetch stalls every 61 cycles of their processing hold requests
+    # on the port while the next ones wait. Each block must still take its
+    # lowest SAD.
     case = Case("overrun", 4, frame_gap=8000)
     rng = case.rng
     case.write(model.THRESHOLD, 5000)
@@ -748,6 +787,34 @@ def overrun():
             case.fetch_stall(670, at=start - 20)
         if number == 13:
             case.read_status(model.STATUS_ROW)
+
+    # Cuts while the search finds candidates
+    burst = background(rng)
+    for column in range(28):
+        burst[column] = labelled(rng, (0, 0), rng.choice((COVERING, UNCOVERING)))
+    horizontal_groups(rng, burst, 29, 4)
+    for number in range(16, 24):
+        row = list(burst) if number in (16, 17) else background(rng)
+        if number == 18:
+            horizontal_groups(rng, row, 100, 2)
+        case.row(row)
+        if number == 20:
+            case.cut(539)
+        if number == 21:
+            case.cut(566)
+
+    # Requests held by fetch stalls
+    case.write(model.THRESHOLD, 0xFFFF)
+    case.write(model.STEPS, 2)
+    for number in range(24, 32):
+        row = background(rng)
+        if number in (24, 25):
+            horizontal_groups(rng, row, 0, 17)
+        case.row(row, extra=400 if number in (28, 29) else 0)
+        if number in (28, 29):
+            start = case.periods[-1].start
+            for stall in range(10):
+                case.fetch_stall(20, at=start + 60 + 61 * stall)
     return case
 
 
@@ -802,9 +869,9 @@ def core_reset():
 def ring_reset():
     # Ring reset alone after an even and after an odd number of writes, with a
     # row start inside each reset (the core keeps its set), then reads of the
-    # reset values and rows filled with them. Register field limits, and a
-    # ring reset released in the middle of a frame whose payload looks like a
-    # write header.
+    # reset values and rows filled with them. Register field limits, frames for
+    # other nodes, and a ring reset released in the middle of a frame whose
+    # payload looks like a write header.
     case = Case("ring_reset", 6, frame_gap=5000)
     rng = case.rng
     case.write(model.THRESHOLD, 9000)
@@ -850,6 +917,11 @@ def ring_reset():
         case.read(index, 0)
     case.write(model.STEPS, 12)
     case.read(model.STEPS)
+
+    # Frames for other nodes, a read and a write, pass unchanged
+    case.frame(0x20, model.THRESHOLD, 0x0BAD_F00D)
+    case.frame(0x22, 0x80 | model.THRESHOLD, 0x777)
+    case.read(model.THRESHOLD)
     for _ in range(4):
         case.row(sensitive_row())
 
@@ -888,18 +960,44 @@ def short_long():
     return case
 
 
+def nearest_on_left(rng, row, blocks, clear_right=12):
+    # Place zero-vector blocks whose nearest usable block lies the given number
+    # of columns to the left, with vectors too close to (0, 0) in between and
+    # for clear_right columns to the right
+    near = [(1, 1), (2, 0), (0, 3), (-1, 2), (-2, -1), (1, -3), (3, 1), (0, -2)]
+    for column, distance in blocks:
+        row[column] = labelled(rng, (0, 0), rng.choice((COVERING, UNCOVERING)))
+        for other in range(column - distance + 1, min(COLUMNS, column + clear_right + 1)):
+            if other != column:
+                row[other] = unlabelled(rng, rng.choice(near))
+        row[column - distance] = unlabelled(rng, far_from(rng, [(0, 0)], 40))
+    return row
+
+
 def fallback():
     # A 40-block covering band (columns 60 to 99) whose candidates all fail.
     # Column 100 is too close to the band's vector, so block 80 ties between
     # columns 59 and 101 and takes column 59, while block 81 takes column 101.
-    # A fully labelled row keeps its own vectors.
+    # A fully labelled row keeps its own vectors. Rows 2 to 4 hold blocks whose
+    # fallback lies 9 to 13 columns to the left with nothing usable on the
+    # right within that distance, so the walk must search the right side that
+    # far before it settles. They take their own random source, which leaves
+    # the other rows as they were.
     case = Case("fallback", 8, frame_gap=9000)
     rng = case.rng
     case.write(model.THRESHOLD, 0)
     foreground = (12, -200)
+    walks = random.Random(80)
+    left_fallbacks = {
+        2: [(19, 11), (45, 12), (71, 10), (97, 13), (123, 11), (149, 9)],
+        3: [(19, 10), (45, 9), (71, 11), (97, 12), (123, 10), (149, 13)],
+        4: [(21, 12), (47, 11), (73, 9), (99, 10), (125, 13), (151, 11)],
+    }
     start_frame(case, rng)
     for number in range(1, 16):
         row = background(rng)
+        if number in left_fallbacks:
+            nearest_on_left(walks, row, left_fallbacks[number])
         if number == 8:
             for column in range(60, 100):
                 row[column] = labelled(rng, foreground, COVERING)

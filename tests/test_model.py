@@ -451,6 +451,35 @@ def test_generator_rejects_hidden_frame_start():
         case.row(quiet_row(), frame_start=False)
 
 
+def test_nearest_on_left_layout():
+    rng = random.Random(3)
+    blocks = [(19, 11), (45, 12), (71, 10), (97, 13), (123, 11), (149, 9)]
+    row = gen_cases.nearest_on_left(rng, gen_cases.background(rng), blocks)
+    for column, distance in blocks:
+        assert row[column].labelled and row[column].vector == (0, 0)
+        assert model.fallback_column(row, column, (0, 0), 8) == column - distance
+
+
+def test_overrun_case_layout():
+    case = gen_cases.overrun()
+    reads = [(kind, value) for _, kind, index, value in case.events if index == model.STATUS_TIME]
+    assert (gen_cases.RING_READ, 700) in reads
+
+    # Equal rows under the two burst cuts
+    cuts = [period for period in case.periods if period.cut_length in (539, 566)]
+    assert len(cuts) == 2
+    assert cuts[0].processed.entries == cuts[1].processed.entries
+
+    # Two-candidate blocks that all pass under the fetch stalls
+    stalled = [period.processed for period in case.periods
+               if period.processed is not None and not period.processed.passed_through
+               and period.processed.config.steps == 2 and period.processed.labelled]
+    assert len(stalled) == 2
+    for processed in stalled:
+        assert all(len(block.candidates) == 2 and all(candidate.passed for candidate in block.candidates)
+                   for block in processed.blocks)
+
+
 def test_committed_cases_match_the_model(tmp_path):
     committed = Path(__file__).resolve().parent / "cases"
     for name, build in gen_cases.CASES.items():

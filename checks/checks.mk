@@ -1,0 +1,58 @@
+# Project checks
+
+CHECKS_WORK := build/checks
+CHECKS_THREADS ?= 4
+CHECKS_PYTHON ?= $(or $(PYTHON),python3)
+CHECKS_RESULTS := $(CURDIR)/$(FLOW_RESULTS)
+PLACED_ODB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
+
+# Run a script in openroad with the flow's settings, logging into build/checks
+CHECKS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(CHECKS_THREADS) LOG_DIR=$(CURDIR)/$(CHECKS_WORK)/logs run
+
+# Give a check a time limit and a verdict even when its tool dies
+# $(1) name, $(2) seconds, $(3) command
+define check_run
+	@mkdir -p $(CHECKS_WORK)/logs
+	@timeout $(2) $(3); status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$(1): FAIL (time-out after $(2) s)"; exit 1; \
+	elif [ $$status -ne 0 ]; then echo "$(1): FAIL (exit status $$status)"; exit 1; fi
+endef
+
+.PHONY: four-state scan-shift latency balance fanout
+
+# Hold the placed block and the flow's settings to the floorplan and scan targets
+placed-check:
+	$(call check_run,placed-check,120,$(CHECKS_ORFS) RUN_SCRIPT=$(CURDIR)/checks/placed_check.py \
+	  RUN_LOG_NAME_STEM=placed_check CHECK_ODB=$(PLACED_ODB))
+
+# Simulate the RTL in four states with traffic after reset
+four-state:
+	$(call check_run,four-state,900,$(CHECKS_PYTHON) checks/four_state.py --work $(CHECKS_WORK)/four_state)
+
+# Shift a pattern through every chain of the latest stitched netlist
+scan-shift:
+	$(call check_run,scan-shift,3600,$(CHECKS_PYTHON) checks/scan_shift.py --results $(CHECKS_RESULTS) \
+	  --work $(CHECKS_WORK)/scan_shift --threads $(CHECKS_THREADS))
+
+# Count the registers from the patch-buffer reads to the verdict
+latency:
+	$(call check_run,latency,1800,$(CHECKS_PYTHON) checks/latency.py --results $(CHECKS_RESULTS) \
+	  --work $(CHECKS_WORK)/latency --threads $(CHECKS_THREADS))
+
+# Compare the verify stages' worst delays at the slow corner
+balance:
+	$(call check_run,balance,1800,$(CHECKS_ORFS) RUN_SCRIPT=$(CURDIR)/checks/balance.tcl \
+	  RUN_LOG_NAME_STEM=balance)
+
+# Count the loads of the verify pipeline's registers
+fanout:
+	$(call check_run,fanout,600,$(CHECKS_ORFS) RUN_SCRIPT=$(CURDIR)/checks/fanout.py \
+	  RUN_LOG_NAME_STEM=fanout)
+
+# Everything that needs the routed block, and the four-state run
+# Each check also runs on an earlier stage while you work, so this target
+# insists on the final database.
+checks: four-state scan-shift latency balance fanout
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "checks: FAIL no routed database, the checks ran on an earlier stage"; exit 1; }
+	@echo "checks: PASS"
