@@ -107,47 +107,50 @@ set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # Scan ports
-# Chains 0 to 6 shift on core_clk and chain 7 on ring_clk. The flow times the
-# scan ports at the share of the period that shift mode gives them (10 of 40 ns),
-# so their hold is repaired without a setup target that the functional period can't meet.
+# Chains 0 to 6 shift on core_clk and chain 7 on ring_clk. Each scan port gets
+# the share of its clock's period that shift mode gives it (10 of 40 ns) in every
+# mode, so the flow repairs its hold without a setup target that the functional
+# period can't meet. In functional operation scan_out is not sampled, and this
+# budget keeps its paths timed rather than cut.
+set core_scan_budget [expr {10.0 / 40.0 * $core_period}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set core_scan_budget [expr {10.0 / 40.0 * $core_period}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
+
+# Time scan_en against the clocks it enables
+# In the flow it has an input delay on each clock, and a path that pairs the
+# delay of one clock with a register of the other is not a path of the tester,
+# so its setup is not timed; its hold falls under the crossing rule below. In
+# shift mode the clocks are related and one delay serves both.
 if {$sdc_mode ne "func"} {
-  set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
-  set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-  set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
-  set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-  set_input_delay {*}$ring_outside -max 10.0 [get_ports {scan_in[7]}]
-  set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
-  set_output_delay {*}$ring_outside -max 10.0 [get_ports {scan_out[7]}]
-  set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
   set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+}
+if {$sdc_mode eq "flow"} {
   set_input_delay {*}$ring_outside -max 10.0 -add_delay [get_ports scan_en]
   set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
-}
-# Time scan_en against each domain by its own input delay
-# scan_en has one input delay for each clock. A path that pairs the delay of one
-# clock with a register of the other is not a path of the tester, and would
-# otherwise fall under the 8.0 ns crossing bound below.
-if {$sdc_mode ne "func"} {
-  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-}
-# In functional operation scan_in is not selected and the chip never samples
-# scan_out, so the chain ends are not timed.
-if {$sdc_mode eq "func"} {
-  set_false_path -to [get_ports {scan_out[*]}]
+  set_false_path -setup -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -setup -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # Bound the crossings between core_clk and ring_clk
-# The clocks are asynchronous. Every crossing is synchronized in the RTL, so its
-# data delay is held to 8.0 ns and it has no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous in functional operation. Every crossing is
+# synchronized in the RTL, so its data delay is held to 8.0 ns and it has no
+# hold check. In scan shift the tester drives both clocks from its one shift
+# clock in phase, so shift mode times them as related clocks with no crossing.
+if {$sdc_mode ne "shift"} {
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+}
 
 # Bound the asynchronous reset inputs
 # Each reset is asserted asynchronously and released through its own

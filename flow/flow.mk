@@ -23,7 +23,7 @@ SYNTH_INPUTS = $(FLOW_COMMON) $(RTL_FILES) $(wildcard design.json) flow/settings
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/settings/floorplan.mk $(FLOW_RESULTS)/1_synth.odb \
   $(FLOW_RESULTS)/1_synth.sdc flow/scripts/core_size.tcl flow/scripts/make_tracks.tcl \
   flow/scripts/fastroute.tcl flow/scripts/scan_insert.tcl flow/scripts/pins.tcl \
-  flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
+  flow/scripts/macro_place.tcl flow/scripts/read_registers.tcl flow/scripts/pdn.tcl flow/scripts/floorplan_geometry.tcl
 GPLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/2_floorplan.odb \
   $(FLOW_RESULTS)/2_floorplan.sdc flow/scripts/global_place_post.tcl flow/scripts/clone_registers.tcl \
   flow/scripts/scan_stitch.tcl
@@ -95,5 +95,4 @@ flow-ci: gplace
 # Report placed timing, congestion and a picture of the block
 flow-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
-	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_picture.tcl \
-	  RUN_LOG_NAME_STEM=3_picture OR_ARGS=-gui
+	$(FLOW_PYTHON) flow/scripts/save_picture.py $(FLOW_REPORTS)/placed_shapes.txt $(FLOW_REPORTS)/placed.png

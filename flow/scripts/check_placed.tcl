@@ -3,6 +3,7 @@
 # Reads the database in CHECK_ODB with the constraints of the mode in
 # SIGNOFF_MODE, and fails on a constraint that matches nothing, an
 # unconstrained endpoint, an illegal macro or an unconnected supply.
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 set mode $::env(SIGNOFF_MODE)
@@ -87,14 +88,12 @@ foreach inst [$block getInsts] {
 }
 puts "check_placed: $supply_pins supply pins checked"
 
-# Check that each supply net reaches all its pins through the grid
+# Check that each supply grid reaches its pins and every macro
+# Cells are not yet legalized on the rails after global placement, so they are
+# held to their supply nets above and left out of this check.
 foreach net_name {VDD VSS} {
-  sta::redirect_string_begin
-  set result [catch {check_power_grid -net $net_name} message]
-  set messages [sta::redirect_string_end]
-  puts -nonewline $messages
-  if {$result} {
-    lappend failures "supply: $net_name grid check failed: $message"
+  if {[catch {check_power_grid -net $net_name -floorplanning} connected] || !$connected} {
+    lappend failures "supply: $net_name has shapes that its grid doesn't reach"
   }
 }
 

@@ -6,12 +6,11 @@
 # builds a buffer tree under each copy for the fanout limit of 8.
 set clone_limit 32
 set clone_scope {
-  u_patch_buffer.*rd_data*
+  u_patch_buffer.*read_data*
+  u_patch_buffer.*rd_*
   u_patch_buffer.*frac*
-  *u_verify_lane*
-  *verify_lane*
-  *u_sad_accumulator*
-  *sad_accumulator*
+  *u_verify_lane.*
+  *u_sad_accumulator.*
 }
 
 proc is_repeater {inst} {

@@ -23,6 +23,8 @@ proc floorplan_geometry {} {
 
   set halo 40.0
   set search_channel 150.0
+  set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $micron}]
+  set window_lift [expr {ceil(100.0 / $row_height) * $row_height}]
   set window_gap 40.0
   set pair_gap 40.0
   dict set plan halo $halo
@@ -30,13 +32,18 @@ proc floorplan_geometry {} {
 
   # Place the window banks in the south-west
   # Two columns of two face the search channel, banks 0 and 1 in the west column.
+  # The window stands about 100 um above the south edge, on a row boundary, so
+  # that the search channel opens into the south band as well as to the north:
+  # global routing gives Metal5 over a macro no capacity, so no signal can
+  # cross the banks.
   set east_column [expr {$x0 + $bank_width + $search_channel}]
-  dict set plan bank 0 [list $x0 $y0 east]
-  dict set plan bank 1 [list $x0 [expr {$y0 + $bank_height}] east]
-  dict set plan bank 2 [list $east_column $y0 west]
-  dict set plan bank 3 [list $east_column [expr {$y0 + $bank_height}] west]
+  set window_bottom [expr {$y0 + $window_lift}]
+  dict set plan bank 0 [list $x0 $window_bottom east]
+  dict set plan bank 1 [list $x0 [expr {$window_bottom + $bank_height}] east]
+  dict set plan bank 2 [list $east_column $window_bottom west]
+  dict set plan bank 3 [list $east_column [expr {$window_bottom + $bank_height}] west]
   set window_east [expr {$east_column + $bank_width}]
-  dict set plan window_top [expr {$y0 + 2 * $bank_height}]
+  dict set plan window_top [expr {$window_bottom + 2 * $bank_height}]
   dict set plan window_east $window_east
 
   # Place the patch buffers flush with the north edge

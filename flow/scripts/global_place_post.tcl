@@ -3,4 +3,7 @@
 # Clone wide registers first, so that the clones join the scan chains
 source $::env(FLOW_SCRIPTS)/clone_registers.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Join the supply pins of the buffers, clones and inverters added since the floorplan
+global_connect
 estimate_parasitics -placement

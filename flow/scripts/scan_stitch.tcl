@@ -156,43 +156,53 @@ proc inner_input_net {block port} {
     $bterm connect $net
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^sg13g2_buf} [[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set output [[[lindex $loads 0] getInst] findITerm X]
-    if {[$output getNet] ne "NULL"} {
-      return [$output getNet]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+      set inner [[$buffer findITerm X] getNet]
+      if {$inner ne "NULL"} {
+        return $inner
+      }
     }
   }
   return $net
 }
 
 # Drive a scan output from a net, through the port buffer if there is one
-# The RTL ties scan_out low; the tie is removed once nothing else uses it.
+# The RTL ties scan_out low, and its tie cell goes once nothing else uses it.
 proc drive_output {block port net} {
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
   set target $bterm
   if {$old ne "NULL"} {
     set driver [$old getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
       set target [[$driver getInst] findITerm A]
       set old [$target getNet]
     }
   }
   $target disconnect
   $target connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set loads [lsearch -all -inline -not [lmap term [$old getITerms] {$term isInputSignal}] 0]
-    if {![llength $loads]} {
-      set driver [$old getFirstOutput]
-      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
-      }
-      odb::dbNet_destroy $old
+
+  # Remove the tie and its net once nothing else uses them
+  if {$old eq "NULL" || [llength [$old getBTerms]]} {
+    return
+  }
+  foreach term [$old getITerms] {
+    if {[$term isInputSignal]} {
+      return
     }
   }
+  set driver [$old getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [$driver getInst]
+  }
+  odb::dbNet_destroy $old
 }
 
 # Stitch each chain and write the chain list
+# Position 0 is the flop that scan_in feeds. Instances are named as in the
+# netlist, without the database's escapes before brackets.
 set list_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $list_file "# chain position clock instance"
 set chain 0
@@ -212,7 +222,7 @@ foreach order $chains {
         $q connect $net
       }
       set previous [$q getNet]
-      puts $list_file "$chain $position $clock [$flop getName]"
+      puts $list_file "$chain $position $clock [string map {\\ {}} [$flop getName]]"
       incr position
       set last [$flop getName]
     }
