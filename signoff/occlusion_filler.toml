@@ -35,3 +35,15 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps scan flops after the floorplan and stitches eight chains after global placement"
+
+# Scan ports in functional operation
+# The specification budgets the scan ports in shift mode only. The constraints
+# give them the same share of the period in every mode (10 of 40 ns, 2.083 ns
+# at 8.333 ns), so that they are timed rather than cut while scan_en is low.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.083]
+output_ns = [0.0, 2.083]
+driver = "sg13g2_buf_4"
+load_ff = 10
