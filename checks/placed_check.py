@@ -243,7 +243,8 @@ def check_chains():
     check.say(f"scan chains from {path}: " + ", ".join(f"{chain}: {len(chains[chain])}" for chain in sorted(chains)))
     check.require(sorted(chains) == list(range(CHAINS)), f"chains {sorted(chains)} listed, 0 to {CHAINS - 1} expected")
 
-    registers = {inst.getName(): inst for inst in block.getInsts() if is_register(inst)}
+    # Chain lists may write names with or without the netlist's escapes
+    registers = {plain(inst.getName()): inst for inst in block.getInsts() if is_register(inst)}
     unscanned = [plain(name) for name, inst in registers.items() if inst.getMaster().findMTerm('SCD') is None]
     check.require(not unscanned, f"{len(unscanned)} registers without scan, first {unscanned[:3]}")
     scan_enable = block.findBTerm('scan_en')
@@ -259,7 +260,7 @@ def check_chains():
         wrong_clock = []
         breaks = []
         for position, clock, name in entries:
-            inst = registers.get(name)
+            inst = registers.get(plain(name))
             if not check.require(inst is not None, f"chain {chain} position {position}: no register {plain(name)}"):
                 previous = None
                 continue
