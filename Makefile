@@ -46,7 +46,7 @@ early: gplace
 
 # Everything that runs on every landing
 ci: model-test
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) early
 	$(MAKE) placed-check

@@ -139,3 +139,8 @@ Findings while writing the specification
      - low
      - No change to the rule; the bench case makes column 100 fail the distance test and adds a right-side win and a tie.
      - fallback
+   * - W3
+     - Output reads and write-backs go ahead of input writes, so a 171-entry row can take longer than the 192 cycles between row starts that the first interface allowed; its last entries then meet the next row start.
+     - medium
+     - The interface requires 384 cycles between row starts; the motion estimator delivers about 12,000.
+     - Every bench run (the vec_in check flags an entry left at a row start)

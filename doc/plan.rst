@@ -139,7 +139,23 @@ A covering block steps along +d, where the foreground moves to, and an uncoverin
 A visited block is a candidate if it is unlabelled, lies at least DISTANCE from v in the sum of absolute component differences, and differs from every candidate already collected for the block.
 The search stops at eight candidates, after STEPS steps, at the picture edge and at the window's rows.
 
-FILL: search timing from the RTL (row scan, two-cycle step loop, candidate test cycle, fallback walk).
+The search unit scans row r one bank word at a time, four columns a cycle, and stops at each labelled block.
+A step read is issued at most every second cycle.
+The step address comes from position registers, so the registered bank data does not sit on the address loop; the label test, the background distance and the de-duplication against up to seven collected vectors take the following cycles, and after the eighth candidate at most one step read is wasted.
+A step is issued only while the queue has room for every step still in flight.
+The fallback walk reads one bank word of the row (four columns) in every cycle that the step loop leaves free, outward from the block, and stops once the nearest passing block on each side is known.
+A whole-row walk is 42 reads, because the block's own word is already held from the scan.
+
+=================================================  ==============
+Work                                               Core cycles
+=================================================  ==============
+Row with no labelled block (scan only)             about 46
+Block with a zero vector, whole-row walk           about 51
+Block with eight step reads and a whole-row walk   about 59
+Moving the scan to the next word                   about 3
+=================================================  ==============
+
+These figures were measured on directed rows in RTL simulation.
 
 Only a search along a row can collect eight candidates.
 A vertical or diagonal search stops after five rows up or three rows down, at the edge of the window, so a row can hold at most 171 x 5 = 855 candidates.
@@ -164,7 +180,8 @@ The responses arrive one row a cycle at most and in order, so the next row for s
 
 The fetch unit starts with 18 credits, two candidates' worth, and the block returns one credit for each row read.
 At most 16 candidates are outstanding, since the queue frees an entry only when its verdict arrives.
-FILL: fetch latency bound for full throughput, derived from the queue depth and the verify latency.
+A request leaves when its entry is committed, and the entry is freed at its verdict, about latency + 9 (rows) + 1 (write) + 9 (reads) + 6 (verify) cycles later.
+Sixteen entries at nine cycles a candidate cover 144 cycles, so the fetch unit keeps up with one candidate every nine cycles while its latency stays under about 110 cycles; the interface promises full rate up to 100.
 
 Verify pipeline
 ---------------
@@ -183,9 +200,21 @@ Nine reads give eight interpolated rows.
 Each slot has eight lanes, one per pel column, and an adder tree that sums the eight absolute differences of a row and accumulates the block SAD over eight rows.
 A candidate passes when its SAD is below THRESHOLD.
 
-FILL: stage map and measured stage delays.
+=====  ==========================================================  =================
+Stage  Work                                                        Registers
+=====  ==========================================================  =================
+read   Buffer address at the macro, read data into registers       rd_
+V1     Horizontal interpolation of both frames                     v1_
+V2     Vertical interpolation and rounding                         v2_
+V3     Absolute difference and the first adder level               v3_
+V4     Remaining adder levels, row sum less the best SAD so far    v4_
+V5     Accumulation, threshold and best-so-far compares, verdict   v5_
+=====  ==========================================================  =================
 
-The verify latency, from a candidate's last patch-buffer read to its registered verdict, is FILL cycles and fixed, against the limit of 10.
+Each lane copies its slot's fractions into its own registers one cycle after the slot loads them, which keeps the slot-wide fan-out off the interpolation paths; the fractions hold for at least eighteen cycles, longer than a candidate spends in V1 and V2.
+The split was set on synthesized delays (V1 to V5 between 85% and 100% of the slowest stage without wires); the stage-balance check measures it again on the routed block (see runs/).
+
+The verify latency, from a candidate's last patch-buffer read to its registered verdict, is six cycles and fixed, against the limit of 10.
 
 Fill decision and output
 ------------------------
@@ -205,7 +234,16 @@ The output unit reads row r in column order and drives it east from registers be
 Worst-case row time
 ~~~~~~~~~~~~~~~~~~~
 
-FILL: derivation of the worst-case processing time of a row against the 12,000-cycle row period.
+The worst row is one in which every one of the 171 blocks is labelled and each block costs its search and its whole-row fallback walk, because no block of the row passes the distance test.
+Verification overlaps the search of later blocks, since the queue lets the search run up to sixteen candidates ahead, and a block verifies in at most 72 cycles.
+The reference model bounds the row at
+
+    40 (fetch latency) + 8 (verify latency) + 171 (output reads) + 171 x (60 + 1) = 10,650 cycles
+
+with 60 cycles for a search-only block (59 measured) and one cycle for its write-back.
+That is 89% of the 12,000-cycle row period that the motion estimator delivers.
+The longest row measured in RTL simulation (every block labelled, eight horizontal steps, no candidate and no fallback in the row) took 10,057 cycles, and the bench's worst_row run reads 9,655 cycles from STATUS_TIME for the 855-candidate row, against the bound.
+A shorter row period than the worst case needs leads to overruns, which are counted, never to wrong output.
 
 Configuration ring and crossings
 --------------------------------
@@ -232,12 +270,44 @@ Clock gates use sg13g2_slgcp_1 with scan_en on the test enable, both those in th
 Floorplan
 ---------
 
-FILL: outline, derived from the synthesized area at 54% utilization; macro placement; channels; pins.
+The core is a 2:1 rectangle, long side west to east, sized at the floorplan for 54% utilization of cells and macros.
+The flow takes the area from synthesis: 919,289 um2 of macros, 5,605 flops counted at the scan flop's area, and 221,950 um2 of logic without the buffers that synthesis inserts, 1,497,179 um2 in all.
+At 54% that needs 2,772,554 um2, a core of 2,354.88 x 1,179.36 um, in a die of 2,375.04 x 1,202.04 um.
+The outline is fixed at RTL freeze; until then it follows the synthesized area.
+
+Every macro stands upright, rotated a quarter turn so that its pin edge runs north to south.
+
+==============  ===========================  ===========================================
+Macro           Lower-left corner (um)       Place
+==============  ===========================  ===========================================
+bank 0, 1       10.08, 113.40 and 530.04     West column of the window, pins east
+bank 2, 3       351.42, 113.40 and 530.04    East column of the window, pins west
+A0              582.76, 406.22               North edge, pins east into lane channel 0
+B0              1,262.52, 406.22             North edge, pins west into lane channel 0
+A1              1,493.86, 406.22             North edge, pins east into lane channel 1
+B1              2,173.62, 406.22             North edge, pins west into lane channel 1
+==============  ===========================  ===========================================
+
+The window banks face a 150 um search channel, which holds the bank arbitration and the input buffer.
+The window stands about 100 um above the south edge, so the channel opens south as well as north; no signal can cross a bank, because Metal5 over a macro carries the power stripes.
+The patch buffers stand flush with the north edge in two facing pairs, one of each pair mirrored so that bit j of both lies at the same height.
+Each lane channel between a pair is 488 um wide with the halos, and opens south into the band below the buffers, where the tree, verdict and control logic spread.
+Macros keep 40 um halos on their pin edges, and gaps under 14 um between a halo and the core edge or another halo are blocked.
+The register that takes each SRAM data output is fixed just outside the halo, level with its pin, so the macro's output wire stays under 100 um.
+
+The pins are placed by interface: the vector input and ring input on the west edge, the filled output and ring output on the east edge, the patch request and response on the north edge above the lane channels, and the clocks, resets and scan ports on the south edge.
 
 Power grid
 ----------
 
-FILL: grid and IR drop budget.
+The grid has Metal1 rails under the rows, horizontal Metal5 stripes 2 um wide at a 52.92 um pitch (14 rows), and vertical TopMetal1 stripes 2.2 um wide at a 30 um pitch, which are the block's supply pins.
+TopMetal2 is left to the chip.
+Each Metal5 stripe lies between two rails, so the rails' stacked vias up to TopMetal1 pass it, and the 30 um TopMetal1 pitch puts stripes of both nets into every 40 um gap between macros.
+The upright SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) run east to west under the TopMetal1 stripes, which reach them by stacked vias.
+Both SRAM supplies run from VDD.
+
+The block is flat, so the whole 3% static drop of the specification is its own.
+The block's supply is fed over its TopMetal1 pins, and sign-off judges the drop on each rail with the workload's activity at the typical corner.
 
 Budgets
 -------
@@ -262,4 +332,24 @@ The bit-mask pins are tied high, because words are always written whole.
 Verification
 ------------
 
-FILL: bench runs, own checks, sign-off.
+The reference model (model/occlusion_filler_model.py) implements this specification without the RTL's structure: it verifies with the two-dimensional interpolation formula and knows no cycle timing.
+The case generator (tests/gen_cases.py) runs it on twelve scenarios and writes stimulus and expected results to tests/cases/, and the testbench (tb/) drives the block from those files and checks every output entry, every patch request, the output window timing, the port behaviour in reset and the status registers read over the ring.
+
+==============  ================================================================================
+Run             What it shows
+==============  ================================================================================
+workload        Sustained verification: rows of eight-candidate blocks; cycles per candidate and per block
+edges           Picture edges, zero and largest vectors, all directions, STEPS 1 and 8, configuration changes
+frame_boundary  Covering bands in rows 90 to 95 across frame boundaries (R1, S1)
+overrun         Row periods shorter than processing, with requests in flight (R2, S2)
+core_reset      Core reset alone in mid-frame with 16 requests outstanding (R3, R7, R4)
+ring_reset      Ring reset alone after even and odd write counts, in mid-frame (R4, S3, S5)
+short_long      Rows of 170, 173 and no entries (R8)
+fallback        A 40-block band whose candidates all fail (R9)
+worst_row       The worst-case row, with STATUS_TIME held to the bound (R10)
+budget          BUDGET lowered so that it runs out in mid-row
+row_stall       Row starts while the input waits, and rows with gaps in valid (S4)
+random_mix      Two random frames with short and long rows and gaps
+==============  ================================================================================
+
+The project's own checks cover what sign-off does not measure: a four-state Icarus run of the RTL (no unknown control output after reset), a scan shift through every chain of the stitched netlist, the verify latency counted on the netlist, the stage balance at the slow corner, and the fan-out of the verify registers.

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, hold at the fast corner; before the clock tree, clocks are ideal and hold figures mean little.
+Area is the standard-cell area without fill; the eight macros add 919,289 um2.
+The records beside this table give the cause and the fix; excerpts/ holds the tools' own lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 581,553
+     - synth-1.rst
+   * - place-1
+     - detailed placement
+     - +0.29
+     - 0
+     - -0.058
+     - 16 (trial global route)
+     -
+     -
+     - place.rst
+   * - place-2
+     - detailed placement
+     - +0.25
+     - 0
+     - -0.049
+     - 12 (trial global route)
+     -
+     -
+     - place.rst
+   * - place-4
+     - detailed placement
+     - +0.056
+     - 0
+     - -0.178
+     -
+     -
+     -
+     - place.rst
+   * - route-1
+     - global route (failed)
+     -
+     -
+     -
+     - 2,473
+     -
+     -
+     - route-1.rst

@@ -1,0 +1,24 @@
+route-1: first global route after the clock tree
+================================================
+
+The clock tree of place-4 built without trouble: 8-sink clusters, sg13g2_buf_16 at the root and sinks, and 702 hold buffers from the repair after it, with no setup violation at placement parasitics.
+Global routing then failed:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Metal2          150128         84130           56.04%             0 /  2 / 77
+   Metal3          298257        167554           56.18%             2 /  1 / 1134
+   Metal4          387686        145738           37.59%             1 /  2 / 668
+   Metal5          479398        112158           23.40%             3 /  1 / 594
+   Total          1315469        509580           38.74%             6 /  6 / 2473
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Only 39% of the routing resource is used, so the overflow is local.
+Sorting the 2,387 congested tiles by place puts nearly all of them over the east column of the window banks (x 300 to 500 um), over patch buffer A0 and the 40 um gap west of it (x 500 to 800 um, y 800 to 1,100 um), and over patch buffer B0.
+The nets in those tiles are mostly clock-tree nets and repair buffers' nets that cross from the south band and the lane channels to the north-west corner, where the patch request logic sits beside its pins.
+No signal can use the area over a macro: the macros block Metal1 to Metal4, and Metal5 there carries the power stripes.
+The global-route layer adjustments (0.65 on Metal2, 0.5 on Metal3) also take a large share of the capacity around the macros' edges.
+
+A second global route with the adjustments lowered to 0.3, 0.25, 0.1 and 0.1 is run as route-2.
+The lasting fix lies in the floorplan: the patch request pins above the window pull logic into a corner that is reachable only past the macros, and the 40 um gaps between the window, A0 and B0 are the only north-south passages on that side.
