@@ -94,8 +94,10 @@ foreach cell [all_registers -cells] {
 }
 
 # Find each stage's worst register-to-register delay
-# The delay runs from the launching clock pin to the data pin, so clock
-# latency and the capture setup time are left out.
+# The delay runs from the launching register's output to the data pin, so
+# clock latency, clock-to-output and the capture setup time are left out.
+# The path end's source latency is zero with a propagated tree, so the
+# arrival at the start of the data path is taken from the path itself.
 set slowest 0.0
 foreach number {1 2 3 4 5} {
   if {![llength $endpoints($number)]} {
@@ -110,7 +112,7 @@ foreach number {1 2 3 4 5} {
   set end($number) ""
   set slack($number) ""
   foreach path_end $ends {
-    set delay [expr {([$path_end data_arrival_time] - [$path_end source_clk_latency]) * 1e9}]
+    set delay [expr {([$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]) * 1e9}]
     if {$delay > $worst($number)} {
       set worst($number) $delay
       set start($number) [get_full_name [get_property $path_end startpoint]]

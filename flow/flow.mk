@@ -9,7 +9,6 @@ FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
-FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 STAGE := $(FLOW_PYTHON) flow/scripts/stage.py
 TOOLS := --tools "openroad -version"
 
@@ -23,7 +22,8 @@ SYNTH_INPUTS = $(FLOW_COMMON) $(RTL_FILES) $(wildcard design.json) flow/settings
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/settings/floorplan.mk $(FLOW_RESULTS)/1_synth.odb \
   $(FLOW_RESULTS)/1_synth.sdc flow/scripts/core_size.tcl flow/scripts/make_tracks.tcl \
   flow/scripts/fastroute.tcl flow/scripts/scan_insert.tcl flow/scripts/pins.tcl \
-  flow/scripts/macro_place.tcl flow/scripts/read_registers.tcl flow/scripts/pdn.tcl flow/scripts/floorplan_geometry.tcl
+  flow/scripts/floorplan_geometry.tcl flow/scripts/macro_place.tcl flow/scripts/read_registers.tcl \
+  flow/scripts/pdn.tcl
 GPLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/2_floorplan.odb \
   $(FLOW_RESULTS)/2_floorplan.sdc flow/scripts/global_place_post.tcl flow/scripts/clone_registers.tcl \
   flow/scripts/scan_stitch.tcl

@@ -54,6 +54,15 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      -
      - place.rst
+   * - cts-1
+     - clock tree and repair
+     - +0.286
+     - 0
+     - +0.018
+     -
+     -
+     -
+     - route-1.rst
    * - route-1
      - global route (failed)
      -

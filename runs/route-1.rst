@@ -2,6 +2,7 @@ route-1: first global route after the clock tree
 ================================================
 
 The clock tree of place-4 built without trouble: 8-sink clusters, sg13g2_buf_16 at the root and sinks, and 702 hold buffers from the repair after it, with no setup violation at placement parasitics.
+With propagated clocks and placement parasitics, setup slack after the repair that follows the tree is +0.286 ns at the slow corner and hold slack +0.018 ns at the fast corner, with no negative total.
 Global routing then failed:
 
 .. code-block:: text

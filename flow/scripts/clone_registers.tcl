@@ -6,9 +6,7 @@
 # builds a buffer tree under each copy for the fanout limit of 8.
 set clone_limit 32
 set clone_scope {
-  u_patch_buffer.*read_data*
-  u_patch_buffer.*rd_*
-  u_patch_buffer.*frac*
+  u_patch_buffer.*
   *u_verify_lane.*
   *u_sad_accumulator.*
 }

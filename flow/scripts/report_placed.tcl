@@ -165,4 +165,11 @@ foreach line [split $routing "\n"] {
   }
 }
 say $report "setup (slow) with global-route parasitics: [slack_summary max slow]"
+set routed_ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+  -endpoint_path_count 1 -sort_by_slack]
+foreach path_end [lrange $routed_ends 0 9] {
+  lassign [path_depth $path_end] cells repeaters
+  say $report [format "  %8.3f %3d/%-2d %s -> %s" [get_property $path_end slack] $cells $repeaters \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
 close $report

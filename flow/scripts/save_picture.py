@@ -14,7 +14,7 @@ args = parser.parse_args()
 
 # Colours of the units and of the frame
 palette = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf,
-           0xbcbd22, 0x7f7f7f, 0xaec7e8, 0xffbb78, 0x98df8a, 0xc5b0d5, 0xc49c94, 0xdbdb8d]
+           0xbcbd22, 0x7f7f7f, 0xaec7e8, 0xffbb78, 0x98df8a, 0xc5b0d5, 0x393b79, 0xdbdb8d]
 fixed = {"logic": (0xd8d8d8, 0xd8d8d8, False), "die": (0x606060, 0, True), "core": (0xa0a0a0, 0, True), "macro": (0x505060, 0xc0c0d0, False),
          "halo": (0x808080, 0x404040, False), "pin": (0xffff00, 0xffff00, False),
          "congestion": (0xff0000, 0xff0000, False)}
@@ -36,10 +36,11 @@ for line in open(args.shapes):
 
 # Add a legend of the units to the right of the block
 box = layout.top_cell().dbbox()
-step = box.height() / 24.0
+step = box.height() / 26.0
 legend_text = layout.layer(db.LayerInfo(900, 0, "legend"))
-units = [name for name in order if name not in fixed]
-for row, name in enumerate(["logic"] * ("logic" in layers) + units):
+units = sorted(name for name in order if name not in fixed)
+legend = ["logic"] * ("logic" in layers) + units + ["congestion"] * ("congestion" in layers)
+for row, name in enumerate(legend):
     y = box.top - (row + 1) * step
     top.shapes(layers[name]).insert(db.DBox(box.right + step, y, box.right + 1.8 * step, y + 0.8 * step))
     label = db.DText(name, db.DTrans(db.DVector(box.right + 2.1 * step, y + 0.1 * step)))

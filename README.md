@@ -6,15 +6,32 @@ It is a flat IHP SG13G2 block at 120 MHz with about 30,000 cells and eight SRAM 
 
 ![Placed block](runs/placed.png)
 
-The picture shows the placed block of run place-3: the four window banks in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band.
+The picture shows the placed block of run place-4 (registers coloured by unit, congestion of a trial global route in red): the four window banks in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band.
 
 ## Status
 
-FILL_STATUS
+The block is **not signed off**.
+The RTL, the reference model and the testbench are complete at full size (LANES = 16, eight SRAM macros), and the bench, coverage and mutant checks of `signoff` pass.
+The flow places the block on the designed floorplan with scan, inferred clock gates and register cloning, and meets setup with margin at placement; the clock tree builds.
+Global routing still overflows over the window banks and two of the patch buffers (runs/route-1.rst), so there is no routed database, GDS or hand-off view yet, and no whole `signoff run` has been made.
+Every check that waits for a routed database is listed in signoff/pending.
+RTL freeze has not been declared.
+
+The figures below come from commit dcbbbc7 and the runs named beside them (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-FILL_TABLE
+| Clock | core_clk 120 MHz, ring_clk 25 MHz | placed, slow corner: setup slack +0.056 ns, no failing endpoint | place-4 |
+| Setup and hold, both clocks, every mode, with OCV | no negative slack after routing | not measured: no routed database | |
+| Verify latency | at most 10 cycles, fixed | 6 cycles, fixed (netlist count; bench: all 470 candidates) | checks latency on synth-1 |
+| Stage balance | every stage at least 75% of the slowest | 86.3% (V3 4.78 ns against V2 5.54 ns), estimated parasitics after the clock tree | checks balance on cts-1 |
+| Verify fan-out after cloning | at most 32 loads | 32 (fraction clones) | checks fanout on cts-1 |
+| Static IR drop | at most 3% per rail | not measured: no routed database | |
+| Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | bench workload |
+| Cells | about 30,000 (ceiling 60,000) | 29,878 logic cells and 8,773 synthesis buffers | synth-1 |
+| Starting utilization | 54% | 54.3% of a 2,354.88 x 1,179.36 um core | placed-check on place-4 |
+| Coverage | 90% of lines and branches | 99.84% and 98.39% | bench record |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | bench record |
 
 ## Using the repository
 
@@ -49,4 +66,10 @@ The block is flat, so there is no hierarchy to time flat.
 
 ## Open items
 
-FILL_OPEN
+- Global routing overflows by 2,473 in the tiles over the east window column and patch buffers A0 and B0 (runs/route-1.rst); the floorplan's passages past the macros need to be wider, or the logic that sits beyond them moved.
+- Everything after global routing: detailed routing, antennas, fill, GDS, the hand-off views, the whole `signoff run`, the IR drop and the RTL freeze.
+- Three mutants survive: two stop the row scan from leaving a state that then drives nothing different from idle, and one reloads a status count in a cycle where no verdict can arrive. Assertion runs of a scratch copy through all twelve cases support this; it is not proved.
+- The mid-frame ring reset case sends six-byte frames, whose payload after the release is too short to form a false frame, so it shows only that a node does not keep its byte count across the reset.
+- The RTL instantiates no clock gate: gates written through a wrapper raced their data in zero-delay simulation, so synthesis infers them (runs/bench.rst).
+- The worst-case row time of 10,650 cycles is a bound from the reference model with per-block costs measured in RTL simulation; the longest row measured was 10,057 cycles.
+- The block is flat, so there is no hierarchy to time flat.
