@@ -32,7 +32,7 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - +0.29
      - 0
      - -0.058
-     - 16 (trial global route)
+     - 10,003 (trial global route)
      -
      -
      - place.rst
@@ -41,7 +41,7 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - +0.25
      - 0
      - -0.049
-     - 12 (trial global route)
+     - 5,657 (trial global route)
      -
      -
      - place.rst
@@ -50,7 +50,7 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - +0.056
      - 0
      - -0.178
-     -
+     - 1,151 (trial global route)
      -
      -
      - place.rst

@@ -28,7 +28,7 @@ place-2
    setup (slow): WNS 0.248 ns, TNS 0.000 ns
 
 Synthesis merges the eight lanes' copies of the fractions into one register per slot, and the cloning step then splits it again by location (clones.txt lists 2 to 4 copies of each bit, 25 to 30 loads each).
-A trial global route of this placement left 12 overflows and read -6.87 ns of setup slack with global-route parasitics, on the paths from the SRAM data outputs to registers that the placer had pulled away from the macros.
+A trial global route of the first placement overflowed by 10,003, and of this one by 5,657, reading -6.87 ns of setup slack with global-route parasitics on the paths from the SRAM data outputs to registers that the placer had pulled away from the macros.
 The flow now fixes each SRAM read register just outside the halo, level with its data pin.
 
 place-4
@@ -39,6 +39,9 @@ place-4
    setup (slow): WNS 0.056 ns, TNS 0.000 ns
    hold (fast): WNS -0.178 ns, TNS -1.174 ns
    setup endpoints: 28862 timed, 0 failing
+
+The window now stands 102 um (27 rows) above the south edge, so that the search channel opens to the south band as well as to the north, and the read registers are fixed beside the macro pins.
+A trial global route of this placement overflows by 1,151, 95% of it over the SRAMs, and reads -2.33 ns with global-route wiring, from verdict_stage's best SAD to the slot accumulator in the other lane channel.
 
 excerpts/place-4_timing.txt lists the worst path of each unit.
 The worst setup paths are scan_en into the fraction clones (0.056 ns), the window bank addresses from block_search (0.43 ns) and row_control's processing window (0.63 ns); all are above the target.

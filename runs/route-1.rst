@@ -18,8 +18,10 @@ Global routing then failed:
 Only 39% of the routing resource is used, so the overflow is local.
 Sorting the 2,387 congested tiles by place puts nearly all of them over the east column of the window banks (x 300 to 500 um), over patch buffer A0 and the 40 um gap west of it (x 500 to 800 um, y 800 to 1,100 um), and over patch buffer B0.
 The nets in those tiles are mostly clock-tree nets and repair buffers' nets that cross from the south band and the lane channels to the north-west corner, where the patch request logic sits beside its pins.
-No signal can use the area over a macro: the macros block Metal1 to Metal4, and Metal5 there carries the power stripes.
-The global-route layer adjustments (0.65 on Metal2, 0.5 on Metal3) also take a large share of the capacity around the macros' edges.
+The macros' LEF obstructs Metal1 to Metal4 only, so the architecture's rule that signals may cross macros on Metal5 holds for the layout, but the global router blocks the top routing layer above a Metal4 obstruction when Metal5 is the top routing layer, and gives Metal5 over the macros no capacity.
+Every net that the placement leaves on both sides of a macro then counts as overflow there.
+The clock tree added 2,100 clock nets and the hold repair 702 buffers, which raised the overflow of place-4 from 1,151 to 2,473.
 
-A second global route with the adjustments lowered to 0.3, 0.25, 0.1 and 0.1 is run as route-2.
+A second global route (route-2) allowed the congestion, so that the detailed router, which sees the real obstructions, could take the crossings on Metal5.
+The layer adjustments meant for it (0.3, 0.25, 0.1 and 0.1) were passed on the command line and did not reach the router: the resource table is unchanged.
 The lasting fix lies in the floorplan: the patch request pins above the window pull logic into a corner that is reachable only past the macros, and the 40 um gaps between the window, A0 and B0 are the only north-south passages on that side.
