@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
-A second set of cases came from a later reading of the plan against the requirements, and further findings came up while the specification and the tests were written.
+The plan was reviewed against the requirements before design work began.
+A second set of cases came from a later reading of the plan, and further findings came up while the specification and the tests were written.
 Each row gives the failing case, its severity, the fix (or the reason for none) and the bench run or flow run that covers it.
 Bench runs are named by their `+test` plusarg (see doc/plan.rst, "Verification").
 
