@@ -41,13 +41,13 @@ Bits        Field           Description
 
 A refilled block keeps its label and carries the source of its vector in its error class.
 
-==================  ======  =========================================================
-error_class[5:4]    Source  error_class[3:0]
-==================  ======  =========================================================
-1                   A verified candidate   min(15, SAD / 64), the mean absolute difference per pel
-2                   The fallback vector    0
-3                   Its own vector, kept   0
-==================  ======  =========================================================
+================  ======================  ===============================================
+error_class[5:4]  Source                  error_class[3:0]
+================  ======================  ===============================================
+1                 A verified candidate    min(15, SAD / 64), mean absolute difference per pel
+2                 The fallback vector     0
+3                 Its own vector, kept    0
+================  ======================  ===============================================
 
 A labelled block that is not decided before its row's processing ends (an overrun) leaves unchanged, with its original error class.
 Unlabelled blocks always leave unchanged.
@@ -109,13 +109,13 @@ A row is processed during the row period that starts at its row start r+4, and e
 Patch request (north)
 ---------------------
 
-==================  =========  ====================================================
-Port                Direction  Description
-==================  =========  ====================================================
-patch_req_data[47:0] out       Request, registered
-patch_req_valid     out        Request valid, registered
-patch_req_ready     in         The fetch unit takes the request
-==================  =========  ====================================================
+====================  =========  ====================================================
+Port                  Direction  Description
+====================  =========  ====================================================
+patch_req_data[47:0]  out        Request, registered
+patch_req_valid       out        Request valid, registered
+patch_req_ready       in         The fetch unit takes the request
+====================  =========  ====================================================
 
 A request transfers in every cycle in which patch_req_valid and patch_req_ready are both high.
 Once raised, patch_req_valid stays high with patch_req_data stable until the transfer.
@@ -255,11 +255,11 @@ Search
 
 Every block of row r whose label is 1 or 2 is processed in column order, with its own vector v as the foreground vector.
 The step d = (dx, dy) is v quantized to one of the eight neighbouring blocks:
-dx = sign(vx) if 2|vx| > |vy|, else 0, and dy = sign(vy) if 2|vy| > |vx|, else 0.
+``dx = sign(vx)`` if ``2*abs(vx) > abs(vy)``, else 0, and ``dy = sign(vy)`` if ``2*abs(vy) > abs(vx)``, else 0.
 A covering block steps along +d and an uncovering block along -d.
 The search visits p + k*d (or p - k*d) for k = 1 to STEPS.
 It stops at the first position outside columns 0 to 170, outside rows r-5 to r+3, or outside rows 0 to 95 of row r's frame, and when eight candidates are collected.
-A visited block is a candidate if it is unlabelled, its vector u satisfies |ux - vx| + |uy - vy| >= DISTANCE, and u differs from every candidate already collected for this block.
+A visited block is a candidate if it is unlabelled, its vector u satisfies ``abs(ux - vx) + abs(uy - vy) >= DISTANCE``, and u differs from every candidate already collected for this block.
 A block with a zero vector has no direction, collects no candidates, and goes to the fallback.
 
 The fallback vector is the vector of the nearest block of row r, other than the block itself, that is unlabelled and lies at least DISTANCE from v; at equal distance the block to the left wins.
@@ -282,7 +282,7 @@ For each patch, with fraction (fx, fy) and pels p[i][j] (i the row, j the column
     q[i][j] = ((4-fx)(4-fy) p[i][j] + fx(4-fy) p[i][j+1] + (4-fx)fy p[i+1][j] + fx fy p[i+1][j+1] + 8) >> 4
 
 for i and j from 0 to 7.
-The SAD is the sum over the 64 pels of |qa[i][j] - qb[i][j]|, from 0 to 16,320.
+The SAD is the sum over the 64 pels of ``abs(qa[i][j] - qb[i][j])``, from 0 to 16,320.
 A candidate passes when its SAD is below THRESHOLD.
 
 Decision

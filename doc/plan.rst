@@ -94,15 +94,15 @@ After release the reset values are sent to the core and take effect at the next 
 Row schedule
 ------------
 
-=====================  ==============================================================
-Row period (from its row start)  What happens to row r
-=====================  ==============================================================
-r                      Row r is written into the window
-r+1 to r+3             Row r is a lower neighbour of the rows being processed
-r+4                    Row r is processed (scan, search, verify, fill)
-r+5                    Row r leaves on the east port; rows above it are still searched
-r+10                   Row r's slot is overwritten by row r+10
-=====================  ==============================================================
+===============  ==============================================================
+Row period       What happens to row r
+===============  ==============================================================
+r                Row r is written into the window
+r+1 to r+3       Row r is a lower neighbour of the rows being processed
+r+4              Row r is processed (scan, search, verify, fill)
+r+5              Row r leaves on the east port; rows above it are still searched
+r+10             Row r's slot is overwritten by row r+10
+===============  ==============================================================
 
 The slot of a row comes from a counter that advances modulo 10 at every row start, whatever the frame, so a slot is reused exactly ten row starts later.
 The row number (0 to 95) is kept beside the slot and serves only the picture-edge tests.
@@ -155,7 +155,7 @@ Block with eight step reads and a whole-row walk   about 59
 Moving the scan to the next word                   about 3
 =================================================  ==============
 
-These figures were measured on directed rows in RTL simulation.
+These figures come from directed RTL simulations of the search unit, outside the bench.
 
 Only a search along a row can collect eight candidates.
 A vertical or diagonal search stops after five rows up or three rows down, at the edge of the window, so a row can hold at most 171 x 5 = 855 candidates.
@@ -203,12 +203,12 @@ A candidate passes when its SAD is below THRESHOLD.
 =====  ==========================================================  =================
 Stage  Work                                                        Registers
 =====  ==========================================================  =================
-read   Buffer address at the macro, read data into registers       rd_
-V1     Horizontal interpolation of both frames                     v1_
-V2     Vertical interpolation and rounding                         v2_
-V3     Absolute difference and the first adder level               v3_
-V4     Remaining adder levels, row sum less the best SAD so far    v4_
-V5     Accumulation, threshold and best-so-far compares, verdict   v5_
+read   Buffer address at the macro, read data into registers       ``rd_``
+V1     Horizontal interpolation of both frames                     ``v1_``
+V2     Vertical interpolation and rounding                         ``v2_``
+V3     Absolute difference and the first adder level               ``v3_``
+V4     Remaining adder levels, row sum less the best SAD so far    ``v4_``
+V5     Accumulation, threshold and best-so-far compares, verdict   ``v5_``
 =====  ==========================================================  =================
 
 Each lane copies its slot's fractions into its own registers one cycle after the slot loads them, which keeps the slot-wide fan-out off the interpolation paths; the fractions hold for at least eighteen cycles, longer than a candidate spends in V1 and V2.
@@ -242,7 +242,7 @@ The reference model bounds the row at
 
 with 60 cycles for a search-only block (59 measured) and one cycle for its write-back.
 That is 89% of the 12,000-cycle row period that the motion estimator delivers.
-The longest row measured in RTL simulation (every block labelled, eight horizontal steps, no candidate and no fallback in the row) took 10,057 cycles, and the bench's worst_row run reads 9,655 cycles from STATUS_TIME for the 855-candidate row, against the bound.
+A directed RTL simulation of the search unit, outside the bench, took 10,057 cycles for the longest row it tried (every block labelled, eight horizontal steps, no candidate and no fallback in the row), and the bench's worst_row run reads 9,655 cycles from STATUS_TIME for its 855-candidate row, against the bound.
 A shorter row period than the worst case needs leads to overruns, which are counted, never to wrong output.
 
 Configuration ring and crossings

@@ -72,3 +72,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      -
      - route-1.rst
+   * - route-2
+     - global route with congestion allowed (stopped)
+     -
+     -
+     -
+     - 2,473
+     -
+     -
+     - route-1.rst

@@ -25,3 +25,6 @@ The clock tree added 2,100 clock nets and the hold repair 702 buffers, which rai
 A second global route (route-2) allowed the congestion, so that the detailed router, which sees the real obstructions, could take the crossings on Metal5.
 The layer adjustments meant for it (0.3, 0.25, 0.1 and 0.1) were passed on the command line and did not reach the router: the resource table is unchanged.
 The lasting fix lies in the floorplan: the patch request pins above the window pull logic into a corner that is reachable only past the macros, and the 40 um gaps between the window, A0 and B0 are the only north-south passages on that side.
+
+route-2 was still in the incremental global routes of its repair steps after an hour, with the overflow unchanged, when the session's work had to be committed; no detailed route was started.
+Detailed routing on guides that the global router has overflowed is unlikely to pay for its hours, so the next run changes the floorplan first and is judged again at global route.
