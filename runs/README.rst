@@ -81,3 +81,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      -
      - route-1.rst
+   * - place-6
+     - detailed placement, trial global route
+     -
+     -
+     -
+     - 1,488 (trial global route)
+     -
+     -
+     - place.rst

@@ -46,3 +46,23 @@ A trial global route of this placement overflows by 1,151, 95% of it over the SR
 excerpts/place-4_timing.txt lists the worst path of each unit.
 The worst setup paths are scan_en into the fraction clones (0.056 ns), the window bank addresses from block_search (0.43 ns) and row_control's processing window (0.63 ns); all are above the target.
 The stage-balance and fan-out checks were not run again on this placement.
+
+place-5 and place-6: floorplan trials after route-1
+---------------------------------------------------
+
+Two floorplan changes were tried against the crossings of route-1 and judged at global route with the same 30 congestion iterations as place-4's trial (1,151).
+place-5 widened the gaps between the window and A0 and between B0 and A1 from 40 to 100 um and moved the patch request pins from above the window to the west third of lane channel 0, beside the issue queue.
+The congestion then sat over A0 and B0 as before.
+Each patch response row has to reach both lane channels, and each channel is walled by two macros from the north edge down, so the rows of frame a, whose pins stand above lane channel 0, can reach slot 1's buffers only over B0 and A1 or round the south end of the channels.
+place-6 added a 102 um band along the north edge above the patch buffers for those nets.
+
+.. code-block:: text
+
+   place-4 (as committed)              1,119 tiles, overflow 1,151
+   place-6 (gaps 100 um, north band)   1,479 tiles, overflow 1,488
+     over B0 (x 1,200 to 1,400 um)     46, down from the largest share
+     over the window and A0            most of the rest
+
+The north band took the crossings off B0, but the window column and A0 took more, and the total rose, so neither change was kept.
+The remaining crossing nets run between the search channel, the south band and the north-west corner.
+The next trial keeps the north band and moves the window's read registers and the logic they feed to one side of the window, so that no net has to cross its east column, and is judged again at global route before any detailed routing.

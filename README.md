@@ -66,10 +66,11 @@ The block is flat, so there is no hierarchy to time flat.
 
 ## Open items
 
-- Global routing overflows by 2,473 in the tiles over the east window column and patch buffers A0 and B0 (runs/route-1.rst); the floorplan's passages past the macros need to be wider, or the logic that sits beyond them moved.
+- Global routing overflows by 2,473 after the clock tree, in the tiles over the east window column and patch buffers A0 and B0 (runs/route-1.rst). The global router counts no capacity on Metal5 over a macro when Metal5 is the top routing layer, although the macros obstruct only Metal1 to Metal4. Wider gaps, the patch request pins moved into lane channel 0 and a band above the patch buffers were tried and not kept (runs/place.rst, place-5 and place-6).
 - Everything after global routing: detailed routing, antennas, fill, GDS, the hand-off views, the whole `signoff run`, the IR drop and the RTL freeze.
 - Three mutants survive: two stop the row scan from leaving a state that then drives nothing different from idle, and one reloads a status count in a cycle where no verdict can arrive. Assertion runs of a scratch copy through all twelve cases support this; it is not proved.
 - The mid-frame ring reset case sends six-byte frames, whose payload after the release is too short to form a false frame, so it shows only that a node does not keep its byte count across the reset.
 - The RTL instantiates no clock gate: gates written through a wrapper raced their data in zero-delay simulation, so synthesis infers them (runs/bench.rst).
 - The worst-case row time of 10,650 cycles is a bound from the reference model with per-block costs measured in RTL simulation; the longest row measured was 10,057 cycles.
+- The flow's stage stamps hash the project's files, the tool versions and the command, but not the flow's own scripts or platform files, so a changed installation needs `make clean`.
 - The block is flat, so there is no hierarchy to time flat.
