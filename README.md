@@ -17,7 +17,7 @@ Global routing still overflows over the window banks and two of the patch buffer
 Every check that waits for a routed database is listed in signoff/pending.
 RTL freeze has not been declared.
 
-The figures below come from the runs named beside them (runs/README.rst). The RTL has not changed since commit bd587c2, on which every run was made; after place-4 the flow scripts changed only in their cloning report, placement report and picture steps, and the committed flow was run again through global placement by the CI command.
+The figures below come from the runs named beside them (runs/README.rst). The RTL has not changed since commit bd587c2, on which every run was made; after place-4 the flow scripts widened the cloning scope to every patch_buffer register and changed the placement report and picture, and the committed flow was run again through global placement by the CI command.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
