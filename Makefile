@@ -52,8 +52,10 @@ ci: model-test
 	$(MAKE) placed-check
 
 # Whole sign-off from a clean checkout
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final views checks
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full
 
 clean:
 	rm -rf build/*

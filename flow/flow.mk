@@ -1,6 +1,6 @@
 # Occlusion filler flow
 
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := build/flow/results/ihp-sg13g2/occlusion_filler/base
 FLOW_REPORTS := build/flow/reports/ihp-sg13g2/occlusion_filler/base
@@ -30,10 +30,16 @@ GPLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/2_floorpla
 PLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/3_3_place_gp.odb
 CTS_INPUTS = $(FLOW_COMMON) flow/settings/cts.mk $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
   flow/scripts/cts_post.tcl
-ROUTE_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+GRT_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+ROUTE_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+  flow/scripts/route_layers.tcl
+ECO_SETUP_MARGIN = 0.03
+ECO_HOLD_MARGIN = 0.03
+ECO_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+  flow/scripts/eco.tcl flow/scripts/route_layers.tcl
 FINAL_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 
-.PHONY: synth synth-count floorplan gplace place cts route final flow-ci flow-report
+.PHONY: synth synth-count floorplan gplace place cts grt route eco final flow-ci flow-report
 
 # Synthesize the flat block
 synth:
@@ -75,14 +81,30 @@ cts: place
 	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(TOOLS) \
 	  --run '$(ORFS) do-cts'
 
-route: cts
-	@$(STAGE) route --stamp $(FLOW_STAMPS)/route.json --inputs $(ROUTE_INPUTS) \
-	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(TOOLS) \
-	  --run '$(ORFS) do-route'
+# Route globally, with repair and antenna repair at global route
+grt: cts
+	@$(STAGE) grt --stamp $(FLOW_STAMPS)/grt.json --inputs $(GRT_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TOOLS) \
+	  --run '$(ORFS) do-5_1_grt'
 
-final: route
+# Route in detail on Metal2-Metal5 and fill the rows
+route: grt
+	@$(STAGE) route --stamp $(FLOW_STAMPS)/route.json --inputs $(ROUTE_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TOOLS) \
+	  --run '$(ORFS) do-5_2_route do-5_3_fillcell'
+
+# Repair what the extracted routed block still fails, by a scripted ECO
+eco: route
+	@$(STAGE) eco --stamp $(FLOW_STAMPS)/eco.json --inputs $(ECO_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(TOOLS) \
+	  --run '$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && $(ORFS) do-5_route.sdc'
+
+final: eco
 	@$(STAGE) final --stamp $(FLOW_STAMPS)/final.json --inputs $(FINAL_INPUTS) \
-	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(TOOLS) \
+	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.spef \
+	  $(FLOW_RESULTS)/6_final.v $(TOOLS) \
 	  --run '$(ORFS) do-finish do-gds'
 
 # Check the globally placed block for CI in each mode
@@ -96,3 +118,22 @@ flow-ci: gplace
 flow-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
 	$(FLOW_PYTHON) flow/scripts/save_picture.py $(FLOW_REPORTS)/placed_shapes.txt $(FLOW_REPORTS)/placed.png
+
+# Hand-off views from the routed block: GDS, LEF abstract, Liberty for each
+# corner (a session each), final netlist, SPEF and an SDC for each mode
+VIEWS_DIR := $(CURDIR)/build/views
+VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEWS_DIR=$(VIEWS_DIR)
+.PHONY: views
+views: final
+	@$(STAGE) views --stamp $(FLOW_STAMPS)/views.json \
+	  --inputs $(FLOW_COMMON) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
+	  $(FLOW_RESULTS)/6_final.spef flow/scripts/write_views.tcl \
+	  --outputs $(addprefix $(VIEWS_DIR)/occlusion_filler,.gds .lef .v .spef _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc) \
+	  $(TOOLS) --run 'rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
+	  && $(VIEWS_RUN) VIEWS_KIND=lib CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow \
+	  && $(VIEWS_RUN) VIEWS_KIND=lib CORNERS=typ RUN_LOG_NAME_STEM=7_views_typ \
+	  && $(VIEWS_RUN) VIEWS_KIND=lib CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast \
+	  && $(VIEWS_RUN) VIEWS_KIND=sdc SIGNOFF_MODE=func RUN_LOG_NAME_STEM=7_views_func \
+	  && $(VIEWS_RUN) VIEWS_KIND=sdc SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=7_views_shift \
+	  && cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/occlusion_filler.gds \
+	  && cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/occlusion_filler.spef'

@@ -90,3 +90,21 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      -
      - place.rst
+   * - cts-2
+     - clock tree and repair (place-4 floorplan, flow from synthesis)
+     - +0.021
+     - 0
+     - +0.050
+     -
+     -
+     -
+     - route-3.rst
+   * - route-3
+     - global route and repair
+     - +0.27
+     - 0
+     - ≥ 0 (no violating endpoint)
+     - 0
+     -
+     -
+     - route-3.rst

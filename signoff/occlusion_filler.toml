@@ -47,3 +47,43 @@ input_ns = [0.0, 2.083]
 output_ns = [0.0, 2.083]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Clock-domain crossings
+# core_clk and ring_clk come from unrelated sources (the specification's
+# clock table). Configuration goes from ring_clk to core_clk and status from
+# core_clk to ring_clk, each as a held word behind a four-phase request and
+# acknowledge (doc/interface.rst, "Configuration crossing").
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.cfg_req_reg", "u_config_sync.cfg_ack_reg", "u_config_sync.status_req_reg", "u_config_sync.status_ack_reg"]
+reason = "the four handshake levels, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.cfg_transfer[*]_reg"]
+reason = "configuration word held in the ring domain from the request until the acknowledge; core_clk loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_transfer[*]_reg"]
+reason = "status word held in the core domain from the request until the acknowledge; ring_clk loads it on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage_reg", "u_core_reset_sync.second_stage_reg"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two core_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage_reg", "u_ring_reset_sync.second_stage_reg"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two ring_clk stages"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode routes both resets around their synchronizers so that the tester drives every register's reset directly; the tester holds them inactive while it shifts"
