@@ -265,7 +265,7 @@ Scan and clock gating
 The block has full scan with sg13g2_sdfrbpq_1 flip-flops in eight chains.
 Chains 0 to 6 hold core_clk flops and chain 7 the ring_clk flops; no chain crosses a clock domain and none ends on a synchronizer's first stage.
 The flow swaps the flops after the floorplan and stitches the chains by location after global placement.
-Clock gates use sg13g2_slgcp_1 with scan_en on the test enable, both those in the RTL's clock_gate wrapper and those that synthesis infers.
+Clock gates use sg13g2_slgcp_1 with scan_en on the test enable; synthesis infers them from the registers' enables, and the RTL instantiates none.
 
 Floorplan
 ---------
@@ -289,7 +289,8 @@ B1              2,173.62, 406.22             North edge, pins west into lane cha
 ==============  ===========================  ===========================================
 
 The window banks face a 150 um search channel, which holds the bank arbitration and the input buffer.
-The window stands about 100 um above the south edge, so the channel opens south as well as north; no signal can cross a bank, because Metal5 over a macro carries the power stripes.
+The window stands about 100 um above the south edge, so the channel opens south as well as north.
+Signals may cross a macro on Metal5, which the SRAMs leave free; the only Metal5 shapes over them are the pads of the stacked vias from the TopMetal1 stripes down to their supply pins.
 The patch buffers stand flush with the north edge in two facing pairs, one of each pair mirrored so that bit j of both lies at the same height.
 Each lane channel between a pair is 488 um wide with the halos, and opens south into the band below the buffers, where the tree, verdict and control logic spread.
 Macros keep 40 um halos on their pin edges, and gaps under 14 um between a halo and the core edge or another halo are blocked.
@@ -303,11 +304,13 @@ Power grid
 The grid has Metal1 rails under the rows, horizontal Metal5 stripes 2 um wide at a 52.92 um pitch (14 rows), and vertical TopMetal1 stripes 2.2 um wide at a 30 um pitch, which are the block's supply pins.
 TopMetal2 is left to the chip.
 Each Metal5 stripe lies between two rails, so the rails' stacked vias up to TopMetal1 pass it, and the 30 um TopMetal1 pitch puts stripes of both nets into every 40 um gap between macros.
-The upright SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) run east to west under the TopMetal1 stripes, which reach them by stacked vias.
+The upright SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) run east to west under the TopMetal1 stripes, which reach them by stacked vias of one cut each; their 1.26 um Metal5 pads leave most Metal5 tracks over the macros to the signals that cross them (runs/route-3.rst, route-4.rst).
 Both SRAM supplies run from VDD.
 
 The block is flat, so the whole 3% static drop of the specification is its own.
 The block's supply is fed over its TopMetal1 pins, and sign-off judges the drop on each rail with the workload's activity at the typical corner.
+The feed points are the pins themselves, over their whole length: VDD has 78 stripes at x = 37.58 + 30k um (k = 0 to 77), y 11.12 to 1,190.92 um, and VSS 79 stripes at x = 22.58 + 30k um (k = 0 to 78), y 10.71 to 1,191.33 um, each 2.2 um wide (route-3 database).
+The chip joins them from TopMetal2; a chip that feeds them at fewer points sees more drop than sign-off measures here.
 
 Budgets
 -------

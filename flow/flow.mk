@@ -36,7 +36,7 @@ ROUTE_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_1_grt.odb
 ECO_SETUP_MARGIN = 0.03
 ECO_HOLD_MARGIN = 0.03
 ECO_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc \
-  flow/scripts/eco.tcl flow/scripts/route_layers.tcl
+  flow/scripts/eco.tcl flow/scripts/route_layers.tcl $(FLOW_REPORTS)/5_route_drc.rpt
 FINAL_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 
 .PHONY: synth synth-count floorplan gplace place cts grt route eco final flow-ci flow-report
@@ -99,7 +99,8 @@ eco: route
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(TOOLS) \
 	  --run '$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && $(ORFS) do-5_route.sdc'
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_route_drc.rpt && $(ORFS) do-5_route.sdc'
 
 final: eco
 	@$(STAGE) final --stamp $(FLOW_STAMPS)/final.json --inputs $(FINAL_INPUTS) \

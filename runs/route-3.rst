@@ -39,4 +39,11 @@ Global routing then finished with no overflow, the repair at global route found 
    hold (fast), after repair      no violating endpoint
    left for the ECO               1 slew (bank 2 A_DIN[11], 0.69 ns against 0.60), 2 fan-outs of 9
 
-Detailed routing started from this database.
+Detailed routing
+----------------
+
+Detailed routing from this database was stopped after ten iterations, at 853 violations and falling by 3 to 8% an iteration (excerpts/route-3_drt.txt).
+1,042 of the 1,053 markers of the fifth iteration lie on Metal5, most over the east window column (banks 2 and 3) and over B0 and A1; 239 of them short a signal to VDD or VSS, the rest are signals shorted where the router jogged on Metal5.
+Each SRAM Metal4 supply pin is 2.81 um tall, and the stacked via from every TopMetal1 stripe down to it left a Metal5 pad as tall as the pin.
+VDD and VSS pins alternate every 5.62 um, and their stripes alternate every 15 um, so a straight Metal5 track over a macro misses the pads of both nets only in about 40% of the height; the global router, which counts each gcell alone, saw more room than the detailed router found.
+route-4 builds those vias with one cut, which keeps the pads 1.26 um tall.

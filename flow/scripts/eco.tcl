@@ -2,9 +2,10 @@
 #
 # Reads the routed and filled database ECO_SOURCE, extracts it with the flow's
 # rules, and repairs what still fails: setup at the slow corner, hold at the
-# fast corner, and slew, capacitance and fanout. Only new and changed cells
-# move; the nets whose pins changed lose their wires and are routed again on
-# the old routing. Writes ECO_OUT, which the flow's final stage fills, reports
+# fast corner, slew, capacitance and fanout, and the nets that the detailed
+# router's report ECO_DRC_REPORT names. Only new and changed cells move; the
+# nets whose pins changed and the nets in the report lose their wires and are
+# routed again on the old routing. Writes ECO_OUT, which the flow's final stage fills, reports
 # and streams. With nothing to repair the database is written unchanged.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -36,11 +37,33 @@ proc eco_report {label} {
   return [list $setup $hold]
 }
 
+# Signal nets that the detailed router left with a violation
+proc eco_drc_nets {report} {
+  set nets [dict create]
+  if {![file exists $report]} {
+    error "eco: router report $report is missing"
+  }
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set name [string map {\\ {}} $name]
+      if {$name in {VDD VSS}} continue
+      dict set nets $name 1
+    }
+  }
+  close $stream
+  return [dict keys $nets]
+}
+
 eco_extract
 lassign [eco_report "before"] setup hold
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+set drc_nets [eco_drc_nets $::env(ECO_DRC_REPORT)]
+puts "eco: [llength $drc_nets] signal nets with a router violation: [lrange $drc_nets 0 19]"
+set repair_timing [expr {$setup < $setup_margin || $hold < $hold_margin}]
+if {!$repair_timing && [llength $drc_nets] == 0} {
   puts "eco: nothing to repair"
   write_db $::env(ECO_OUT)
   exit
@@ -55,11 +78,13 @@ foreach inst [$block getInsts] {
 # Repair with the detailed routes in place
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
-if {$setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
+if {$repair_timing} {
+  repair_design -verbose
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize with only new and changed cells free
 set locked {}
@@ -89,6 +114,13 @@ foreach inst [$block getInsts] {
 }
 foreach name [array names before] {
   if {[$block findInst $name] eq "NULL"} { puts "eco: removed $name" }
+}
+foreach name $drc_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of the router report is not in the database"
+  }
+  dict set touched $name $net
 }
 set rerouted 0
 dict for {name net} $touched {

@@ -26,7 +26,11 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Reach the SRAMs
 # The upright macros' Metal4 supply pins run east to west under the vertical
-# TopMetal1 stripes, which reach them by stacked vias.
+# TopMetal1 stripes, which reach them by stacked vias. Signals cross the
+# macros on Metal5, where each stack leaves a pad: one cut a via keeps the pad
+# 1.26 um tall instead of the pin's 2.81 um, which left too few straight
+# Metal5 tracks over the macros in route-3 (runs/route-4.rst). The macros draw
+# little current, and each pin still has a via at every stripe.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} \
   -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1
