@@ -54,8 +54,12 @@ ci: model-test
 # Whole sign-off from a clean checkout
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final views checks
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full
+# The own checks all run, and a failing one fails the target after sign-off
+# has run too.
+signoff: final views
+	@status=0; $(MAKE) -k checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

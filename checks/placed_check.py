@@ -332,6 +332,18 @@ def check_layers():
         check.require(1 <= level <= 5, f"MIN_ROUTING_LAYER {minimum} is outside Metal1 to Metal5")
     check.say(f"routing layers {minimum} to {maximum}")
 
+    # The global router may see a layer above Metal5 only with no capacity on it
+    # (flow/scripts/fastroute.tcl), so that it plans no signal there.
+    top_level = block.getMaxRoutingLayer()
+    if check.require(top_level > 0, "the block has no routing layers set"):
+        for layer in tech.getLayers():
+            level = layer.getRoutingLevel()
+            if level > 5 and level <= top_level:
+                adjustment = layer.getLayerAdjustment()
+                check.require(adjustment >= 1.0,
+                              f"global routing may use {layer.getName()} (adjustment {adjustment:.2f}, not 1.0)")
+                check.say(f"global routing sees {layer.getName()} with adjustment {adjustment:.2f}")
+
     # Find the supply layers and anything on the chip's layers
     supply = {}
     chip_shapes = []

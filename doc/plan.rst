@@ -273,7 +273,8 @@ Floorplan
 The core is a 2:1 rectangle, long side west to east, sized at the floorplan for 54% utilization of cells and macros.
 The flow takes the area from synthesis: 919,289 um2 of macros, 5,605 flops counted at the scan flop's area, and 221,950 um2 of logic without the buffers that synthesis inserts, 1,497,179 um2 in all.
 At 54% that needs 2,772,554 um2, a core of 2,354.88 x 1,179.36 um, in a die of 2,375.04 x 1,202.04 um.
-The outline is fixed at RTL freeze; until then it follows the synthesized area.
+RTL freeze was declared at commit bd587c2, the last change to rtl/, and the outline is fixed with it: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around the core above.
+From here on an RTL change needs a reason from a report, a review or a failing test.
 
 Every macro stands upright, rotated a quarter turn so that its pin edge runs north to south.
 

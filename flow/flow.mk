@@ -35,6 +35,10 @@ ROUTE_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_1_grt.odb
   flow/scripts/route_layers.tcl
 ECO_SETUP_MARGIN = 0.03
 ECO_HOLD_MARGIN = 0.03
+# The detailed router stops with DRT-1010 (a non-orthogonal wire) on the nets
+# that the ECO edits next to SRAM and port pins (runs/eco-1.rst), so for now
+# the stage reports the extracted block and passes it on unchanged.
+ECO_APPLY = 0
 ECO_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc \
   flow/scripts/eco.tcl flow/scripts/route_layers.tcl $(FLOW_REPORTS)/5_route_drc.rpt
 FINAL_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
@@ -99,7 +103,7 @@ eco: route
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(TOOLS) \
 	  --run '$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUT=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_APPLY=$(ECO_APPLY) \
 	  ECO_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_route_drc.rpt && $(ORFS) do-5_route.sdc'
 
 final: eco
@@ -138,3 +142,9 @@ views: final
 	  && $(VIEWS_RUN) VIEWS_KIND=sdc SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=7_views_shift \
 	  && cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/occlusion_filler.gds \
 	  && cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/occlusion_filler.spef'
+
+# Picture of the routed block (runs/layout.png is a copy of it)
+.PHONY: layout-picture
+layout-picture: final
+	$(FLOW_PYTHON) flow/scripts/save_layout_picture.py $(FLOW_RESULTS)/6_final.gds \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp build/flow/layout.png 1200

@@ -100,11 +100,38 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      - route-3.rst
    * - route-3
-     - global route and repair
+     - global route and repair; detailed route stopped at iteration 10
      - +0.27
      - 0
-     - ≥ 0 (no violating endpoint)
+     - no violating endpoint
      - 0
-     -
+     - 853 (router)
      -
      - route-3.rst
+   * - route-4
+     - clock tree, global route, detailed route and fill (one-cut SRAM supply vias)
+     - +0.14 (global route)
+     - 0
+     - no violating endpoint (global route)
+     - 0
+     - 14 (router, after two antenna rounds)
+     -
+     - route-4.rst
+   * - eco-1
+     - ECO on the routed block (not applied)
+     - +0.254 (extracted)
+     - 0
+     - -0.242 (extracted)
+     -
+     -
+     -
+     - eco-1.rst
+   * - signoff-1
+     - whole sign-off run, stopped in DRC
+     - -0.151
+     - -0.229
+     - -0.183 (func), -1.331 (shift)
+     -
+     - 7 (router check) and 9,514 minimum-area markers from dropped patches
+     -
+     - signoff.rst

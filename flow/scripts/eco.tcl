@@ -26,9 +26,9 @@ proc eco_extract {} {
 }
 
 proc eco_report {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set tns [sta::total_negative_slack_cmd max]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set tns [sta::total_negative_slack -max]
   puts [format "eco: %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $setup $tns $hold]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -47,7 +47,6 @@ proc eco_drc_nets {report} {
   while {[gets $stream line] >= 0} {
     if {![regexp {^\s*srcs:} $line]} continue
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set name [string map {\\ {}} $name]
       if {$name in {VDD VSS}} continue
       dict set nets $name 1
     }
@@ -63,9 +62,19 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set drc_nets [eco_drc_nets $::env(ECO_DRC_REPORT)]
 puts "eco: [llength $drc_nets] signal nets with a router violation: [lrange $drc_nets 0 19]"
 set repair_timing [expr {$setup < $setup_margin || $hold < $hold_margin}]
-if {!$repair_timing && [llength $drc_nets] == 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "eco: $electrical slew, capacitance and fanout violations"
+# extract_parasitics drops the detailed router's patches from the wires, so
+# an unchanged block is passed on as the file it came from, not rewritten.
+if {!$repair_timing && $electrical == 0 && [llength $drc_nets] == 0} {
   puts "eco: nothing to repair"
-  write_db $::env(ECO_OUT)
+  file copy -force $::env(ECO_SOURCE) $::env(ECO_OUT)
+  exit
+}
+if {!$::env(ECO_APPLY)} {
+  puts "eco: ECO_APPLY is 0, so the block is reported and passed on unchanged"
+  file copy -force $::env(ECO_SOURCE) $::env(ECO_OUT)
   exit
 }
 
@@ -78,8 +87,10 @@ foreach inst [$block getInsts] {
 # Repair with the detailed routes in place
 remove_fillers
 global_route -start_incremental
-if {$repair_timing} {
+if {$repair_timing || $electrical > 0} {
   repair_design -verbose
+}
+if {$repair_timing} {
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
   }
@@ -113,14 +124,28 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name [array names before] {
-  if {[$block findInst $name] eq "NULL"} { puts "eco: removed $name" }
+  if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} { puts "eco: removed $name" }
 }
+# The report escapes every bracket; the database escapes those of the
+# hierarchy and not a bus's own index.
 foreach name $drc_nets {
-  set net [$block findNet $name]
+  set net "NULL"
+  foreach candidate [list $name [string map {\\ {}} $name] \
+                       [regsub {\\\[(\d+)\\\]$} $name {[\1]}]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} break
+  }
   if {$net eq "NULL"} {
     error "eco: net $name of the router report is not in the database"
   }
-  dict set touched $name $net
+  dict set touched [$net getName] $net
+}
+# The detailed router cannot read back some wires of the port nets once the
+# block has been edited (DRT-1010, a non-orthogonal segment from the port to
+# the core edge), so every port net is routed again as well.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
 }
 set rerouted 0
 dict for {name net} $touched {
