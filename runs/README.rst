@@ -135,3 +135,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 7 (router check) and 9,514 minimum-area markers from dropped patches
      -
      - signoff.rst
+   * - signoff-2
+     - whole sign-off run (make signoff), stopped in DRC
+     - -0.151
+     - -0.229
+     - -0.183 (func), -1.331 (shift)
+     - 0
+     - 6 Metal5 shorts (router check); DRC not finished
+     -
+     - signoff.rst

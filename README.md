@@ -11,8 +11,9 @@ The picture shows the routed block of run route-4 (runs/layout.png, rendered fro
 ## Status
 
 The block is **not signed off**.
-The flow builds the full-size block from RTL to GDS: scan, inferred clock gates, register cloning, clock trees, global route with no overflow, detailed route and fill, the hand-off views, and a whole `signoff run` in both modes at every corner (runs/signoff.rst).
-That run is not clean. The open items, each with its figure and cause, are in signoff/pending and below: a few setup and hold misses on SRAM inputs, hold misses in shift mode on the paths between the two clocks, slew limits, unbuffered scan ports, 6 Metal5 shorts and a spacing error left by the detailed router, and the stage balance at 72.3% against 75%.
+The flow builds the full-size block from RTL to GDS: scan, inferred clock gates, register cloning, clock trees, global route with no overflow, detailed route and fill, the hand-off views, and a whole `signoff run` in both modes at every corner (runs/signoff.rst), in which every check but DRC finished; DRC was still running when the session's time ran out.
+That run is not clean. The open items, each with its figure and cause, are in signoff/pending and below: a few setup and hold misses on SRAM inputs, hold misses in shift mode on the paths between the two clocks, slew limits, unbuffered scan ports, 6 Metal5 shorts left by the detailed router, which LVS sees too, and the stage balance at 72.3% against 75%.
+Equivalence, RTL comparison, crossings, gate simulation, coverage, mutants, placement, macros, grid, antennas and IR drop pass.
 The eco stage that is meant to repair them on the routed database stops in the detailed router (DRT-1010, runs/eco-1.rst) and is switched off (ECO_APPLY = 0) until that is solved.
 
 RTL freeze: the RTL is frozen at commit bd587c2, on which every run in runs/ was made; from here on an RTL change needs a reason from a report, a review or a failing test.
@@ -29,10 +30,13 @@ The outline is fixed with it: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) ar
 | Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | bench workload |
 | Cells | about 30,000 (ceiling 60,000) | 29,878 logic cells and 8,773 synthesis buffers | synth-1 |
 | Starting utilization | 54% | 54.3% of a 2,354.88 x 1,179.36 um core | placed-check |
-| Coverage | 90% of lines and branches | 99.84% and 98.39% | signoff-2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench record |
+| Coverage | 90% of lines and branches | 99.84% and 98.39% | bench record; the coverage check passes again in signoff-2 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench record; signoff-2 passes with the same three survivors |
 | Global route | no overflow | 0 | route-4 |
-| Detailed route | no violation | 6 Metal5 shorts and 1 Metal2 spacing violation | signoff-2 |
+| Detailed route | no violation | 6 Metal5 shorts, 5 of them on tie-cell nets to SRAM BIST and mask pins | signoff-2 |
+| DRC | clean | not judged: stopped unfinished | signoff-2 |
+| LVS | clean | 10 of 11 items pass; the 6 shorts join 4 groups of nets | signoff-2 |
+| Power | (reported) | 40.4 mW at the typical corner with the workload's activity | signoff-2 |
 
 ## Using the repository
 
@@ -75,7 +79,7 @@ Utilization, clock skew and insertion delay at the port registers are measured b
 - Timing (signoff/pending): setup misses by 0.151 ns on 3 paths from block_search into bank 1's A_MEN; hold misses on SRAM data inputs by up to 0.183 ns; in shift mode 70 functional paths between core_clk and ring_clk miss hold by up to 1.331 ns, because the flow's constraints never time their hold while shift mode treats the clocks as related.
 - Slew: 19 pins over at the slow corner (worst 3.887 ns against 2.507 on a net to two inferred clock gates that also carries an antenna diode); the clock-pin slew reaches 170 ps at 4 read registers of bank 3 at the typical corner (limit 150).
 - scan_in[7] and scan_out[0-7] meet logic with no buffer, because the chains are stitched after the flow buffers the ports.
-- The detailed router leaves 6 Metal5 shorts over the SRAMs and 1 Metal2 spacing violation after 20 iterations and two antenna rounds (runs/route-4.rst); the GDS therefore fails DRC and LVS.
+- The detailed router leaves 6 Metal5 shorts over the SRAMs after 20 iterations and two antenna rounds (runs/route-4.rst); 5 of them are on nets from tie cells to SRAM BIST and mask pins, which cross the macros on Metal5. LVS sees them as 4 groups of joined nets.
 - Stage balance: V5 is 72.3% of V1 on the routed block; V1's worst path runs from a clone of lane 15's fraction register to a register of lane 14.
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - Three mutants survive: two stop the row scan from leaving a state that then drives nothing different from idle, and one reloads a status count in a cycle where no verdict can arrive. Assertion runs of a scratch copy through all twelve cases support this; it is not proved.
