@@ -10,6 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_support import Check, guarded  # noqa: E402
 from odb_netlist import clock_source, is_macro, is_register, pin, plain, term_name, trace_back  # noqa: E402
 
+# Outline frozen with the RTL
+FROZEN_DIE = (0.0, 0.0, 2375.04, 1202.04)
+FROZEN_CORE = (10.08, 11.34, 2364.96, 1190.70)
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
 KEEPOUT_UM = 40.0
@@ -75,11 +78,16 @@ def check_core():
     row_height = microns(rows[0].getSite().getHeight()) if rows else 0.0
     check.say(f"core {width:.2f} x {height:.2f} um, ratio {width / height:.4f}, row height {row_height:.2f} um")
 
-    # Hold the outline to the settings
-    setting = os.environ.get('CORE_AREA', '').split()
-    if check.require(len(setting) == 4, "CORE_AREA is not set by the flow's settings"):
-        difference = max(abs(float(value) - actual) for value, actual in zip(setting, core))
-        check.require(difference < 0.01, f"core {core} differs from CORE_AREA {setting}")
+    # Hold the outline to the frozen one and to the settings
+    die = box_um(block.getDieArea())
+    check.say(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+    for name, actual, frozen in (('CORE_AREA', core, FROZEN_CORE), ('DIE_AREA', die, FROZEN_DIE)):
+        check.require(max(abs(value - fixed) for value, fixed in zip(actual, frozen)) < 0.01,
+                      f"{name.lower().replace('_area', '')} {actual} differs from the frozen outline {list(frozen)}")
+        setting = os.environ.get(name, '').split()
+        if check.require(len(setting) == 4, f"{name} is not set by the flow's settings"):
+            difference = max(abs(float(value) - value_now) for value, value_now in zip(setting, actual))
+            check.require(difference < 0.01, f"{name.lower()} {actual} differs from {name} {setting}")
 
     # Allow one row of rounding on the 2:1 shape
     # The flow rounds the width to whole sites and the height up to whole rows.

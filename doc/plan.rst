@@ -195,8 +195,9 @@ For each patch with fraction (fx, fy) the interpolated pel is
    q = ((4-f_x)(4-f_y)p_{00} + f_x(4-f_y)p_{01} + (4-f_x)f_y p_{10} + f_x f_y p_{11} + 8) \gg 4
 
 The lanes compute it in separable form.
-The horizontal pass h = (4-fx)p0 + fx p1 runs on each row as it is read, and the vertical pass (4-fy)h0 + fy h1 combines the held row with the new one.
-Expanding the vertical pass gives the four weights exactly, and the only rounding comes at the end, so the result equals the direct form bit for bit at about half the area.
+The horizontal pass h = (4-fx)p0 + fx p1 + 2 runs on each row as it is read, and the vertical pass ((4-fy)h0 + fy h1) >> 4 combines the held row with the new one.
+Expanding the vertical pass gives the four weights exactly, and the two vertical weights sum to 4, so the bias of 2 on each row becomes the rounding constant of 8.
+The only rounding comes at the end, so the result equals the direct form bit for bit at about half the area.
 Nine reads give eight interpolated rows.
 
 Each slot has eight lanes, one per pel column, and an adder tree that sums the eight absolute differences of a row and accumulates the block SAD over eight rows.
@@ -206,16 +207,22 @@ A candidate passes when its SAD is below THRESHOLD.
 Stage  Work                                                        Registers
 =====  ==========================================================  =================
 read   Buffer address at the macro, read data into registers       ``rd_``
-V1     Horizontal interpolation of both frames                     ``v1_``
-V2     Vertical interpolation and rounding                         ``v2_``
+V1     Horizontal interpolation of both frames, rounding bias      ``v1_``
+V2     Vertical interpolation                                      ``v2_``
 V3     Absolute difference and the first adder level               ``v3_``
-V4     Remaining adder levels, row sum less the best SAD so far    ``v4_``
+V4     Remaining adder levels, row sum                             ``v4_``
 V5     Accumulation, threshold and best-so-far compares, verdict   ``v5_``
 =====  ==========================================================  =================
 
 Each lane copies its slot's fractions into its own registers one cycle after the slot loads them, which keeps the slot-wide fan-out off the interpolation paths; the fractions hold for at least eighteen cycles, longer than a candidate spends in V1 and V2.
-Synthesis merges these equal registers into one per slot, so the flow clones them again after global placement: a register whose loads exceed 32 gets a copy for each lane that its loads feed and one for the shared logic, and each group is split further by location where it still exceeds 32.
-The split was set on synthesized delays (V1 to V5 between 85% and 100% of the slowest stage without wires); the stage-balance check measures it again on the routed block (see runs/).
+Synthesis would merge these equal registers into one per slot and share the weight logic between the slot's eight lanes, so the flow's synthesis script marks them to be kept and counts them (128, in build/flow/reports/.../synth_fraction_registers.txt).
+After global placement the flow clones any register whose loads exceed 32: it gets a copy for each lane that its loads feed and one for the shared logic, and each group is split further by location where it still exceeds 32.
+
+The split was first set on synthesized delays, and moved after RTL freeze because the stage-balance reports of route-6 and of the trial balance-1 showed it unbalanced on the placed and routed block (runs/route-6.rst).
+With the weights shared, V1 was the slowest stage (6.38 ns); with the weights per lane, V1 fell to 3.56 ns and V4's row sum less the best SAD, a five-operand sum, became the slowest at 5.37 ns.
+Two pieces of work moved: the compare against the best SAD went from V4 to V5, where it runs beside the threshold compare of the same form, and the rounding constant went from V2 to V1 as the bias of 2 on each row.
+The verdict registers are held between the two slots during global placement, because the verdict stage takes both slots' sums and, placed beside one slot, put about 1.2 mm of wire into the other slot's V4 paths.
+The stage-balance check measures the result on the routed block (runs/).
 
 The verify latency, from a candidate's last patch-buffer read to its registered verdict, is six cycles and fixed, against the limit of 10.
 

@@ -17,7 +17,6 @@ module sad_accumulator (
 
   logic [3:0][8:0] pair_sum;
   logic [10:0] row_sum;
-  logic [14:0] row_best_margin;
   // verilator lint_off UNUSEDSIGNAL
   logic [16:0] threshold_margin;
   logic [14:0] best_margin;
@@ -37,7 +36,6 @@ module sad_accumulator (
   logic        v4_first;
   logic        v4_last;
   logic [10:0] v4_row_sum;
-  logic [14:0] v4_best_margin;
   logic [13:0] v5_sad;
 
   // Follow the read rows through the lanes
@@ -87,19 +85,13 @@ module sad_accumulator (
   end
 
   // Sum the row
-  // The row total less the best SAD is formed here as well, to shorten the
-  // best compare of the next stage. best_sad is already stable here because
-  // verdicts are at least nine cycles apart.
   assign row_sum = {2'b00, v3_pair_sum[0]} + {2'b00, v3_pair_sum[1]} + {2'b00, v3_pair_sum[2]} + {2'b00, v3_pair_sum[3]};
-  assign row_best_margin = {6'd0, v3_pair_sum[0]} + {6'd0, v3_pair_sum[1]} + {6'd0, v3_pair_sum[2]} + {6'd0, v3_pair_sum[3]} - {1'b0, best_sad};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v4_row_sum <= '0;
-      v4_best_margin <= '0;
     end else begin
       v4_row_sum <= row_sum;
-      v4_best_margin <= row_best_margin;
     end
   end
 
@@ -117,8 +109,10 @@ module sad_accumulator (
   end
 
   // Compare the block total
+  // best_sad changes only on a verdict of the other slot, which is at least
+  // nine cycles away from this slot's last row, so it is stable here.
   assign threshold_margin = {3'b000, v5_sad} + {6'd0, v4_row_sum} - {1'b0, row_threshold};
-  assign best_margin = {1'b0, v5_sad} + v4_best_margin;
+  assign best_margin = {1'b0, v5_sad} + {4'd0, v4_row_sum} - {1'b0, best_sad};
 
   assign below_threshold = threshold_margin[16];
   assign below_best = best_margin[14];

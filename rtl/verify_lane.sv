@@ -37,6 +37,8 @@ module verify_lane (
   end
 
   // Weigh each row horizontally
+  // Each weighted row carries a bias of 2, which the four vertical weights
+  // turn into the rounding constant of 8, so the column blend adds no constant.
   assign horizontal_a = blend_row(pels_a[7:0], pels_a[15:8], rd_frac[1:0]);
   assign horizontal_b = blend_row(pels_b[7:0], pels_b[15:8], rd_frac[5:4]);
 
@@ -77,7 +79,7 @@ module verify_lane (
   assign delta = {1'b0, v2_pel_a} - {1'b0, v2_pel_b};
   assign difference = delta[8] ? v2_pel_b - v2_pel_a : delta[7:0];
 
-  // (4 - f) * left + f * right, as at most three shifted terms
+  // (4 - f) * left + f * right + 2, as at most three shifted terms
   function automatic logic [9:0] blend_row(input logic [7:0] left, input logic [7:0] right, input logic [1:0] f);
     logic [9:0] term0;
     logic [9:0] term1;
@@ -104,10 +106,10 @@ module verify_lane (
         term2 = {2'b00, right};
       end
     endcase
-    return term0 + term1 + term2;
+    return term0 + term1 + term2 + 10'd2;
   endfunction
 
-  // ((4 - f) * upper + f * lower + 8) >> 4
+  // ((4 - f) * upper + f * lower) >> 4, both rows biased by 2
   function automatic logic [7:0] blend_column(input logic [9:0] upper, input logic [9:0] lower, input logic [1:0] f);
     logic [11:0] term0;
     logic [11:0] term1;
@@ -137,7 +139,7 @@ module verify_lane (
         term2 = {2'b00, lower};
       end
     endcase
-    sum = term0 + term1 + term2 + 12'd8;
+    sum = term0 + term1 + term2;
     return sum[11:4];
   endfunction
 

@@ -207,3 +207,21 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      -
      - route-6.rst
+   * - balance-2
+     - trial to the clock tree: verify split moved in the RTL, fixed outline; balance 76.2%
+     -
+     -
+     -
+     -
+     -
+     -
+     - balance-2.rst
+   * - balance-3
+     - trial to the clock tree: as balance-2 with the verdict registers held between the slots; balance 79.0%
+     -
+     -
+     -
+     -
+     -
+     -
+     - balance-2.rst

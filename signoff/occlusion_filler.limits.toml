@@ -98,3 +98,8 @@ max = 9.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 72.0
+
+# Outline fixed at RTL freeze: 2,375.04 x 1,202.04 um die from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2854894

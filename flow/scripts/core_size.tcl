@@ -1,8 +1,5 @@
-# Core outline from the synthesized area
+# Utilization of the core outline
 
-set utilization 0.54
-set margin_x 10.08
-set margin_y 11.34
 read_db $::env(RESULTS_DIR)/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,22 +36,13 @@ foreach inst [$block getInsts] {
 }
 set placed_area [expr {[dict get $areas macro] + [dict get $areas flop] + [dict get $areas logic]}]
 
-# Size a 2:1 core for the target utilization on the site and row grid
-set site_width 0.48
-set row_height 3.78
-set core_area [expr {$placed_area / $utilization}]
-set width [expr {ceil(sqrt(2.0 * $core_area) / $site_width) * $site_width}]
-set height [expr {ceil($width / 2.0 / $row_height) * $row_height}]
-set core [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
-set die [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
-set core [lmap value $core {format %.2f $value}]
-set die [lmap value $die {format %.2f $value}]
-
-# Write the outline and its derivation
-set out [open $::env(RESULTS_DIR)/core_area.mk w]
-puts $out "export CORE_AREA = $core"
-puts $out "export DIE_AREA = $die"
-close $out
+# Measure the fixed outline
+# The outline was frozen with the RTL, where this count at 54% gave it.
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set width [expr {$core_right - $core_left}]
+set height [expr {$core_top - $core_bottom}]
+set core_area [expr {$width * $height}]
+set utilization [expr {$placed_area / $core_area}]
 
 set report [open $::env(REPORTS_DIR)/core_size.txt w]
 puts $report [format "%-28s %8s %12s" part cells area_um2]
@@ -62,9 +50,11 @@ foreach kind {macro flop logic buffer} {
   puts $report [format "%-28s %8d %12.0f" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
 puts $report [format "%-28s %8s %12.0f" "placed (buffers apart)" "" $placed_area]
-puts $report [format "%-28s %8s %12.0f" "core at [expr {round($utilization * 100)}]% utilization" "" $core_area]
+puts $report [format "%-28s %8s %12.0f" "core" "" $core_area]
 puts $report [format "%-28s %8s %12s" "core width x height (um)" "" [format "%.2f x %.2f" $width $height]]
-puts $report "CORE_AREA $core"
-puts $report "DIE_AREA $die"
+puts $report [format "%-28s %8s %11.2f%%" "utilization" "" [expr {100.0 * $utilization}]]
+puts $report "CORE_AREA $::env(CORE_AREA)"
+puts $report "DIE_AREA $::env(DIE_AREA)"
 close $report
-puts "core_size: core [format "%.2f x %.2f" $width $height] um from [format %.0f $placed_area] um2 placed area"
+puts [format "core_size: %.0f um2 placed area fills %.2f%% of the %.2f x %.2f um core" \
+  $placed_area [expr {100.0 * $utilization}] $width $height]

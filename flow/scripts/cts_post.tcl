@@ -55,6 +55,8 @@ foreach net [$block getNets] {
 puts "cts_post: $leaf_buffers leaf buffers for far registers on trunk nets"
 global_connect
 
+source $::env(FLOW_SCRIPTS)/port_diodes.tcl
+
 # Read the constraints again so that the port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(OCF_SDC_FILE)

@@ -1,5 +1,12 @@
 # After global placement
 
+# Free the verdict registers, fixed for global placement only
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "u_verdict_stage.*" [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Move the macro pins' tie cells to the pin edges
 source $::env(FLOW_SCRIPTS)/place_ties.tcl
 

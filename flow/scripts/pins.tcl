@@ -20,40 +20,39 @@ proc bus_bits {name width} {
   return $bits
 }
 
-# Spread pins evenly over a span of one edge, in the order given
-# West and east pins are on Metal3, north and south pins on Metal2, each on a
-# routing track of its layer.
+# Place pins in the order given on a fixed pitch, centred in a span of one edge
+# West and east pins are on Metal3, north and south pins on Metal2. The pitch
+# is the widest whole number of routing tracks that fits, so every pin sits on
+# a track, and the first pin of the list is at the west or south end.
 proc place_edge {die edge pins from to} {
   lassign $die die_left die_bottom die_right die_top
-  set pitch [expr {($to - $from) / [llength $pins]}]
+  if {$edge in {west east}} {
+    set track 0.42
+    set layer Metal3
+    set size {0.8 0.2}
+  } else {
+    set track 0.48
+    set layer Metal2
+    set size {0.2 0.8}
+  }
+  set count [llength $pins]
+  set tracks [expr {int(floor(($to - $from) / $count / $track + 1e-6))}]
+  set pitch [expr {$tracks * $track}]
+  set first [expr {round(($from + ($to - $from - ($count - 1) * $pitch) / 2.0) / $track)}]
   set index 0
   foreach pin $pins {
-    set position [expr {$from + ($index + 0.5) * $pitch}]
+    set position [format %.2f [expr {($first + $index * $tracks) * $track}]]
     switch $edge {
-      west {
-        set location [list $die_left [expr {round($position / 0.42) * 0.42}]]
-        set layer Metal3
-        set size {0.8 0.2}
-      }
-      east {
-        set location [list $die_right [expr {round($position / 0.42) * 0.42}]]
-        set layer Metal3
-        set size {0.8 0.2}
-      }
-      north {
-        set location [list [expr {round($position / 0.48) * 0.48}] $die_top]
-        set layer Metal2
-        set size {0.2 0.8}
-      }
-      south {
-        set location [list [expr {round($position / 0.48) * 0.48}] $die_bottom]
-        set layer Metal2
-        set size {0.2 0.8}
-      }
+      west { set location [list $die_left $position] }
+      east { set location [list $die_right $position] }
+      north { set location [list $position $die_top] }
+      south { set location [list $position $die_bottom] }
     }
     place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
+  puts [format "pins: %-18s %-5s %s %3d pins from %.2f um at a %.2f um pitch" \
+    [lindex $pins 0] $edge $layer $count [expr {$first * $track}] $pitch]
 }
 
 set margin 20.0

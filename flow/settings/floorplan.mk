@@ -1,7 +1,10 @@
 # Floorplan settings
 
-# Core outline, written by flow/scripts/core_size.tcl from the synthesized area
--include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/core_area.mk
+# Outline, fixed at RTL freeze
+# A 2:1 core sized for 54% utilization on the frozen RTL, in whole sites and rows,
+# with margins of 21 sites and 3 rows to the die edge.
+export DIE_AREA = 0 0 2375.04 1202.04
+export CORE_AREA = 10.08 11.34 2364.96 1190.70
 
 # Remove the buffers from synthesis and let placement buffer by distance
 export REMOVE_ABC_BUFFERS = 1

@@ -3,6 +3,7 @@
 export PLACE_DENSITY = 0.60
 
 # Clone wide registers, then stitch the scan chains, from placed timing
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_verdict.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 
 # Legalize without the placement optimizer
