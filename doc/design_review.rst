@@ -32,12 +32,12 @@ Findings on the plan
      - After a core reset alone in mid-frame, the next row start is taken as row 0, so picture edges are wrong until the next reset.
      - high
      - A frame starts at the first row start after a gap of at least FRAME_GAP cycles, counted from reset release; rows pass through until then.
-     - core_reset
+     - core_reset (the reset is released while a row's entries are still offered and a ring write is in flight)
    * - R4
      - Configuration crossing by toggles: after an even number of writes a core reset leaves the core on defaults while ring reads return programmed values.
      - high
      - The whole set crosses under a four-phase handshake, resent continuously, whose ends both return to idle on either reset.
-     - ring_reset, core_reset
+     - ring_reset, core_reset (a ring write spans the core reset release and is read back)
    * - R5
      - Verify split V1 to V4 leaves the compare stage at 39% of the interpolation stage, against the 75% balance rule.
      - high
@@ -52,7 +52,7 @@ Findings on the plan
      - Core reset alone with 16 requests outstanding and a response half sent: stale rows arrive untagged and shift every later patch.
      - medium
      - The fetch unit resets with core_rst_n, drops queued requests and partial responses, and starts again at 18 credits; the block grants no credit burst.
-     - core_reset
+     - core_reset (no request or credit in the two cycles after the release)
    * - R8
      - A short row leaves stale columns; a long row's column 172 lands in the next slot.
      - medium
@@ -105,7 +105,7 @@ Cases from the second reading
      - A ring reset during the core's capture of the configuration changes the held data under the capture.
      - high
      - Each direction sends from a transfer register with no functional reset, loaded only while its handshake is idle.
-     - ring_reset
+     - ring_reset (one release falls inside a row's entries and patch traffic)
    * - S4
      - A row start that waits for ready, or a pulse missed while ready is low, breaks row tracking at a stalled row boundary.
      - high
@@ -115,7 +115,7 @@ Cases from the second reading
      - A ring reset released in mid-frame turns another node's payload byte into a header.
      - medium
      - A frame is an unbroken run of valid bytes; after reset the node takes no frame until it has seen an idle cycle.
-     - ring_reset
+     - ring_reset (a 24-byte frame whose payload is all 0x21 spans the release; a node without the rule answers it as a read and the run fails; a write that starts in the first ring cycle after a release is ignored)
 
 Findings while writing the specification
 ----------------------------------------

@@ -19,6 +19,7 @@ package case_data;
   localparam int KIND_RING_FRAME = 'h07;
   localparam int KIND_FETCH_LATENCY = 'h08;
   localparam int KIND_FETCH_STALL = 'h09;
+  localparam int KIND_RING_LONG = 'h0A;
   localparam int KIND_END = 'h0F;
 
   localparam int FRAME_WIDTH = 1366;

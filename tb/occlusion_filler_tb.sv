@@ -7,6 +7,7 @@ module occlusion_filler_tb;
   import case_data::*;
 
   localparam int RESET_CYCLES = 20;
+  localparam int RELEASE_CYCLES = 2;
   localparam int ROW_ENTRIES = 171;
   localparam int OUTPUT_FIRST = 8;
   localparam int OUTPUT_LAST = 178;
@@ -110,6 +111,7 @@ module occlusion_filler_tb;
   int core_reset_end = 0;
   int ring_reset_end = 0;
   int core_release = 0;
+  bit release_entry = 1'b0;
   int core_resets = 0;
   int row_starts = 0;
   int rows_since_reset = 0;
@@ -393,9 +395,36 @@ module occlusion_filler_tb;
       if (patch_req_valid) mismatch("core_reset", $sformatf("cycle %0d patch_req_valid: high during core reset", cycle));
       if (patch_rsp_credit) mismatch("core_reset", $sformatf("cycle %0d patch_rsp_credit: high during core reset", cycle));
     end
-    if (core_rst_n && cycle < core_release + 2 && vec_in_ready)
-      mismatch("core_reset", $sformatf("cycle %0d vec_in_ready: high %0d cycles after core reset release", cycle,
-                                       cycle - core_release));
+
+    // Check the two cycles in which the logic is still held after the release
+    if (core_rst_n && cycle < core_release + RELEASE_CYCLES) begin
+      if (vec_in_ready)
+        mismatch("core_reset", $sformatf("cycle %0d vec_in_ready: high %0d cycles after core reset release", cycle,
+                                         cycle - core_release));
+      if (patch_req_valid)
+        mismatch("core_reset", $sformatf("cycle %0d patch_req_valid: high %0d cycles after core reset release", cycle,
+                                         cycle - core_release));
+      if (patch_rsp_credit)
+        mismatch("core_reset", $sformatf("cycle %0d patch_rsp_credit: high %0d cycles after core reset release", cycle,
+                                         cycle - core_release));
+    end
+
+    // Report the first cycle after the release and the first entry taken after it
+    if (core_resets > 0 && cycle == core_release) begin
+      release_entry = vec_in_valid;
+      $display("cycle %0d: first cycle after core reset release: vec_in_valid %0d, patch_req_ready %0d, patch_rsp_valid %0d",
+               cycle, vec_in_valid, patch_req_ready, patch_rsp_valid);
+    end
+    if (release_entry && vec_in_valid && vec_in_ready) begin
+      release_entry = 1'b0;
+      $display("cycle %0d: first entry after core reset release taken %0d cycles after the release", cycle,
+               cycle - core_release);
+    end
+
+    // Show the core ports in the first cycle after a ring reset release
+    if (ring_reset_end > 0 && cycle == ring_reset_end)
+      $display("cycle %0d: first core cycle after ring reset release: vec_in valid %0d ready %0d, patch_req valid %0d ready %0d, patch_rsp_valid %0d, patch_rsp_credit %0d",
+               cycle, vec_in_valid, vec_in_ready, patch_req_valid, patch_req_ready, patch_rsp_valid, patch_rsp_credit);
 
     if (settled) check_output();
 

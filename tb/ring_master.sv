@@ -33,6 +33,8 @@ module ring_master (
   int frame_register = 0;
   logic [31:0] frame_value = '0;
   logic [7:0] frame_bytes [6];
+  logic [7:0] frame_fill = '0;
+  int frame_length = 6;
   int frame_position = 0;
   logic [31:0] read_data = '0;
 
@@ -46,6 +48,7 @@ module ring_master (
   int release_edge = 0;
   realtime rise_time = -1.0;
   bit keep_frame = 1'b0;
+  bit first_cycle = 1'b0;
   bit armed = 1'b0;
   bit last_valid = 1'b0;
   int frames_sent = 0;
@@ -101,12 +104,15 @@ module ring_master (
   task automatic take_events(int now);
     while (event_index < event_count && event_cycle(event_index) <= now) begin
       case (event_kind(event_index))
-        KIND_RING_WRITE, KIND_RING_READ, KIND_RING_READ_MAX, KIND_RING_FRAME: begin
+        KIND_RING_WRITE, KIND_RING_READ, KIND_RING_READ_MAX, KIND_RING_FRAME, KIND_RING_LONG: begin
           command_kind.push_back(event_kind(event_index));
           command_register.push_back(event_arg(event_index));
           command_value.push_back(event_value(event_index));
         end
-        KIND_RING_RESET: keep_frame = event_value(event_index)[0];
+        KIND_RING_RESET: begin
+          keep_frame = event_value(event_index)[0];
+          first_cycle = event_value(event_index)[1];
+        end
         default: ;
       endcase
       event_index++;
@@ -123,7 +129,14 @@ module ring_master (
     frame_register = command_register.pop_front();
     frame_value = command_value.pop_front();
     frame_bytes[0] = NODE;
-    if (frame_kind == KIND_RING_FRAME) begin
+    frame_length = 6;
+    if (frame_kind == KIND_RING_LONG) begin
+      frame_bytes[0] = frame_value[31:24];
+      frame_bytes[1] = frame_value[23:16];
+      for (int i = 2; i < 6; i++) frame_bytes[i] = frame_value[7:0];
+      frame_fill = frame_value[7:0];
+      frame_length = frame_register;
+    end else if (frame_kind == KIND_RING_FRAME) begin
       frame_bytes[0] = 8'(frame_register >> 8);
       frame_bytes[1] = 8'(frame_register);
       for (int i = 0; i < 4; i++) frame_bytes[2 + i] = frame_value[8 * i +: 8];
@@ -158,6 +171,9 @@ module ring_master (
       armed = 1'b1;
       if (keep_frame)
         $display("ring cycle %0d: ring reset, frames go on across the release", ring_cycle);
+      if (first_cycle)
+        $display("ring cycle %0d: ring reset, the next frame starts in the first ring cycle after the release",
+                 ring_cycle);
       if (frame_active && !keep_frame) begin
         frame_active = 1'b0;
         $display("ring cycle %0d: ring reset drops the frame to register %0d at byte %0d",
@@ -176,8 +192,14 @@ module ring_master (
 
     // The node leaves reset two cycles after the pin, then needs one idle cycle.
     if (!frame_active && !last_valid && command_kind.size() > 0 && (!in_reset || keep_frame)
-        && (keep_frame || ring_cycle >= release_cycle + 3))
+        && (keep_frame || first_cycle || ring_cycle >= release_cycle + 3)) begin
+      if (first_cycle)
+        $display("ring cycle %0d: frame to node 0x%02h starts %0d ring cycles after the ring reset release",
+                 ring_cycle, command_kind[0] == KIND_RING_FRAME ? 8'(command_register[0] >> 8) : NODE,
+                 ring_cycle - release_cycle);
+      first_cycle = 1'b0;
       start_frame();
+    end
 
     if (frame_active && (!in_reset || keep_frame)) begin
 
@@ -189,11 +211,11 @@ module ring_master (
                                           ring_cycle, frame_register));
       end
       ring_in_valid = 1'b1;
-      ring_in_data = frame_bytes[frame_position];
+      ring_in_data = frame_position < 6 ? frame_bytes[frame_position] : frame_fill;
       if (is_read(frame_kind) && frame_position >= 2 && !frame_broken)
         history_read[slot] = frame_position - 2;
       frame_position++;
-      if (frame_position == 6) frame_active = 1'b0;
+      if (frame_position == frame_length) frame_active = 1'b0;
     end
     if (!in_reset && !frame_active && ring_cycle >= release_cycle + 3) keep_frame = 1'b0;
 
