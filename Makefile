@@ -61,6 +61,7 @@ signoff: final views
 	$(MAKE) -k checks > build/checks/checks.log 2>&1 & checks=$$!; \
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	wait $$checks || status=1; cat build/checks/checks.log; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:

@@ -19,7 +19,7 @@ define check_run
 	elif [ $$status -ne 0 ]; then echo "$(1): FAIL (exit status $$status)"; exit 1; fi
 endef
 
-.PHONY: four-state scan-shift latency balance fanout
+.PHONY: four-state scan-shift latency balance fanout abstract handoff mutant-proofs
 
 # Hold the placed block and the flow's settings to the floorplan and scan targets
 placed-check:
@@ -50,9 +50,36 @@ fanout:
 	$(call check_run,fanout,600,$(CHECKS_ORFS) RUN_SCRIPT=$(CURDIR)/checks/fanout.py \
 	  RUN_LOG_NAME_STEM=fanout)
 
+# Hold the LEF abstract and the Liberty views to the pin map of the integration notes
+ABSTRACT_LEF ?= $(VIEWS_DIR)/occlusion_filler.lef
+ABSTRACT_LIBERTY ?= $(foreach corner,slow typ fast,$(VIEWS_DIR)/occlusion_filler_$(corner).lib)
+ABSTRACT_TECH_LEF ?= $(if $(PLATFORM_DIR),$(PLATFORM_DIR)/lef/sg13g2_tech.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef)
+abstract:
+	$(call check_run,abstract,120,$(CHECKS_PYTHON) checks/abstract_check.py --notes doc/integration.rst \
+	  --lef $(ABSTRACT_LEF) --tech-lef $(ABSTRACT_TECH_LEF) --liberty $(ABSTRACT_LIBERTY))
+
+# Copy the latency, balance and fanout logs beside the hand-off views
+# A log older than the routed database comes from an earlier stage and is refused.
+HANDOFF_LOGS = $(CHECKS_WORK)/latency/stages.log:latency_stages.log $(CHECKS_WORK)/latency/bench.log:latency_bench.log \
+  $(CHECKS_WORK)/logs/balance.log:balance.log $(CHECKS_WORK)/logs/fanout.log:fanout.log
+handoff:
+	@mkdir -p $(VIEWS_DIR)/reports
+	@for pair in $(HANDOFF_LOGS); do \
+	  log=$${pair%%:*}; name=$${pair##*:}; \
+	  if [ ! -f $$log ]; then echo "handoff: FAIL no $$log, run make checks first"; exit 1; fi; \
+	  if [ ! $$log -nt $(FLOW_RESULTS)/6_final.odb ]; then echo "handoff: FAIL $$log is older than 6_final.odb"; exit 1; fi; \
+	  cp $$log $(VIEWS_DIR)/reports/$$name && echo "handoff: copied $$log to reports/$$name"; \
+	done
+
+# Prove the surviving mutants equivalent to the RTL, beside controls that must differ
+# Each proof has 600 s, and an undecided one fails the target.
+mutant-proofs:
+	$(call check_run,mutant-proofs,3600,$(CHECKS_PYTHON) checks/mutant_equivalence/prove.py \
+	  --work $(CHECKS_WORK)/mutant_proofs --timeout 600)
+
 # Everything that needs the routed block, and the four-state run
 # Each check also runs on an earlier stage while you work, so this target
 # insists on the final database.
-checks: four-state scan-shift latency balance fanout
+checks: four-state scan-shift latency balance fanout abstract
 	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "checks: FAIL no routed database, the checks ran on an earlier stage"; exit 1; }
 	@echo "checks: PASS"

@@ -51,8 +51,11 @@ You need the installed `signoff` command (version 1.6d), OpenROAD-flow-scripts i
 | --- | --- |
 | `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final` | One flow stage each; a stage reruns only when the content of its inputs changes |
-| `make views` | From the routed block, into build/views/: GDS, LEF abstract, Liberty for the slow, typical and fast corners (a session each), final netlist, SPEF, and an SDC for each mode |
-| `make checks` | The project's own checks on the routed block: four-state RTL run, scan shift through every chain, verify latency, stage balance, fan-out |
+| `make views` | From the routed block, into build/views/: GDS, LEF abstract, Liberty for the slow, typical and fast corners (a session each), final netlist, SPEF, an SDC for each mode, and setup, hold and clock reports for each mode and corner in build/views/reports/ (a session each) |
+| `make abstract` | Holds the LEF abstract and the Liberty views in build/views/ to the pin map of the integration notes (doc/integration.rst); part of `make checks` |
+| `make handoff` | Copies the latency, balance and fan-out logs of `make checks` into build/views/reports/ |
+| `make clock-gates` | Counts the registers behind a clock gate in each unit of the synthesized netlist |
+| `make checks` | The project's own checks on the routed block: four-state RTL run, scan shift through every chain, verify latency, stage balance, fan-out, and the abstract check |
 | `make signoff` | Every stage from a clean checkout to GDS, the views, and the whole `signoff run` with the own checks running beside it (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make layout-picture` | Renders the routed GDS to build/flow/layout.png (runs/layout.png is a copy) |
 | `make cases` | Regenerates the bench cases in tests/cases/ from the reference model |
@@ -75,7 +78,7 @@ Utilization, clock skew and insertion delay at the port registers are measured b
 | flow/ | Flow settings by stage and the project's hook scripts |
 | checks/ | The project's own checks |
 | signoff/ | Sign-off configuration, locked limits and the open items |
-| doc/ | Specification (plan.rst), interface, design review |
+| doc/ | Specification (plan.rst), interface, integration notes (integration.rst), design review |
 | runs/ | Table of runs, records and report excerpts |
 
 ## Open items
