@@ -25,11 +25,11 @@ FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/settings/floorplan.mk $(FLOW_RESULTS)/1_s
   flow/scripts/floorplan_geometry.tcl flow/scripts/macro_place.tcl flow/scripts/read_registers.tcl \
   flow/scripts/pdn.tcl flow/scripts/cut_rows.tcl
 GPLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/2_floorplan.odb \
-  $(FLOW_RESULTS)/2_floorplan.sdc flow/scripts/global_place_post.tcl flow/scripts/place_ties.tcl flow/scripts/clone_registers.tcl \
+  $(FLOW_RESULTS)/2_floorplan.sdc flow/scripts/place_verdict.tcl flow/scripts/global_place_post.tcl flow/scripts/place_ties.tcl flow/scripts/clone_registers.tcl \
   flow/scripts/scan_stitch.tcl
 PLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/3_3_place_gp.odb
 CTS_INPUTS = $(FLOW_COMMON) flow/settings/cts.mk $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
-  flow/scripts/cts_post.tcl
+  flow/scripts/cts_post.tcl flow/scripts/port_diodes.tcl
 GRT_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
 ROUTE_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
   flow/scripts/route_layers.tcl
@@ -37,12 +37,14 @@ ECO_SETUP_MARGIN = 0.03
 # The repair times its new nets without wires, and on route-4 fast-corner hold
 # fell from +0.031 ns after repair to -0.047 ns once they were routed.
 ECO_HOLD_MARGIN = 0.05
-ECO_APPLY = 1
+# route-4 needed two rounds, and the third takes what the second one's routing breaks
+ECO_ROUNDS = 3
 ECO_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc \
-  flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/route_layers.tcl $(FLOW_REPORTS)/5_route_drc.rpt
+  flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_rounds.py flow/scripts/route_layers.tcl \
+  $(FLOW_REPORTS)/5_route_drc.rpt
 FINAL_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 
-.PHONY: synth synth-count floorplan gplace place cts grt route eco final flow-ci flow-report
+.PHONY: synth synth-count clock-gates floorplan gplace place cts grt route eco final flow-ci flow-report
 
 # Synthesize the flat block
 synth:
@@ -60,7 +62,14 @@ synth-count: synth
 	  --run '$(ORFS) run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/flow/scripts/synth_count.tcl" \
 	  && $(FLOW_PYTHON) flow/scripts/unit_cells.py $(FLOW_REPORTS)/unit_stat.json $(FLOW_REPORTS)/unit_cells.txt'
 
-# Size the core, then floorplan, scan flops, pins, macros and grid
+# Report the clock-gating share of each unit
+clock-gates: synth
+	@$(STAGE) clock-gates --stamp $(FLOW_STAMPS)/clock_gates.json \
+	  --inputs $(FLOW_RESULTS)/1_2_yosys.v flow/scripts/clock_gates.py \
+	  --outputs $(FLOW_REPORTS)/clock_gates.txt \
+	  --run '$(FLOW_PYTHON) flow/scripts/clock_gates.py $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_REPORTS)/clock_gates.txt'
+
+# Measure the utilization, then floorplan, scan flops, pins, macros and grid
 floorplan: synth
 	@$(STAGE) floorplan --stamp $(FLOW_STAMPS)/floorplan.json --inputs $(FLOORPLAN_INPUTS) \
 	  --outputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(TOOLS) \
@@ -96,22 +105,19 @@ route: grt
 	  --outputs $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc $(TOOLS) \
 	  --run '$(ORFS) do-5_2_route do-5_3_fillcell'
 
-# Repair what the extracted routed block still fails, by a scripted ECO
-# Extraction rewrites the wires it reads, so it runs in sessions of its own:
-# one for the routed block, the ECO round on its SPEF, and one that reports the result.
+# Repair what the extracted routed block still fails, by scripted ECO rounds
+# Extraction rewrites the wires it reads, so it runs in sessions of its own.
+# Each block is extracted and, while it fails, repaired by a round on its SPEF,
+# up to ECO_ROUNDS rounds; 5_route.odb is written only once a block is clean.
 ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
 ECO_ROUND = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_APPLY=$(ECO_APPLY)
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 eco: route
 	@$(STAGE) eco --stamp $(FLOW_STAMPS)/eco.json --inputs $(ECO_INPUTS) \
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(TOOLS) \
-	  --run '$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract \
-	  ECO_EXTRACT_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_3_fillcell.odb ECO_EXTRACT_SPEF=$(CURDIR)/$(FLOW_RESULTS)/5_4_eco \
-	  && $(ECO_ROUND) RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_3_fillcell.odb \
-	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/5_4_eco ECO_OUT=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb \
-	  ECO_DRC_REPORT=$(CURDIR)/$(FLOW_REPORTS)/5_route_drc.rpt \
-	  && $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_check \
-	  ECO_EXTRACT_SOURCE=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb ECO_EXTRACT_SPEF=$(CURDIR)/$(FLOW_RESULTS)/5_5_eco \
+	  --run '$(FLOW_PYTHON) flow/scripts/eco_rounds.py --rounds $(ECO_ROUNDS) \
+	  --block $(FLOW_RESULTS)/5_3_fillcell.odb --router-report $(FLOW_REPORTS)/5_route_drc.rpt \
+	  --results $(FLOW_RESULTS) --reports $(FLOW_REPORTS) --extract "$(ECO_EXTRACT)" --round "$(ECO_ROUND)" \
 	  && $(ORFS) do-5_route.sdc'
 
 final: eco
@@ -133,21 +139,29 @@ flow-report: place
 	$(FLOW_PYTHON) flow/scripts/save_picture.py $(FLOW_REPORTS)/placed_shapes.txt $(FLOW_REPORTS)/placed.png
 
 # Hand-off views from the routed block: GDS, LEF abstract, Liberty for each
-# corner (a session each), final netlist, SPEF and an SDC for each mode
+# corner (a session each), final netlist, SPEF, an SDC for each mode, and
+# timing reports for each mode and corner (a session each)
 VIEWS_DIR := $(CURDIR)/build/views
 VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_reports.tcl VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_REPORTS = $(foreach mode,func shift,$(foreach corner,slow typ fast,reports/timing_$(mode)_$(corner).rpt)) \
+  $(foreach corner,slow typ fast,reports/clocks_$(corner).rpt)
 .PHONY: views
 views: final
 	@$(STAGE) views --stamp $(FLOW_STAMPS)/views.json \
 	  --inputs $(FLOW_COMMON) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
-	  $(FLOW_RESULTS)/6_final.spef flow/scripts/write_views.tcl \
+	  $(FLOW_RESULTS)/6_final.spef flow/scripts/write_views.tcl flow/scripts/handoff_reports.tcl \
 	  --outputs $(addprefix $(VIEWS_DIR)/occlusion_filler,.gds .lef .v .spef _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc) \
+	  $(addprefix $(VIEWS_DIR)/,$(VIEWS_REPORTS)) \
 	  $(TOOLS) --run 'rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
 	  && $(VIEWS_RUN) VIEWS_KIND=lib CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow \
 	  && $(VIEWS_RUN) VIEWS_KIND=lib CORNERS=typ RUN_LOG_NAME_STEM=7_views_typ \
 	  && $(VIEWS_RUN) VIEWS_KIND=lib CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast \
 	  && $(VIEWS_RUN) VIEWS_KIND=sdc SIGNOFF_MODE=func RUN_LOG_NAME_STEM=7_views_func \
 	  && $(VIEWS_RUN) VIEWS_KIND=sdc SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=7_views_shift \
+	  && for corner in slow typ fast; do for mode in func shift; do \
+	  $(VIEWS_REPORT) CORNERS=$$corner SIGNOFF_MODE=$$mode RUN_LOG_NAME_STEM=7_reports_$${mode}_$$corner || exit 1; \
+	  done; done \
 	  && cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/occlusion_filler.gds \
 	  && cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/occlusion_filler.spef'
 

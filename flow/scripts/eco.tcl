@@ -75,12 +75,6 @@ if {!$repair_setup && !$repair_hold && $electrical == 0 && [dict size $drc_nets]
   file copy -force $::env(ECO_DRC_REPORT) ${report_stem}_drc.rpt
   exit
 }
-if {!$::env(ECO_APPLY)} {
-  puts "eco: ECO_APPLY is 0, so the block is reported and passed on unchanged"
-  file copy -force $::env(ECO_SOURCE) $::env(ECO_OUT)
-  file copy -force $::env(ECO_DRC_REPORT) ${report_stem}_drc.rpt
-  exit
-}
 
 # Remember every instance's master and place
 array set before {}

@@ -58,11 +58,14 @@ file delete $stem.spef
 set ::clock_tree_built 1
 read_sdc $::env(OCF_SDC_FILE)
 set label [file rootname [file tail $::env(ECO_EXTRACT_SOURCE)]]
-puts [format "eco_extract: %s: setup WNS %.3f ns, TNS %.3f ns" $label \
-  [sta::worst_slack -max] [sta::total_negative_slack -max]]
+set setup [sta::worst_slack -max]
+set setup_total [sta::total_negative_slack -max]
+puts [format "eco_extract: %s: setup WNS %.3f ns, TNS %.3f ns" $label $setup $setup_total]
+set hold {}
 foreach corner $::env(CORNERS) {
-  puts [format "eco_extract: %s: hold WNS %.3f ns at the %s corner" $label \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] $corner]
+  set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+  puts [format "eco_extract: %s: hold WNS %.3f ns at the %s corner" $label $slack $corner]
+  lappend hold [format {"%s": %.6f} $corner $slack]
 }
 report_check_types -max_slew -max_capacitance -violators
 
@@ -70,11 +73,29 @@ report_check_types -max_slew -max_capacitance -violators
 # The fanout check of this OpenROAD build crashes when it visits both corners.
 sta::redirect_string_begin
 report_check_types -max_fanout -violators -scenes slow
-set fanout [sta::redirect_string_end]
-puts $fanout
+set fanout_report [sta::redirect_string_end]
+puts $fanout_report
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+set fanout [regexp -all {\(VIOLATED\)} $fanout_report]
 puts [format "eco_extract: %s: %d slew, %d capacitance and %d fanout violations" $label \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-  [regexp -all {\(VIOLATED\)} $fanout]]
+  $slew $capacitance $fanout]
+
+# Count the markers of the router report that came with this block
+set stream [open $::env(ECO_EXTRACT_DRC)]
+set router [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+puts "eco_extract: $label: $router router violations in [file tail $::env(ECO_EXTRACT_DRC)]"
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 10 -format end
+
+# Write the figures for eco_rounds.py
+# The file is written last, so a session that stops early leaves none.
+set figures [list \
+  [format {"block": "%s", "setup_wns_ns": %.6f, "setup_tns_ns": %.6f} $label $setup $setup_total] \
+  "\"hold_wns_ns\": \{[join $hold {, }]\}" \
+  [format {"slew": %d, "capacitance": %d, "fanout": %d, "router": %d} $slew $capacitance $fanout $router]]
+set stream [open $::env(ECO_EXTRACT_SUMMARY) w]
+puts $stream "\{[join $figures {, }]\}"
+close $stream
