@@ -77,7 +77,39 @@ set fanout_report [sta::redirect_string_end]
 puts $fanout_report
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
-set fanout [regexp -all {\(VIOLATED\)} $fanout_report]
+
+# Count fanout without the antenna diodes
+# Sign-off leaves diodes aside, and the antenna repair that follows
+# repair_design in a round can take a net of eight loads over the limit with
+# diodes alone.
+set fanout 0
+set violations [regexp -all {\(VIOLATED\)} $fanout_report]
+set parsed [regexp -all -inline -line {^(\S+)\s+(\d+)\s+\d+(?:\s+-?\d+)?\s+\(VIOLATED\)\s*$} $fanout_report]
+if {[llength $parsed] != 3 * $violations} {
+  error "eco_extract: [expr {[llength $parsed] / 3}] of $violations fanout violations parsed"
+}
+foreach {- name limit} $parsed {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [get_nets -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -of_objects [get_ports $name]]
+  } else {
+    error "eco_extract: fanout violation at $name, which is no single pin or port"
+  }
+  set loads 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {$loads > $limit} {
+    incr fanout
+  } else {
+    puts "eco_extract: $name drives $loads loads besides antenna diodes, within $limit"
+  }
+}
 puts [format "eco_extract: %s: %d slew, %d capacitance and %d fanout violations" $label \
   $slew $capacitance $fanout]
 
