@@ -105,15 +105,22 @@ foreach corner $::env(CORNERS) {
 }
 
 # Legalize with only new and changed cells free
+# A resized cell that was fixed (an SRAM's read register beside its pin) is
+# freed too, since a wider master can leave its row.
 set locked {}
+set freed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set unchanged [expr {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]}]
+  if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {!$unchanged && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr freed
   }
 }
+puts "eco: $freed resized fixed cells freed for legalization"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
