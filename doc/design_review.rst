@@ -41,8 +41,8 @@ Findings on the plan
    * - R5
      - Verify split V1 to V4 leaves the compare stage at 39% of the interpolation stage, against the 75% balance rule.
      - high
-     - Six cycles to the verdict in five stages split on measured delays.
-     - Stage-balance script on routed slow-corner timing
+     - Six cycles to the verdict in five stages split on measured delays; after the route-6 reports, the best-SAD compare moved from V4 to V5, the rounding constant from V2 to V1, each lane kept its own weights, and the verdict was held between the slots in placement.
+     - Stage-balance check on routed slow-corner timing; on route-7 it fails at 73.3% against 75%, with a hold buffer on V5's worst path (runs/route-7.rst), so the finding stays open
    * - R6
      - Two window banks side by side and lanes in the direct 2-D form do not fit the core or the lane channels.
      - high

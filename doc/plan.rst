@@ -222,7 +222,7 @@ The split was first set on synthesized delays, and moved after RTL freeze becaus
 With the weights shared, V1 was the slowest stage (6.38 ns); with the weights per lane, V1 fell to 3.56 ns and V4's row sum less the best SAD, a five-operand sum, became the slowest at 5.37 ns.
 Two pieces of work moved: the compare against the best SAD went from V4 to V5, where it runs beside the threshold compare of the same form, and the rounding constant went from V2 to V1 as the bias of 2 on each row.
 The verdict registers are held between the two slots during global placement, because the verdict stage takes both slots' sums and, placed beside one slot, put about 1.2 mm of wire into the other slot's V4 paths.
-The stage-balance check measures the result on the routed block (runs/).
+The stage-balance check measures the result on the routed block: on route-7 the lowest stage, V1, is 73.3% of V5 against 75%, because 0.77 ns of V5's worst path is a hold buffer that the repair after the clock tree put where it also delays the best-SAD compare (runs/route-7.rst).
 
 The verify latency, from a candidate's last patch-buffer read to its registered verdict, is six cycles and fixed, against the limit of 10.
 
@@ -278,14 +278,48 @@ The flow swaps the flops after the floorplan and stitches the chains by location
 Each scan_in and scan_out pin gets a buffer of its own when the chains are stitched, since the ports were buffered before the chains reached them.
 Clock gates use sg13g2_slgcp_1 with scan_en on the test enable; synthesis infers them from the registers' enables, and the RTL instantiates none.
 
+Synthesis gates the clock of each register group that shares an enable and has at least four registers, and smaller groups keep their enable multiplexers.
+The table counts the registers whose clock pin is driven through an sg13g2_slgcp_1 cell in the synthesized netlist of the rebuild from commit f110c77 (``make clock-gates``, build/flow/reports/.../clock_gates.txt).
+
+============================  ======  =========  =====  ======
+Unit                          Copies  Registers  Gated  Share
+============================  ======  =========  =====  ======
+verify_lane                       16      1,024      0    0.0%
+candidate_queue                    1        932    932  100.0%
+patch_buffer                       1        929    475   51.1%
+block_search                       1        802    452   56.4%
+row_control                        1        414    394   95.2%
+vector_window                      1        332    156   47.0%
+config_sync                        1        300    283   94.3%
+fill_decision                      1        257    164   63.8%
+patch_request                      1        201    197   98.0%
+vector_output                      1        196    152   77.6%
+sad_accumulator                    2        146     28   19.2%
+ring_node                          1        125     99   79.2%
+verdict_stage                      1         25     23   92.0%
+reset synchronizers                2          4      0    0.0%
+Total                                     5,687  3,355   59.0%
+============================  ======  =========  =====  ======
+
+The verify pipeline is loaded every cycle.
+verify_lane has no valid input, so none of its registers has an enable, and sad_accumulator gates only the block total v5_sad, which loads on v4_valid.
+A slot is read in nine of at least eighteen cycles, so a valid carried beside the rows could stop the clock of these 1,170 registers in about half of the cycles; that is not done.
+vector_window and patch_buffer load their SRAM read registers (128 and 256) every cycle, because the macro output arrives late in the cycle.
+A registered read strobe could gate them, since a gate adds no logic in front of the data pin.
+Their port registers for vec_in_data (32) and patch_rsp_data (144) are also loaded every cycle, although the handshake marks the cycles that count.
+block_search passes each bank read through four stages (305 registers) that carry their validity in a type field rather than an enable, and it loads its push register (33) every cycle on purpose, because the candidate decision arrives late and a gate enable would have to meet the same setup time.
+fill_decision loads its verdict register (62) every cycle and adds a possibly zero increment to its three row counters (27), so synthesis finds no enable there.
+The other ungated registers are state registers, flags and small counters whose enable groups stay under four registers, and the two reset synchronizers, which must run freely.
+These reasons come from reading the RTL; none of the enables suggested here was synthesized or simulated.
+
 Floorplan
 ---------
 
-The core is a 2:1 rectangle, long side west to east, sized at the floorplan for 54% utilization of cells and macros.
-The flow takes the area from synthesis: 919,289 um2 of macros, 5,605 flops counted at the scan flop's area, and 221,950 um2 of logic without the buffers that synthesis inserts, 1,497,179 um2 in all.
-At 54% that needs 2,772,554 um2, a core of 2,354.88 x 1,179.36 um, in a die of 2,375.04 x 1,202.04 um.
-RTL freeze was declared at commit bd587c2, the last change to rtl/, and the outline is fixed with it: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around the core above.
-From here on an RTL change needs a reason from a report, a review or a failing test.
+The core is a 2:1 rectangle, long side west to east, of 2,354.88 x 1,179.36 um in a die of 2,375.04 x 1,202.04 um (2,854,893 um2).
+It was sized for 54% utilization of cells and macros on the synthesized area of the RTL at freeze (commit bd587c2): 919,289 um2 of macros, 5,605 flops counted at the scan flop's area, and 221,950 um2 of logic without the buffers that synthesis inserts, 1,497,179 um2 in all, which at 54% needs 2,772,554 um2.
+The outline is fixed since then: the floorplan settings give the die and core as numbers, the placed-block check holds the floorplan to them, and sign-off's lock holds the die area to at most 2,854,894 um2.
+The flow still counts the synthesized area and reports the utilization that the fixed outline gives (build/flow/reports/.../core_size.txt): 53.86% on the rebuild from commit f110c77, with 5,687 flops and 215,436 um2 of logic.
+From freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 Every macro stands upright, rotated a quarter turn so that its pin edge runs north to south.
 
@@ -312,6 +346,8 @@ The register that takes each SRAM data output is fixed just outside the halo, le
 The tie cell of each tied SRAM input (BIST, masks, delay select) is placed the same way after global placement, so that no tie net crosses its macro.
 
 The pins are placed by interface: the vector input and ring input on the west edge, the filled output and ring output on the east edge, the patch request and response on the north edge above the lane channels, and the clocks, resets and scan ports on the south edge.
+Each group lies in the order of its list on a fixed pitch of whole routing tracks, bit 0 at the south or west end; the integration notes give every pin's place, and the abstract check holds the built LEF to them.
+Every input port has an sg13g2_antennanp diode beside its first cell, placed after the clock tree, because the abstract gives the chip no antenna values for the block's inputs.
 
 Power grid
 ----------

@@ -225,3 +225,21 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      -
      - balance-2.rst
+   * - route-7
+     - clean checkout to GDS by make signoff (f110c77 to 62023d7), the eco stage clean after one round; balance 73.3%
+     - +0.094 (extracted, flow mode, after the eco stage)
+     - 0
+     - +0.045 (extracted, fast)
+     - 0
+     - 0 after detailed route and after the eco stage
+     - 753,128
+     - route-7.rst
+   * - signoff-5
+     - whole sign-off run (make signoff) on route-7; SIGNOFF PASS, own stage-balance check fails
+     - +0.094
+     - 0
+     - +0.045
+     - 0
+     - 0 (DRC main rule set and router check)
+     - 753,128
+     - route-7.rst

@@ -2,7 +2,7 @@ Whole sign-off runs
 ===================
 
 Each run is `make signoff SIGNOFF_ARGS=--record`: every flow stage checked against its stamp, the hand-off views, the project's own checks, and `signoff run signoff/occlusion_filler.toml` with every check, in modes func and shift, at the slow, typical and fast corners.
-signoff-1 and signoff-2 ran on the routed block of route-4, signoff-3 and signoff-4 on that of route-6.
+signoff-1 and signoff-2 ran on the routed block of route-4, signoff-3 and signoff-4 on that of route-6, and signoff-5 on that of route-7.
 
 signoff-1 (stopped)
 -------------------
@@ -97,3 +97,21 @@ Cells                                          29,163 logic cells; 37,731 with s
 DRC ran the kit's main rules; the extra rule set was left out as the configuration says (runs/drc-r4.rst), and density was not checked.
 Compared with signoff-2, the fixes of route-5 and route-6 and the eco stage removed every failure that sign-off had listed: the Metal5 shorts (tie nets no longer cross the macros, and the eco stage rerouted the last four), the setup and hold misses at the SRAM inputs (flow margin at the SRAM clock pins, and the eco stage's repair on extracted parasitics), the shift-mode hold misses between the clocks (capture one clock at a time), the slew limits, the unbuffered scan ports and the clock-pin slew (leaf buffers for far registers).
 
+
+signoff-5
+---------
+
+Signoff-5 is the sign-off part of ``make signoff`` on route-7, the rebuild from a clean checkout; runs/route-7.rst records it with the flow, and runs/signoff.csv was written by it.
+It ended in SIGNOFF PASS with 29 checks passed, while the project's own stage-balance check failed at 73.3%.
+
+=============================================  ===================================
+Setup slack, func, slow / typical / fast       +0.094 / +2.529 / +3.005 ns
+Setup slack, shift, slow                       +2.907 ns
+Hold slack, slow / typical / fast (both modes) +0.162 / +0.097 / +0.045 ns
+Clock-pin slew at typical                      122.6 ps (limit 150)
+Clock insertion, core_clk, slow                2.67 ns; skew 0.743 ns; port-register skew 0.190 ns
+Static IR drop                                 0.19% (2.22 mV)
+Power, typical, workload activity              42.2 mW (33.3 internal, 8.9 switching, 0.014 leakage)
+DRC (main rule set), router check, LVS         0 markers, 0 violations, clean
+Cells                                          28,718 logic cells; 37,209 with synthesis buffers
+=============================================  ===================================
