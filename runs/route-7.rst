@@ -123,6 +123,8 @@ The hold repair after the clock tree put the buffer on the output of v4_row_sum[
 The buffer's delay therefore falls on V5's longest path as well.
 Without it V5's worst path would be about 4.62 ns, V3 (4.716 ns) would be the slowest stage, and V1 would stand at about 83.7%; this is read off the path, not run.
 A delay at the data pin of v5_sad alone would keep the hold repair off the compare; the flow has no such step yet.
+A scripted trial on a copy of the routed block tried to take the buffer out and put delay only where hold then needed it, but remove_buffers refused the delay cell (RSZ-0097, not a buffer), so nothing changed and the trial was stopped before its reroute finished.
+The same trial's timing, with the buffer still in place, read every hold path from v4_row_sum[1] at the fast corner at +0.222 ns or more, so the buffer may no longer be needed on the routed block; that was not shown, since the paths through the buffer and those beside it were not told apart.
 
 A trial with a 60% slew margin (repair to 1.0 ns at the slow corner, against 2.0 ns now), which would have sped up the weak drivers on long wires that several stage paths show, stopped in detailed placement of the place stage (DPL-0033): repair widened 14 read registers of SRAM bank 3, which are placed FIRM beside their pins, and they left their rows.
 It was not taken further.
