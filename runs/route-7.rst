@@ -126,6 +126,40 @@ A delay at the data pin of v5_sad alone would keep the hold repair off the compa
 A scripted trial on a copy of the routed block tried to take the buffer out and put delay only where hold then needed it, but remove_buffers refused the delay cell (RSZ-0097, not a buffer), so nothing changed and the trial was stopped before its reroute finished.
 The same trial's timing, with the buffer still in place, read every hold path from v4_row_sum[1] at the fast corner at +0.222 ns or more, so the buffer may no longer be needed on the routed block; that was not shown, since the paths through the buffer and those beside it were not told apart.
 
+A timing probe on a copy of route-7's routed block then took the delay cells out by editing the netlist in the database, with the eco stage's extracted SPEFs (capacitance scaled by 1.12 and 0.88) and the functional constraints loaded.
+Of the block's 1,341 delay cells, 56 are driven by verify registers.
+Each of them was taken out in turn and kept out when every hold path through its former loads still had at least 0.05 ns at both the fast and the slow corner; 31 of the 56 stayed out.
+The stage delays, measured as the balance check does on the same parasitics, were then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-7 as routed (ns)
+     - 31 delay cells out (ns)
+   * - V1
+     - 4.059
+     - 4.059
+   * - V2
+     - 4.123
+     - 4.123
+   * - V3
+     - 4.927
+     - 4.927
+   * - V4
+     - 4.352
+     - 4.352
+   * - V5
+     - 5.516
+     - 4.939
+   * - Lowest share
+     - 73.6%
+     - 82.2%
+
+Hold stayed at +0.045 ns (fast) and +0.162 ns (slow), and setup at +0.094 ns.
+The moved loads were timed on the parasitics of their new net without the wire to them, so the figures are optimistic until the block is rerouted and extracted, which was not done.
+The hold repair after the clock tree works on estimated parasitics, and on the routed block more than half of these cells are no longer needed; a step in the eco stage that takes out such cells, judged on the extraction at both corners, is the next fix for the stage balance.
+
 A trial with a 60% slew margin (repair to 1.0 ns at the slow corner, against 2.0 ns now), which would have sped up the weak drivers on long wires that several stage paths show, stopped in detailed placement of the place stage (DPL-0033): repair widened 14 read registers of SRAM bank 3, which are placed FIRM beside their pins, and they left their rows.
 It was not taken further.
 

@@ -90,7 +90,7 @@ Utilization, clock skew and insertion delay at the port registers are measured b
 
 ## Open items
 
-- Stage balance (signoff/pending): V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL now gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold buffer that hold repair put on the output of v4_row_sum[1], where it delays the best-SAD compare as well as the short accumulate path that needed it; without it V3 would be the slowest stage and V1 at about 83.7% (read off the path, not run). The flow has no step that moves such a buffer to the data pin that needs it, and a scripted trial to take it out stopped because remove_buffers refuses delay cells (RSZ-0097). A trial with a 60% slew margin stopped in placement, because repair widened SRAM read registers that are placed FIRM beside their pins.
+- Stage balance (signoff/pending): V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL now gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold buffer that hold repair put on the output of v4_row_sum[1], where it delays the best-SAD compare as well as the short accumulate path that needed it; without it V3 would be the slowest stage and V1 at about 83.7% (read off the path, not run). A timing probe on a copy of the routed block took out 31 of the 56 delay cells behind verify registers while keeping every hold path through them at 0.05 ns or more at both corners, and read the lowest share as 82.2% (73.6% before, on the same parasitics); the block was not rerouted, so that figure is an estimate (runs/route-7.rst). The flow has no such step yet. A trial with a 60% slew margin stopped in placement, because repair widened SRAM read registers that are placed FIRM beside their pins.
 - The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes about 40 minutes at 8 threads, so three rounds add two hours to a build.
 - The eco stage's repair times the nets it creates without wires, since estimating them would replace the extracted parasitics, so its figures are only known after the reporting extraction that ends the stage.
 - DRC leaves out the kit's extra rule set (see Status). Density was not checked.
