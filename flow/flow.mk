@@ -37,8 +37,10 @@ ECO_SETUP_MARGIN = 0.03
 # The repair times its new nets without wires, and on route-4 fast-corner hold
 # fell from +0.031 ns after repair to -0.047 ns once they were routed.
 ECO_HOLD_MARGIN = 0.05
-# route-4 needed two rounds, and the third takes what the second one's routing breaks
-ECO_ROUNDS = 3
+# route-4 needed two rounds, the third takes what the second one's routing
+# breaks, and the fourth what the reroute after the first round's delay-cell
+# recovery breaks
+ECO_ROUNDS = 4
 ECO_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc \
   flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_rounds.py flow/scripts/route_layers.tcl \
   $(FLOW_REPORTS)/5_route_drc.rpt
@@ -109,13 +111,15 @@ route: grt
 # Extraction rewrites the wires it reads, so it runs in sessions of its own.
 # Each block is extracted and, while it fails, repaired by a round on its SPEF,
 # up to ECO_ROUNDS rounds; 5_route.odb is written only once a block is clean.
+# The first round runs in any case and also takes out the delay cells that
+# hold repair no longer needs on the extracted block (eco.tcl).
 ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
 ECO_ROUND = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 eco: route
 	@$(STAGE) eco --stamp $(FLOW_STAMPS)/eco.json --inputs $(ECO_INPUTS) \
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(TOOLS) \
-	  --run '$(FLOW_PYTHON) flow/scripts/eco_rounds.py --rounds $(ECO_ROUNDS) \
+	  --run '$(FLOW_PYTHON) flow/scripts/eco_rounds.py --rounds $(ECO_ROUNDS) --recover \
 	  --block $(FLOW_RESULTS)/5_3_fillcell.odb --router-report $(FLOW_REPORTS)/5_route_drc.rpt \
 	  --results $(FLOW_RESULTS) --reports $(FLOW_REPORTS) --extract "$(ECO_EXTRACT)" --round "$(ECO_ROUND)" \
 	  && $(ORFS) do-5_route.sdc'

@@ -63,18 +63,12 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "eco: [dict size $drc_nets] signal nets with a router violation: [dict keys $drc_nets]"
 
-# Pass an unchanged block on as it is, with its router report
 set report_stem $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set repair_setup [expr {$setup < $setup_margin}]
 set repair_hold [expr {$hold < $hold_margin}]
-if {!$repair_setup && !$repair_hold && $electrical == 0 && [dict size $drc_nets] == 0} {
-  puts "eco: nothing to repair"
-  file copy -force $::env(ECO_SOURCE) $::env(ECO_OUT)
-  file copy -force $::env(ECO_DRC_REPORT) ${report_stem}_drc.rpt
-  exit
-}
+set recover [expr {[info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER)}]
 
 # Remember every instance's master and place
 array set before {}
@@ -82,12 +76,127 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Edit with the global router following every change
+remove_fillers
+global_route -start_incremental
+
+# Take out the delay cells that hold repair no longer needs
+# Hold was repaired after the clock tree and after global route against
+# estimated wires and a wider margin at the SRAM clock pins; on the extracted
+# block many of those delay cells are not needed. Each one is taken out in turn
+# (its loads joined to its input net) and stays out only if every path through
+# the input net's driver keeps ECO_HOLD_MARGIN of hold slack at each corner,
+# setup through it stays at ECO_SETUP_MARGIN or no worse than before, and the
+# input net keeps within the fanout limit; otherwise it is put back. The
+# changed net is timed without wire until the next extraction, which lowers
+# its hold arrivals, so the estimate errs on the safe side for hold.
+set recovered_nets [dict create]
+set recovered 0
+if {$recover} {
+  # The constraints' set_max_fanout
+  set max_fanout 8
+  set tried 0
+  set kept_for {hold 0 setup 0 fanout 0}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+    if {[$in_net isSpecial] || [$out_net isSpecial] || [$in_net isDoNotTouch] || [$out_net isDoNotTouch]} continue
+    if {[llength [$out_net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 0} continue
+    set in_loads [expr {[llength [$in_net getITerms]] + [llength [$in_net getBTerms]] - 2}]
+    incr tried
+    # Leave a cell without trying it where its own delay already takes more
+    # than the hold slack through it, less the margin and 0.03 ns for the
+    # change in the driver's load: every edit that is put back leaves its nets
+    # timed without wire until the parasitics are read again
+    set name [$inst getName]
+    set delay 0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property [get_pins $name/X] arrival_min_$edge] \
+        - [get_property [get_pins $name/A] arrival_min_$edge])}]
+    }
+    if {[get_property [get_pins $name/X] slack_min] - $delay < $hold_margin - 0.03} {
+      dict incr kept_for hold
+      continue
+    }
+    if {$in_loads + [llength $loads] > $max_fanout} {
+      dict incr kept_for fanout
+      continue
+    }
+    # Paths are judged through the input net's driver, since the input net
+    # loses its extracted parasitics with the change and every load on it is
+    # then timed anew
+    set driver [$in_net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    } elseif {[llength [$in_net getBTerms]] == 1} {
+      set driver_pin [get_ports [[lindex [$in_net getBTerms] 0] getName]]
+    } else {
+      continue
+    }
+    set setup_before 1e9
+    foreach path_end [find_timing_paths -through $driver_pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      set setup_before [expr {min($setup_before, [$path_end slack] * 1e9)}]
+    }
+    foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
+    set hold_after 1e9
+    foreach corner $::env(CORNERS) {
+      foreach path_end [find_timing_paths -through $driver_pin -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        set hold_after [expr {min($hold_after, [$path_end slack] * 1e9)}]
+      }
+    }
+    set setup_after 1e9
+    foreach path_end [find_timing_paths -through $driver_pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      set setup_after [expr {min($setup_after, [$path_end slack] * 1e9)}]
+    }
+    if {$hold_after < $hold_margin} {
+      dict incr kept_for hold
+    } elseif {$setup_after < min($setup_margin, $setup_before)} {
+      dict incr kept_for setup
+    } else {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      dict set recovered_nets [$in_net getName] $in_net
+      incr recovered
+      continue
+    }
+    foreach iterm $loads { $iterm disconnect; $iterm connect $out_net }
+  }
+  puts [format "eco: recovered %d of %d delay cells; kept %d for hold, %d for setup, %d for fanout" \
+    $recovered $tried [dict get $kept_for hold] [dict get $kept_for setup] [dict get $kept_for fanout]]
+  # Read the extracted parasitics again for every net that is unchanged; the
+  # SPEF's entries for the removed cells are reported as not found
+  if {$recovered > 0} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    puts [format "eco: recovered: hold WNS %.3f ns at the %s corner" \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] $corner]
+  }
+  puts [format "eco: recovered: setup WNS %.3f ns" [sta::worst_slack -max]]
+}
+
+# Pass an unchanged block on as it is, with its router report
+if {!$repair_setup && !$repair_hold && $electrical == 0 && [dict size $drc_nets] == 0 && $recovered == 0} {
+  puts "eco: nothing to repair"
+  file copy -force $::env(ECO_SOURCE) $::env(ECO_OUT)
+  file copy -force $::env(ECO_DRC_REPORT) ${report_stem}_drc.rpt
+  exit
+}
+
 # Repair with the detailed routes in place
 # No parasitics are estimated here, since that would replace the extracted
 # ones; a net that the repair changes is timed without its wire until the
 # extraction after the ECO.
-remove_fillers
-global_route -start_incremental
 if {$electrical > 0} {
   repair_design -verbose
 }
@@ -126,7 +235,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Remove the wires of every net whose pins changed or moved
-set touched $drc_nets
+set touched [dict merge $drc_nets $recovered_nets]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Repeat the ECO round until the extracted block is clean."""
+"""Repeat the ECO round until the extracted block is clean.
+
+With --recover, the first round also takes out the delay cells that hold
+repair no longer needs on the extracted block, and runs even when the routed
+block is clean; the block it writes is extracted and judged like any other.
+"""
 
 import argparse
 import hashlib
@@ -65,6 +70,13 @@ def is_clean(figures):
             and all(figures[name] == 0 for name in COUNTS))
 
 
+def publish(block, router_report, output, reports):
+    partial = output.with_name(output.name + ".partial")
+    shutil.copyfile(block, partial)
+    os.replace(partial, output)
+    shutil.copyfile(router_report, reports / "5_4_eco_drc.rpt")
+
+
 def describe(figures):
     hold = ", ".join(f"{slack:+.3f} ns {corner}" for corner, slack in figures["hold_wns_ns"].items())
     counts = ", ".join(f"{figures[name]} {name}" for name in COUNTS)
@@ -80,6 +92,7 @@ parser.add_argument("--results", type=pathlib.Path, required=True)
 parser.add_argument("--reports", type=pathlib.Path, required=True)
 parser.add_argument("--extract", required=True)
 parser.add_argument("--round", required=True)
+parser.add_argument("--recover", action="store_true")
 args = parser.parse_args()
 if args.rounds < 0:
     sys.exit("eco: --rounds must be 0 or more")
@@ -107,11 +120,10 @@ for number in range(args.rounds + 1):
     clean = is_clean(figures)
     print(f"eco round {number}: {describe(figures)}: {'clean' if clean else 'fails'}", flush=True)
 
-    if clean:
-        partial = output.with_name(output.name + ".partial")
-        shutil.copyfile(block, partial)
-        os.replace(partial, output)
-        shutil.copyfile(router_report, reports / "5_4_eco_drc.rpt")
+    # The recovery round runs whether or not the routed block is clean
+    recovery = args.recover and number == 0 and args.rounds > 0
+    if clean and not recovery:
+        publish(block, router_report, output, reports)
         print(f"eco: {block.name} is clean after {number} of {args.rounds} rounds, wrote {output}")
         sys.exit(0)
     if number == args.rounds:
@@ -124,11 +136,16 @@ for number in range(args.rounds + 1):
     repaired.unlink(missing_ok=True)
     repaired_report.unlink(missing_ok=True)
     run(args.round, RUN_LOG_NAME_STEM=stem, ECO_SOURCE=block, ECO_SPEF=spef, ECO_OUT=repaired,
-        ECO_DRC_REPORT=router_report)
+        ECO_DRC_REPORT=router_report, ECO_RECOVER=int(recovery))
     for path in (repaired, repaired_report):
         if not path.is_file():
             sys.exit(f"eco: round {number + 1} wrote no {path.name}")
     if file_hash(repaired) == file_hash(block):
+        if clean:
+            # Nothing was recovered from a clean block: it is the result
+            publish(block, router_report, output, reports)
+            print(f"eco: round {number + 1} recovered nothing, and {block.name} is clean, wrote {output}")
+            sys.exit(0)
         sys.exit(f"eco: round {number + 1} found nothing it could repair, and {block.name} still fails")
     block, router_report = repaired, repaired_report
 
