@@ -80,97 +80,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Take out the delay cells that hold repair no longer needs
-# Hold was repaired after the clock tree and after global route against
-# estimated wires and a wider margin at the SRAM clock pins; on the extracted
-# block many of those delay cells are not needed. Each one is taken out in turn
-# (its loads joined to its input net) and stays out only if every path through
-# the input net's driver keeps ECO_HOLD_MARGIN of hold slack at each corner,
-# setup through it stays at ECO_SETUP_MARGIN or no worse than before, and the
-# input net keeps within the fanout limit; otherwise it is put back. The
-# changed net is timed without wire until the next extraction, which lowers
-# its hold arrivals, so the estimate errs on the safe side for hold.
+# Take out the delay cells, or the loads on them, that hold repair no longer
+# needs on the extracted block (eco_recover.tcl)
 set recovered_nets [dict create]
 set recovered 0
 if {$recover} {
+  source $::env(FLOW_SCRIPTS)/eco_recover.tcl
   # The constraints' set_max_fanout
-  set max_fanout 8
-  set tried 0
-  set kept_for {hold 0 setup 0 fanout 0}
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
-    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm X] getNet]
-    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
-    if {[$in_net isSpecial] || [$out_net isSpecial] || [$in_net isDoNotTouch] || [$out_net isDoNotTouch]} continue
-    if {[llength [$out_net getBTerms]] > 0} continue
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
-    }
-    if {[llength $loads] == 0} continue
-    set in_loads [expr {[llength [$in_net getITerms]] + [llength [$in_net getBTerms]] - 2}]
-    incr tried
-    # Leave a cell without trying it where its own delay already takes more
-    # than the hold slack through it, less the margin and 0.03 ns for the
-    # change in the driver's load: every edit that is put back leaves its nets
-    # timed without wire until the parasitics are read again
-    set name [$inst getName]
-    set delay 0
-    foreach edge {rise fall} {
-      set delay [expr {max($delay, [get_property [get_pins $name/X] arrival_min_$edge] \
-        - [get_property [get_pins $name/A] arrival_min_$edge])}]
-    }
-    if {[get_property [get_pins $name/X] slack_min] - $delay < $hold_margin - 0.03} {
-      dict incr kept_for hold
-      continue
-    }
-    if {$in_loads + [llength $loads] > $max_fanout} {
-      dict incr kept_for fanout
-      continue
-    }
-    # Paths are judged through the input net's driver, since the input net
-    # loses its extracted parasitics with the change and every load on it is
-    # then timed anew
-    set driver [$in_net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    } elseif {[llength [$in_net getBTerms]] == 1} {
-      set driver_pin [get_ports [[lindex [$in_net getBTerms] 0] getName]]
-    } else {
-      continue
-    }
-    set setup_before 1e9
-    foreach path_end [find_timing_paths -through $driver_pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-      set setup_before [expr {min($setup_before, [$path_end slack] * 1e9)}]
-    }
-    foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
-    set hold_after 1e9
-    foreach corner $::env(CORNERS) {
-      foreach path_end [find_timing_paths -through $driver_pin -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
-        set hold_after [expr {min($hold_after, [$path_end slack] * 1e9)}]
-      }
-    }
-    set setup_after 1e9
-    foreach path_end [find_timing_paths -through $driver_pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-      set setup_after [expr {min($setup_after, [$path_end slack] * 1e9)}]
-    }
-    if {$hold_after < $hold_margin} {
-      dict incr kept_for hold
-    } elseif {$setup_after < min($setup_margin, $setup_before)} {
-      dict incr kept_for setup
-    } else {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
-      dict set recovered_nets [$in_net getName] $in_net
-      incr recovered
-      continue
-    }
-    foreach iterm $loads { $iterm disconnect; $iterm connect $out_net }
-  }
-  puts [format "eco: recovered %d of %d delay cells; kept %d for hold, %d for setup, %d for fanout" \
-    $recovered $tried [dict get $kept_for hold] [dict get $kept_for setup] [dict get $kept_for fanout]]
+  lassign [ocf_recover_delay_cells $block $hold_margin $setup_margin 8 $::env(CORNERS)] counts recovered_nets
+  puts [format "eco: recovery tried %d delay cells: %d removed, %d loads moved off %d more, %d kept for hold, %d for setup, %d for fanout" \
+    [dict get $counts tried] [dict get $counts removed] [dict get $counts moved] [dict get $counts split] \
+    [dict get $counts hold] [dict get $counts setup] [dict get $counts fanout]]
+  set recovered [dict size $recovered_nets]
   # Read the extracted parasitics again for every net that is unchanged; the
   # SPEF's entries for the removed cells are reported as not found
   if {$recovered > 0} {

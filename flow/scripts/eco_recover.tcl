@@ -1,0 +1,145 @@
+# Delay-cell recovery for the eco stage
+#
+# Hold was repaired after the clock tree and after global route against
+# estimated wires and a wider margin at the SRAM clock pins, so on the
+# extracted block many delay cells are not needed, and a delay cell that one
+# short path needs also delays every other path through its loads.
+# ocf_recover_delay_cells takes each sg13g2_dlygate cell in turn:
+#   - out whole: its loads join its input net;
+#   - else load by load: each load that does not need the delay joins the
+#     input net, and the cell goes once no load is left on it.
+# A change stays only if every path through the input net's driver keeps the
+# hold margin at each corner, setup through it keeps the setup margin or does
+# not fall, and the input net keeps within the fanout limit; otherwise it is
+# put back. A changed net is timed without wire until the next extraction,
+# which lowers its hold arrivals, so the estimate errs on the safe side for
+# hold; nets that were changed and put back lose their parasitics too, so the
+# caller reads the SPEF again afterwards.
+
+# The driver of a net as a timing pin, or "" where it has none
+proc ocf_driver_pin {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  }
+  if {[llength [$net getBTerms]] == 1} {
+    return [get_ports [[lindex [$net getBTerms] 0] getName]]
+  }
+  return ""
+}
+
+# The worst slack through a pin, in ns: setup over the scenes, hold at each corner
+proc ocf_worst_slack {pin kind corners} {
+  set worst 1e9
+  if {$kind eq "max"} {
+    foreach path_end [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+    }
+  } else {
+    foreach corner $corners {
+      foreach path_end [find_timing_paths -through $pin -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Move loads to another net and keep the move only if timing allows it
+# Returns ok, hold or setup.
+proc ocf_try_move {loads from_net to_net driver_pin hold_margin setup_margin corners} {
+  set setup_before [ocf_worst_slack $driver_pin max $corners]
+  foreach iterm $loads { $iterm disconnect; $iterm connect $to_net }
+  set verdict ok
+  if {[ocf_worst_slack $driver_pin min $corners] < $hold_margin} {
+    set verdict hold
+  } elseif {[ocf_worst_slack $driver_pin max $corners] < min($setup_margin, $setup_before)} {
+    set verdict setup
+  }
+  if {$verdict ne "ok"} {
+    foreach iterm $loads { $iterm disconnect; $iterm connect $from_net }
+  }
+  return $verdict
+}
+
+# A cheap bound ahead of each try
+# A try is left out where the cell's own delay already takes more than the
+# hold slack through the pin, less the margin and 0.03 ns for the change in the
+# driver's load, since every edit that is put back costs its nets' parasitics.
+proc ocf_may_pass {pin delay hold_margin} {
+  return [expr {[get_property $pin slack_min] - $delay >= $hold_margin - 0.03}]
+}
+
+# Recover delay cells; returns a dict of the figures and the nets to reroute
+proc ocf_recover_delay_cells {block hold_margin setup_margin max_fanout corners} {
+  set nets [dict create]
+  set counts [dict create tried 0 removed 0 split 0 moved 0 hold 0 setup 0 fanout 0]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+    if {[$in_net isSpecial] || [$out_net isSpecial] || [$in_net isDoNotTouch] || [$out_net isDoNotTouch]} continue
+    if {[llength [$out_net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 0} continue
+    set driver_pin [ocf_driver_pin $in_net]
+    if {$driver_pin eq ""} continue
+    dict incr counts tried
+    set name [$inst getName]
+    set delay 0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property [get_pins $name/X] arrival_min_$edge] \
+        - [get_property [get_pins $name/A] arrival_min_$edge])}]
+    }
+    set in_loads [expr {[llength [$in_net getITerms]] + [llength [$in_net getBTerms]] - 2}]
+
+    # The whole cell
+    set verdict hold
+    if {[ocf_may_pass [get_pins $name/X] $delay $hold_margin]} {
+      if {$in_loads + [llength $loads] > $max_fanout} {
+        set verdict fanout
+      } else {
+        set verdict [ocf_try_move $loads $out_net $in_net $driver_pin $hold_margin $setup_margin $corners]
+      }
+    }
+    if {$verdict eq "ok"} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      dict set nets [$in_net getName] $in_net
+      dict incr counts removed
+      continue
+    }
+
+    # Load by load, where the cell has more than one
+    set left [llength $loads]
+    if {$left > 1} {
+      foreach iterm $loads {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {![ocf_may_pass $pin $delay $hold_margin] || $in_loads + 1 > $max_fanout} continue
+        if {[ocf_try_move [list $iterm] $out_net $in_net $driver_pin $hold_margin $setup_margin $corners] eq "ok"} {
+          incr in_loads
+          incr left -1
+          dict incr counts moved
+          dict set nets [$in_net getName] $in_net
+          dict set nets [$out_net getName] $out_net
+        }
+      }
+    }
+    if {$left == 0} {
+      dict unset nets [$out_net getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      dict incr counts removed
+    } elseif {$left == [llength $loads]} {
+      dict incr counts $verdict
+    } else {
+      dict incr counts split
+    }
+  }
+  return [list $counts $nets]
+}
