@@ -243,3 +243,21 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0 (DRC main rule set and router check)
      - 753,128
      - route-7.rst
+   * - recover-1
+     - trial: eco round with whole delay cells recovered, on route-7's routed block, rerouted and extracted; balance 71.8%
+     - +0.042 (extracted, flow mode)
+     - 0
+     - +0.041 (extracted, fast)
+     -
+     - 0
+     -
+     - recover.rst
+   * - recover-2
+     - trial: as recover-1, with loads moved off delay cells that must stay; balance 82.1%
+     - +0.027 (extracted, flow mode)
+     - 0
+     - +0.018 (extracted, fast)
+     -
+     - 0
+     -
+     - recover.rst

@@ -74,6 +74,24 @@ A stage's stamp includes its command and so its thread count: calling a stage wi
 The block is flat, so there is no hierarchy to time flat.
 Utilization, clock skew and insertion delay at the port registers are measured by sign-off's placement and clocks checks; the project's placed-check holds the placed block to the frozen die and core and to the 54% utilization.
 
+## Hand-off views
+
+`make views` builds them from the routed block into build/views/, and `make signoff` builds them on the way to sign-off; none is committed.
+
+| File | Content |
+| --- | --- |
+| occlusion_filler.gds | Layout of the routed and filled block, with the SRAM macros |
+| occlusion_filler.lef | Abstract: outline, pins and obstructions (Metal1 to TopMetal1 obstructed, nothing on TopMetal2) |
+| occlusion_filler_slow.lib, _typ.lib, _fast.lib | Timing models of the block at each corner, each written in a session with only its corner loaded |
+| occlusion_filler.v | Netlist of the routed block |
+| occlusion_filler.spef | Parasitics of the routed block, extracted with the kit's rules |
+| occlusion_filler_func.sdc, _shift.sdc | Constraints of the functional and the shift mode, as read after the clock tree |
+| reports/timing_MODE_CORNER.rpt | Setup and hold in each mode at each corner |
+| reports/clocks_CORNER.rpt | Clock arrival at the register clock pins at each corner |
+| reports/latency_*.log, balance.log, fanout.log | The verify latency, stage balance and fan-out checks, copied by `make handoff` |
+
+The integration notes (doc/integration.rst) describe the pin map, supplies, clocks, row timing, test and antennas, and `make abstract` holds the LEF and Liberty views to their pin map.
+
 ## Layout of the repository
 
 | Folder | Contents |
