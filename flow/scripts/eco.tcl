@@ -123,6 +123,27 @@ if {$electrical > 0} {
 }
 if {$repair_setup} {
   repair_timing -setup -setup_margin $setup_margin -verbose
+  # repair_timing leaves the enable pins of the integrated clock gates out:
+  # on route-8 it left the paths from scan_en into their SCE pins at -0.47 ns
+  # through a string of sg13g2_buf_1 on long wires. On each such path that is
+  # still short of the margin, every buffer weaker than sg13g2_buf_4 becomes
+  # one, and the changed cells are legalized and rerouted below.
+  set gate_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set strengthened 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set end_inst [$block findInst [get_full_name [get_cells -of_objects [[$path_end path] pin]]]]
+    if {$end_inst eq "NULL" || ![string match sg13g2_*lgcp* [[$end_inst getMaster] getName]]} continue
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_port]} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        $inst swapMaster $gate_master
+        incr strengthened
+      }
+    }
+  }
+  puts [format "eco: %d buffers on clock-gate enable paths strengthened; setup WNS %.3f ns" \
+    $strengthened [sta::worst_slack -max]]
 }
 # Hold is repaired at both corners: the slow corner misses at the SRAMs'
 # A_DIN pins, whose library hold time is 0.81 ns there.
