@@ -122,11 +122,12 @@ if {$electrical > 0} {
   repair_design -verbose
 }
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
-  # repair_timing leaves the enable pins of the integrated clock gates out:
-  # on route-8 it left the paths from scan_en into their SCE pins at -0.47 ns
-  # through a string of sg13g2_buf_1 on long wires. On each such path that is
-  # still short of the margin, every buffer weaker than sg13g2_buf_4 becomes
+  # Strengthen the clock-gate enable paths first, on the extracted wires
+  # On route-8 the paths from scan_en into the SCE pins of eight clock gates
+  # read -0.47 ns through a string of sg13g2_buf_1 on long wires. repair_timing
+  # resized two of those buffers and then timed their nets without wires, so it
+  # read +0.10 ns, and the next extraction read -0.47 ns again. On each such
+  # path short of the margin, every buffer weaker than sg13g2_buf_4 becomes
   # one, and the changed cells are legalized and rerouted below.
   set gate_master [[ord::get_db] findMaster sg13g2_buf_4]
   set strengthened 0
@@ -144,6 +145,7 @@ if {$repair_setup} {
   }
   puts [format "eco: %d buffers on clock-gate enable paths strengthened; setup WNS %.3f ns" \
     $strengthened [sta::worst_slack -max]]
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 # Hold is repaired at both corners: the slow corner misses at the SRAMs'
 # A_DIN pins, whose library hold time is 0.81 ns there.

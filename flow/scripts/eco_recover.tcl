@@ -9,9 +9,10 @@
 #   - else load by load: each load that does not need the delay joins the
 #     input net, and the cell goes once no load is left on it.
 # A change stays only if every path through the input net's driver keeps the
-# hold margin at each corner, setup through it keeps the setup margin or does
-# not fall, and the input net keeps within the fanout limit; otherwise it is
-# put back. A changed net is timed without wire until the next extraction,
+# hold margin at each corner, setup through it keeps the setup margin and
+# 0.5 ns more, and the input net keeps within the fanout limit; otherwise it is
+# put back. The 0.5 ns stands for the wire that the estimate leaves out: on
+# route-8 the first round's changes cost 0.47 ns of setup once rerouted. A changed net is timed without wire until the next extraction,
 # which lowers its hold arrivals, so the estimate errs on the safe side for
 # hold; nets that were changed and put back lose their parasitics too, so the
 # caller reads the SPEF again afterwards.
@@ -48,12 +49,11 @@ proc ocf_worst_slack {pin kind corners} {
 # Move loads to another net and keep the move only if timing allows it
 # Returns ok, hold or setup.
 proc ocf_try_move {loads from_net to_net driver_pin hold_margin setup_margin corners} {
-  set setup_before [ocf_worst_slack $driver_pin max $corners]
   foreach iterm $loads { $iterm disconnect; $iterm connect $to_net }
   set verdict ok
   if {[ocf_worst_slack $driver_pin min $corners] < $hold_margin} {
     set verdict hold
-  } elseif {[ocf_worst_slack $driver_pin max $corners] < min($setup_margin, $setup_before)} {
+  } elseif {[ocf_worst_slack $driver_pin max $corners] < $setup_margin + 0.5} {
     set verdict setup
   }
   if {$verdict ne "ok"} {
