@@ -27,7 +27,10 @@ foreach corner $::env(CORNERS) {
   puts [format "eco: before: hold WNS %.3f ns at the %s corner" \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] $corner]
 }
+sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
+set slew_report [sta::redirect_string_end]
+puts $slew_report
 # The fanout check of this OpenROAD build crashes when it visits both corners.
 sta::redirect_string_begin
 report_check_types -max_fanout -violators -scenes slow
@@ -119,6 +122,33 @@ if {!$repair_setup && !$repair_hold && $electrical == 0 && [dict size $drc_nets]
 # ones; a net that the repair changes is timed without its wire until the
 # extraction after the ECO.
 if {$electrical > 0} {
+  # Size up the driver of each slew or capacitance miss first, on the
+  # extracted wires
+  # On route-8, repair_design counted three slew misses at SRAM A_DIN pins,
+  # each driven by an sg13g2_a21oi_1 over a long wire, and left them in two
+  # rounds running, since it times the nets it changes without their wires.
+  # Each such driver takes the next larger size of its cell.
+  set upsized 0
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line - pin_name]} continue
+    # The name is looked up as it stands, not as a pattern
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+    if {![regexp {^(sg13g2_.+)_(\d+)$} [[$inst getMaster] getName] - family size]} continue
+    foreach larger {2 4 8 16} {
+      if {$larger <= $size} continue
+      set master [[ord::get_db] findMaster ${family}_$larger]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr upsized
+        break
+      }
+    }
+  }
+  puts "eco: $upsized drivers of slew or capacitance misses sized up"
   repair_design -verbose
 }
 if {$repair_setup} {

@@ -1,0 +1,41 @@
+Route-8: the rebuild with delay-cell recovery, and the eco stage's clock-gate paths
+===================================================================================
+
+Route-8 is the block built by ``make signoff SIGNOFF_ARGS="--record --release" SIGNOFF_THREADS=11 CHECKS_THREADS=4 FLOW_THREADS=8`` in a fresh clone of commit 467770d with an empty build folder, meant as the release run.
+It carries the eco stage's delay-cell recovery (runs/recover.rst).
+The tools' lines are in excerpts/route-8.txt.
+
+Up to detailed route
+--------------------
+
+Synthesis kept the 128 fraction registers, and the fixed outline gave 53.86% utilization as sized.
+The stages placed 304 ports, held the 25 verdict registers around (1473.9, 351.5) um, added 85 leaf buffers for far registers and 203 diodes at the input ports, and hold repair put in 1,010 delay cells after the clock tree and 155 after global route.
+Global route had no overflow (24.26% of the capacity used), and detailed route ended with no violation after its antenna rounds.
+The block is not the same as route-7's, although none of these stages' inputs changed between the two commits: route-7 had 84 leaf buffers, and the router's iterations differ.
+The cause was not looked for.
+
+The eco stage of 467770d
+------------------------
+
+.. code-block:: text
+
+   eco round 0: setup WNS -0.479 ns, TNS -0.943 ns, hold WNS +0.047 ns slow, -0.137 ns fast, 8 slew, 0 capacitance, 0 fanout, 0 router violations: fails
+   eco: recovery tried 1165 delay cells: 365 removed, 44 loads moved off 43 more, 757 kept for hold, 0 for setup, 0 for fanout
+   eco: 199 new or changed cells, 365 removed, 812 nets touched, 621 wires removed
+   eco round 1: setup WNS -0.473 ns, TNS -3.458 ns, hold WNS +0.141 ns slow, +0.044 ns fast, 3 slew, 0 capacitance, 0 fanout, 0 router violations: fails
+
+Round 0's setup miss was the A_MEN pin of SRAM bank 1 in the flow's mode, which round 1 repaired.
+After round 1 the worst paths ran from scan_en into the SCE pins of eight sg13g2_slgcp_1 clock gates, at -0.47 ns, through nine buffers, seven of them sg13g2_buf_1, one driving 0.18 pF with a 1.15 ns slew.
+The flow's mode times scan_en at the functional period; sign-off times these paths only in shift mode, at 40 ns, so sign-off would pass them.
+The misses were not there after round 0, so round 1's changes made them; its recovery judged setup with the changed nets timed without wire.
+Round 2's repair_timing resized two of the buffers and then read +0.102 ns, because it times the nets of the cells it changes without their wires; the path was unchanged in fact, and the round was stopped by hand during its reroute.
+
+Two commits followed:
+
+- 2c90df0: every buffer weaker than sg13g2_buf_4 on a clock-gate enable path short of the setup margin becomes one. On round 1's block and its extraction, nine buffers changed and the worst of those paths went from -0.473 ns to +2.234 ns.
+  In the flow this ran after repair_timing, which would have hidden the paths from it, and it was replaced before it ran.
+- e7d3214: the strengthening runs before repair_timing, on the extracted wires, and the recovery keeps a change only with 0.53 ns of setup through the driver (0.5 ns for the wire that its estimate leaves out).
+
+The clone was brought to e7d3214 by a fast-forward pull, and ``make signoff`` was started again in the same build folder.
+Every stage up to detailed route kept its stamp, because none of their inputs had changed, and the eco stage and everything after it ran anew.
+So this result equals a clean run of e7d3214 from the routed block on, but that run was not made as one piece.
