@@ -222,7 +222,9 @@ The split was first set on synthesized delays, and moved after RTL freeze becaus
 With the weights shared, V1 was the slowest stage (6.38 ns); with the weights per lane, V1 fell to 3.56 ns and V4's row sum less the best SAD, a five-operand sum, became the slowest at 5.37 ns.
 Two pieces of work moved: the compare against the best SAD went from V4 to V5, where it runs beside the threshold compare of the same form, and the rounding constant went from V2 to V1 as the bias of 2 on each row.
 The verdict registers are held between the two slots during global placement, because the verdict stage takes both slots' sums and, placed beside one slot, put about 1.2 mm of wire into the other slot's V4 paths.
-The stage-balance check measures the result on the routed block: on route-7 the lowest stage, V1, is 73.3% of V5 against 75%, because 0.77 ns of V5's worst path is a hold buffer that the repair after the clock tree put where it also delays the best-SAD compare (runs/route-7.rst).
+The stage-balance check measures the result on the routed block: on route-7 the lowest stage, V1, is 73.3% of V5 against 75%, because 0.77 ns of V5's worst path is a hold delay cell that the repair after the clock tree put where it also delays the best-SAD compare (runs/route-7.rst).
+The split itself was left as it is, since without the delay cell V3 would be the slowest stage and V1 above 80%; what changed is the eco stage, which now takes out the delay cells that the extracted block does not need for hold, or moves off them the loads that do not need the delay.
+On route-7's block, rerouted and extracted in the trial recover-2, the stages then read V1 3.930, V2 4.002, V3 4.715, V4 4.221 and V5 4.785 ns, and V1 stood at 82.1% of V5 (runs/recover.rst); no block built with the step has been through sign-off yet (runs/route-8.rst).
 
 The verify latency, from a candidate's last patch-buffer read to its registered verdict, is six cycles and fixed, against the limit of 10.
 

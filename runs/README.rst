@@ -261,3 +261,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      -
      - recover.rst
+   * - route-8
+     - clean checkout of 467770d by make signoff, the eco stage again at e7d3214; stopped in eco round 3 on three SRAM A_DIN slew misses, no sign-off
+     - +0.101 (extracted, flow mode, after eco round 2)
+     - 0
+     - +0.050 (extracted, fast)
+     - 0
+     - 0 after detailed route and after each eco round
+     -
+     - route-8.rst

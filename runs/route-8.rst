@@ -39,3 +39,31 @@ Two commits followed:
 The clone was brought to e7d3214 by a fast-forward pull, and ``make signoff`` was started again in the same build folder.
 Every stage up to detailed route kept its stamp, because none of their inputs had changed, and the eco stage and everything after it ran anew.
 So this result equals a clean run of e7d3214 from the routed block on, but that run was not made as one piece.
+
+The eco stage of e7d3214
+------------------------
+
+.. code-block:: text
+
+   eco round 0: setup WNS -0.479 ns, TNS -0.943 ns, hold WNS +0.047 ns slow, -0.137 ns fast, 8 slew, 0 capacitance, 0 fanout, 0 router violations: fails
+   eco: recovery tried 1165 delay cells: 363 removed, 44 loads moved off 43 more, 757 kept for hold, 2 for setup, 0 for fanout
+   eco: 0 buffers on clock-gate enable paths strengthened; setup WNS -0.479 ns
+   eco: 199 new or changed cells, 363 removed, 810 nets touched, 619 wires removed
+   eco round 1: setup WNS -0.486 ns, TNS -3.561 ns, hold WNS +0.141 ns slow, +0.042 ns fast, 3 slew, 0 capacitance, 0 fanout, 0 router violations: fails
+   eco: 9 buffers on clock-gate enable paths strengthened; setup WNS 0.101 ns
+   eco: 15 new or changed cells, 0 removed, 21 nets touched, 15 wires removed
+   eco round 2: setup WNS +0.101 ns, TNS +0.000 ns, hold WNS +0.140 ns slow, +0.050 ns fast, 3 slew, 0 capacitance, 0 fanout, 0 router violations: fails
+
+The recovery's wider setup test kept only two more cells, and the clock-gate misses came back after round 1 all the same, so the recovery was not their cause.
+Round 1 also put in 185 hold buffers, 6 buffers from repair_design and repairs at 5 setup endpoints; which of these loaded the scan_en paths was not traced.
+Round 2 strengthened the nine buffers on those paths, and its extraction read setup at +0.101 ns and hold at +0.050 ns (fast) and +0.140 ns (slow).
+Three slew misses stayed from round 1 on: the A_DIN[21] and A_DIN[22] pins of SRAM bank 0 and A_DIN[22] of bank 2, at 0.65, 0.62 and 0.60 ns against the SRAMs' limit of 0.60 ns, each driven by an sg13g2_a21oi_1 over a long wire.
+repair_design counted them in rounds 2 and 3 and changed nothing that mended them; round 3 changed no cell.
+Commit 1cfc961 sizes up the driver of each slew or capacitance miss by one step, on the extracted wires, before repair_design; on round 2's block and extraction it sized up the three drivers and left no slew or capacitance miss, which was timed, not rerouted.
+The run was stopped in round 3, so route-8 has no 5_route.odb, no views and no sign-off run.
+
+What was not run
+----------------
+
+Sign-off, the own checks and the views were not run on route-8, and the stage balance of its blocks was not measured.
+The release bars (``signoff run --release``) were not reached.

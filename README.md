@@ -10,17 +10,22 @@ The picture shows the routed block of run route-7 (runs/layout.png, rendered fro
 
 ## Status
 
-The block is **not signed off**: every check of `signoff` passes, and one of the project's own checks does not.
+The block is **not signed off**, and release 1.0 has not been made.
 `make signoff` builds the full-size block from RTL to GDS (scan, inferred clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
-Route-7 was built this way from a clean checkout with an empty build folder, and its sign-off run signoff-5 ends in SIGNOFF PASS (runs/route-7.rst): setup, hold, slew, capacitance, fanout, clocks, crossings, routing, antennas, the grid, IR drop, DRC and LVS all pass.
-The checkout was moved on by two flow fixes during that run (the eco stage's fan-out count, and a resized fixed cell in its legalization), and `make signoff` was restarted once at the eco stage, so the figures equal a clean run of commit 62023d7 without having been made as one piece.
-The stage-balance check fails: V1's worst delay is 73.3% of V5's on the routed block, against 75%, and 0.77 ns of V5's worst path is a hold buffer (signoff/pending, runs/route-7.rst).
-The other own checks pass: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, the verify fan-out of at most 32 loads, and the abstract check of the LEF and Liberty views against the integration notes.
-Release 1.0 has not been made; the release bars (`signoff run --release`) were not run.
+
+The last block through sign-off is route-7, built this way from a clean checkout, whose run signoff-5 ends in SIGNOFF PASS (runs/route-7.rst): setup, hold, slew, capacitance, fanout, clocks, crossings, routing, antennas, the grid, IR drop, DRC and LVS all pass.
+The checkout was moved on by two flow fixes during that run, and `make signoff` was restarted once at the eco stage, so its figures equal a clean run of commit 62023d7 without having been made as one piece.
+On route-7 the own stage-balance check fails: V1's worst delay is 73.3% of V5's, against 75%, and 0.77 ns of V5's worst path is a hold delay cell (signoff/pending).
+The other own checks pass there: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, the verify fan-out of at most 32 loads, and the abstract check of the LEF and Liberty views against the integration notes.
+
+Since route-7 the eco stage takes out the delay cells, and the loads on a delay cell, that the extracted block does not need for hold (flow/scripts/eco_recover.tcl).
+On route-7's routed block, rerouted and extracted in a trial (recover-2, runs/recover.rst), that step left the lowest stage at 82.1% of the slowest and the balance check passed; that block did not go through sign-off.
+The rebuild meant as the release run, route-8, was started from a clean checkout of commit 467770d and did not reach sign-off: its eco stage met paths that repair_timing and repair_design read as mended on estimates without wires (scan_en into the clock gates' enables, and three slew misses at SRAM data pins), was changed three times while under way (2c90df0, e7d3214 and 1cfc961), and was stopped in its third round (runs/route-8.rst).
+The present flow, commit 1cfc961, has not been run from a clean checkout through sign-off, and the release bars (`signoff run --release`) have not been run on any block.
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
-The RTL was frozen at commit bd587c2. After freeze it changed once, in commit a04fdce, on the stage-balance reports of route-6 and balance-1: the verify split moved (runs/balance-2.rst). The figures below come from the RTL and flow of commit 62023d7.
+The RTL was frozen at commit bd587c2. After freeze it changed once, in commit a04fdce, on the stage-balance reports of route-6 and balance-1: the verify split moved (runs/balance-2.rst). The figures below come from the RTL and flow of commit 62023d7 (route-7 and signoff-5), except where a row names another run.
 The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around a core of 2,354.88 x 1,179.36 um, which the 54% starting utilization gave at freeze.
 
 | Target | Limit | Measured | Run |
@@ -30,7 +35,7 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 | Clock slew at the clock pins | at most 150 ps at typical | 122.6 ps | signoff-5 |
 | Skew at the port registers | sign-off's bar with macros: 3% of the period or 500 ps from the mean | 0.190 ns; skew 0.743 ns, insertion 2.67 ns at the slow corner | signoff-5 |
 | Verify latency | at most 10 cycles, fixed | 6 cycles, fixed, for all 470 candidates of the bench | checks latency on route-7 |
-| Stage balance | every stage within 25% of the slowest | **73.3%** (V1 3.948 ns against V5 5.385 ns), extracted routed block | checks balance on route-7 |
+| Stage balance | every stage within 25% of the slowest | **73.3%** (V1 3.948 ns against V5 5.385 ns) on route-7; 82.1% (V1 3.930 ns against V5 4.785 ns) on route-7's block after the recovery trial, not signed off | checks balance on route-7 and on recover-2 |
 | Verify fan-out after cloning | at most 32 loads, clones equivalent | 15 loads at most; equivalence passes | checks fanout on route-7; signoff-5 equiv |
 | Static IR drop | at most 3% per rail | 0.19% (2.22 mV), fed over the TopMetal1 pins (78 VDD, 79 VSS) | signoff-5 |
 | Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | signoff-5 bench |
@@ -109,8 +114,12 @@ The integration notes (doc/integration.rst) describe the pin map, supplies, cloc
 
 ## Open items
 
-- Stage balance (signoff/pending): V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL now gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold buffer that hold repair put on the output of v4_row_sum[1], where it delays the best-SAD compare as well as the short accumulate path that needed it; without it V3 would be the slowest stage and V1 at about 83.7% (read off the path, not run). A timing probe on a copy of the routed block took out 31 of the 56 delay cells behind verify registers while keeping every hold path through them at 0.05 ns or more at both corners, and read the lowest share as 82.2% (73.6% before, on the same parasitics); the block was not rerouted, so that figure is an estimate (runs/route-7.rst). The flow has no such step yet. A trial with a 60% slew margin stopped in placement, because repair widened SRAM read registers that are placed FIRM beside their pins.
-- The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes about 40 minutes at 8 threads, so three rounds add two hours to a build.
+- Stage balance (signoff/pending): V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold delay cell. The eco stage's delay-cell recovery took route-7's block to 82.1% in the trial recover-2, rerouted and extracted (runs/recover.rst); taking whole cells alone gave 71.8% (recover-1), because a delay cell that one short path needs also delayed the compare chain behind the same load. No block with the recovery has been through sign-off, so the row stays.
+- Release 1.0 and the clean rebuild: route-8, from a clean checkout of 467770d, stopped in the eco stage (runs/route-8.rst). Its fixes in the eco stage were each tried only on route-8's blocks by timing, and the stage with both (1cfc961) has not run a round end to end. A `make signoff` of the present commit from a clean checkout with `SIGNOFF_ARGS="--record --release"` is the next run; until it passes, nothing is released.
+- The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens clock-gate enable paths on the extracted wires first, but only for those two kinds of miss. The recovery allows 0.5 ns of setup for the same reason.
+- route-8's block differs from route-7's before the eco stage (84 against 85 leaf buffers after the clock tree, and different router iterations), although those stages' inputs were the same; the cause was not looked for, so two clean runs of one commit are not shown to give one block.
+- The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for.
+- The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes 10 to 40 minutes at 8 threads, with its extraction about 10 more.
 - The eco stage's repair times the nets it creates without wires, since estimating them would replace the extracted parasitics, so its figures are only known after the reporting extraction that ends the stage.
 - DRC leaves out the kit's extra rule set (see Status). Density was not checked.
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
@@ -121,5 +130,4 @@ The integration notes (doc/integration.rst) describe the pin map, supplies, cloc
 - The worst-case row time of 10,650 cycles is a bound from the reference model with per-block costs measured in RTL simulation; the longest row measured was 10,057 cycles.
 - The flow's stage stamps hash the project's files that each stage lists, the tool versions and the command, but not the installed flow's own scripts or platform files, so a changed installation needs `make clean`.
 - Shift mode assumes that the tester pulses one clock at a time in capture, so it has no hold check between registers of different clocks (constraints/occlusion_filler.sdc, doc/plan.rst); the test program must keep to that.
-- Release 1.0 has not been made: the release run (`make signoff` from a clean checkout of a release commit with `signoff run --release`) waits for the stage balance.
-- `make signoff` of route-7 was restarted once at the eco stage after a fix (runs/route-7.rst), so no single uninterrupted run from a clean checkout of the final commit exists yet.
+- `make signoff` of route-7 was restarted once at the eco stage after a fix (runs/route-7.rst), and route-8's twice, so no single uninterrupted run from a clean checkout of a commit has reached sign-off yet.
