@@ -60,10 +60,35 @@ Round 2 strengthened the nine buffers on those paths, and its extraction read se
 Three slew misses stayed from round 1 on: the A_DIN[21] and A_DIN[22] pins of SRAM bank 0 and A_DIN[22] of bank 2, at 0.65, 0.62 and 0.60 ns against the SRAMs' limit of 0.60 ns, each driven by an sg13g2_a21oi_1 over a long wire.
 repair_design counted them in rounds 2 and 3 and changed nothing that mended them; round 3 changed no cell.
 Commit 1cfc961 sizes up the driver of each slew or capacitance miss by one step, on the extracted wires, before repair_design; on round 2's block and extraction it sized up the three drivers and left no slew or capacitance miss, which was timed, not rerouted.
-The run was stopped in round 3, so route-8 has no 5_route.odb, no views and no sign-off run.
+The run was stopped in round 3.
+
+The eco stage of 1cfc961, on route-8's round-2 block
+----------------------------------------------------
+
+Route-8's block after round 2 was then taken through the eco stage of 1cfc961 in a scratch folder (``eco_rounds.py --rounds 2``, without recovery, 6 threads), and the stage-balance check was run on the result:
+
+.. code-block:: text
+
+   eco round 0: setup WNS +0.101 ns, TNS +0.000 ns, hold WNS +0.140 ns slow, +0.050 ns fast, 3 slew, 0 capacitance, 0 fanout, 0 router violations: fails
+   eco: 3 drivers of slew or capacitance misses sized up
+   eco round 1: setup WNS +0.101 ns, TNS +0.000 ns, hold WNS +0.140 ns slow, +0.048 ns fast, 1 slew, 0 capacitance, 0 fanout, 0 router violations: fails
+   eco: 1 drivers of slew or capacitance misses sized up
+   eco round 2: setup WNS +0.101 ns, TNS +0.000 ns, hold WNS +0.141 ns slow, +0.050 ns fast, 0 slew, 0 capacitance, 0 fanout, 0 router violations: clean
+
+   stage  endpoints  delay_ns   share  slack_ns  worst path
+   V1           646     3.768   84.1%     3.424  g_lane[12].u_verify_lane.rd_frac[0]_reg/Q -> g_lane[12].u_verify_lane.v1_horizontal_a[9]_reg/D
+   V2           262     4.215   94.0%     3.113  g_lane[2].u_verify_lane.rd_frac[6]_reg/Q -> g_lane[2].u_verify_lane.v2_pel_b[6]_reg/D
+   V3            78     4.257   94.9%     2.850  g_lane[15].u_verify_lane.v2_pel_a[2]_reg/Q -> g_slot[1].u_sad_accumulator.v3_pair_sum[34]_reg/D
+   V4            28     4.240   94.6%     2.841  g_slot[1].u_sad_accumulator.v3_pair_sum[1]_reg/Q -> g_slot[1].u_sad_accumulator.v4_row_sum[9]_reg/D
+   V5            53     4.483  100.0%     2.324  g_slot[0].u_sad_accumulator.v5_sad[1]_reg/Q -> u_verdict_stage.v5_best_valid_reg/D
+   balance: PASS (52 s)
+
+The first round mended the three misses, and its reroute left a new one at A_DIN[21] of bank 2 (0.60 ns, 0.01 ns over), which the second round mended; a driver close to the limit can thus cost a round each time a reroute moves it over.
+The block was clean after the two rounds, and its stages passed the balance check at 84.1%.
+This block was made in pieces (two commits of the eco stage and a scratch folder), and final, views and sign-off were not run on it.
 
 What was not run
 ----------------
 
-Sign-off, the own checks and the views were not run on route-8, and the stage balance of its blocks was not measured.
+Sign-off, the views and the own checks other than stage balance were not run on route-8.
 The release bars (``signoff run --release``) were not reached.

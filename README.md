@@ -35,7 +35,7 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 | Clock slew at the clock pins | at most 150 ps at typical | 122.6 ps | signoff-5 |
 | Skew at the port registers | sign-off's bar with macros: 3% of the period or 500 ps from the mean | 0.190 ns; skew 0.743 ns, insertion 2.67 ns at the slow corner | signoff-5 |
 | Verify latency | at most 10 cycles, fixed | 6 cycles, fixed, for all 470 candidates of the bench | checks latency on route-7 |
-| Stage balance | every stage within 25% of the slowest | **73.3%** (V1 3.948 ns against V5 5.385 ns) on route-7; 82.1% (V1 3.930 ns against V5 4.785 ns) on route-7's block after the recovery trial, not signed off | checks balance on route-7 and on recover-2 |
+| Stage balance | every stage within 25% of the slowest | **73.3%** (V1 3.948 ns against V5 5.385 ns) on route-7; 82.1% (V1 3.930 ns against V5 4.785 ns) on route-7's block after the recovery trial, not signed off | checks balance on route-7 and on recover-2; 84.1% on route-8's block after the eco stage (runs/route-8.rst) |
 | Verify fan-out after cloning | at most 32 loads, clones equivalent | 15 loads at most; equivalence passes | checks fanout on route-7; signoff-5 equiv |
 | Static IR drop | at most 3% per rail | 0.19% (2.22 mV), fed over the TopMetal1 pins (78 VDD, 79 VSS) | signoff-5 |
 | Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | signoff-5 bench |
@@ -114,7 +114,7 @@ The integration notes (doc/integration.rst) describe the pin map, supplies, cloc
 
 ## Open items
 
-- Stage balance (signoff/pending): V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold delay cell. The eco stage's delay-cell recovery took route-7's block to 82.1% in the trial recover-2, rerouted and extracted (runs/recover.rst); taking whole cells alone gave 71.8% (recover-1), because a delay cell that one short path needs also delayed the compare chain behind the same load. No block with the recovery has been through sign-off, so the row stays.
+- Stage balance (signoff/pending): V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold delay cell. The eco stage's delay-cell recovery took route-7's block to 82.1% in the trial recover-2, rerouted and extracted (runs/recover.rst); taking whole cells alone gave 71.8% (recover-1), because a delay cell that one short path needs also delayed the compare chain behind the same load. Route-8's block, taken on through the eco stage of 1cfc961 in a scratch folder, passed the balance check at 84.1% (runs/route-8.rst). No block with the recovery has been through sign-off, so the row stays.
 - Release 1.0 and the clean rebuild: route-8, from a clean checkout of 467770d, stopped in the eco stage (runs/route-8.rst). Its fixes in the eco stage were each tried only on route-8's blocks by timing, and the stage with both (1cfc961) has not run a round end to end. A `make signoff` of the present commit from a clean checkout with `SIGNOFF_ARGS="--record --release"` is the next run; until it passes, nothing is released.
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens clock-gate enable paths on the extracted wires first, but only for those two kinds of miss. The recovery allows 0.5 ns of setup for the same reason.
 - route-8's block differs from route-7's before the eco stage (84 against 85 leaf buffers after the clock tree, and different router iterations), although those stages' inputs were the same; the cause was not looked for, so two clean runs of one commit are not shown to give one block.
