@@ -270,3 +270,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0 after detailed route and after each eco round
      -
      - route-8.rst
+   * - route-9
+     - clean checkout of e7d3214 to detailed route, the eco stage at 1cfc961; stopped in eco round 2 on recovery checks of the core reset tree (-1.29 ns), no sign-off
+     - -1.294 (extracted, flow mode, after eco round 1)
+     - -13.2
+     - +0.043 (extracted, fast)
+     - 0
+     - 0 after detailed route and after eco round 1
+     -
+     - route-9.rst

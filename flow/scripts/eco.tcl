@@ -152,28 +152,28 @@ if {$electrical > 0} {
   repair_design -verbose
 }
 if {$repair_setup} {
-  # Strengthen the clock-gate enable paths first, on the extracted wires
+  # Strengthen the buffers on the failing paths first, on the extracted wires
   # On route-8 the paths from scan_en into the SCE pins of eight clock gates
   # read -0.47 ns through a string of sg13g2_buf_1 on long wires. repair_timing
   # resized two of those buffers and then timed their nets without wires, so it
-  # read +0.10 ns, and the next extraction read -0.47 ns again. On each such
+  # read +0.10 ns, and the next extraction read -0.47 ns again. Route-9's first
+  # round left the reset tree from u_core_reset_sync at -1.29 ns (recovery
+  # checks) through sg13g2_buf_1 fanout buffers driving up to 0.22 pF. On each
   # path short of the margin, every buffer weaker than sg13g2_buf_4 becomes
   # one, and the changed cells are legalized and rerouted below.
-  set gate_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buf4_master [[ord::get_db] findMaster sg13g2_buf_4]
   set strengthened 0
   foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
-    set end_inst [$block findInst [get_full_name [get_cells -of_objects [[$path_end path] pin]]]]
-    if {$end_inst eq "NULL" || ![string match sg13g2_*lgcp* [[$end_inst getMaster] getName]]} continue
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin is_port]} continue
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst ne "NULL" && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-        $inst swapMaster $gate_master
+        $inst swapMaster $buf4_master
         incr strengthened
       }
     }
   }
-  puts [format "eco: %d buffers on clock-gate enable paths strengthened; setup WNS %.3f ns" \
+  puts [format "eco: %d buffers on failing paths strengthened; setup WNS %.3f ns" \
     $strengthened [sta::worst_slack -max]]
   repair_timing -setup -setup_margin $setup_margin -verbose
 }

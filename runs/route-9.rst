@@ -1,0 +1,30 @@
+Route-9: a second rebuild, stopped in the eco stage on the reset tree
+=====================================================================
+
+Route-9 was started by ``make signoff SIGNOFF_ARGS="--record --release" SIGNOFF_THREADS=11 CHECKS_THREADS=4 FLOW_THREADS=8`` in a fresh clone of commit e7d3214 with an empty build folder, beside route-8's eco stage.
+During its detailed route the top-level make was stopped by mistake; the route stage itself ran on to its end and wrote its stamp.
+The clone was then brought to 1cfc961, which changes only the eco stage's inputs, and ``make signoff`` was started again in the same build folder, so the eco stage ran as in a clean run of 1cfc961.
+The tools' lines are in excerpts/route-9.txt.
+
+The block before the eco stage differs again from route-7's and route-8's (80 leaf buffers after the clock tree, against 84 and 85); global route had no overflow (24.48% of the capacity used) and detailed route ended with no violation.
+
+.. code-block:: text
+
+   eco round 0: setup WNS -0.565 ns, TNS -2.311 ns, hold WNS +0.015 ns slow, -0.098 ns fast, 11 slew, 1 capacitance, 0 fanout, 0 router violations: fails
+   eco: recovery tried 1302 delay cells: 352 removed, 60 loads moved off 52 more, 895 kept for hold, 3 for setup, 0 for fanout
+   eco: 5 drivers of slew or capacitance misses sized up
+   eco: 10 buffers on clock-gate enable paths strengthened; setup WNS -0.257 ns
+   eco: 195 new or changed cells, 352 removed, 814 nets touched, 636 wires removed
+   eco round 1: setup WNS -1.294 ns, TNS -13.206 ns, hold WNS +0.194 ns slow, +0.043 ns fast, 1 slew, 0 capacitance, 0 fanout, 0 router violations: fails
+
+Round 1 mended the clock-gate paths and ten of the eleven slew misses, and left recovery checks on the core reset tree at -1.29 ns: the path from u_core_reset_sync.second_stage_reg to u_patch_buffer.slot_frac[4]_reg/RESET_B runs through sixteen buffers, eleven of them sg13g2_buf_1, one driving 0.22 pF with a 1.37 ns slew.
+Which of round 1's changes (352 delay cells out, 60 loads moved, hold and setup repair, 195 new or changed cells) slowed the tree was not traced.
+The second round's strengthening looked only at clock-gate enable paths and changed nothing there, so the run was stopped in its second round.
+
+The strengthening now takes every path short of the setup margin, not only those into clock-gate enables (the commit after 906579d).
+On route-9's round-1 block and its extraction it changed 20 buffers and read setup at +0.122 ns, from -1.294 ns; that was timed, not rerouted.
+
+What was not run
+----------------
+
+The eco stage did not end, so route-9 has no 5_route.odb, views, own checks or sign-off run.

@@ -21,7 +21,8 @@ The other own checks pass there: the four-state run, the scan shift through all 
 Since route-7 the eco stage takes out the delay cells, and the loads on a delay cell, that the extracted block does not need for hold (flow/scripts/eco_recover.tcl).
 On route-7's routed block, rerouted and extracted in a trial (recover-2, runs/recover.rst), that step left the lowest stage at 82.1% of the slowest and the balance check passed; that block did not go through sign-off.
 The rebuild meant as the release run, route-8, was started from a clean checkout of commit 467770d and did not reach sign-off: its eco stage met paths that repair_timing and repair_design read as mended on estimates without wires (scan_en into the clock gates' enables, and three slew misses at SRAM data pins), was changed three times while under way (2c90df0, e7d3214 and 1cfc961), and was stopped in its third round (runs/route-8.rst).
-The present flow, commit 1cfc961, has not been run from a clean checkout through sign-off, and the release bars (`signoff run --release`) have not been run on any block.
+A second rebuild, route-9, ran the eco stage of 1cfc961 and was stopped in its second round on the core reset tree, which its first round had left 1.29 ns short in the flow's mode (runs/route-9.rst); the stage now strengthens the weak buffers of every failing path on the extracted wires, which was timed on that block and not rerouted.
+The present flow has not been run from a clean checkout through sign-off, and the release bars (`signoff run --release`) have not been run on any block.
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
@@ -70,7 +71,7 @@ The integration notes (doc/integration.rst) give what the chip needs to place, f
 
 The flow's stages, in order: synthesis with clock gating and each lane's fraction registers kept; the fixed outline, macros, pins on fixed pitches, grid and scan flops; global placement with the verdict registers held between the two slots, then tie cells moved to their SRAM pins, register cloning and chain stitching; repair and legalization; clock tree with leaf buffers for far registers, a diode at every input port, and repair after it; global route with repair and antenna repair; detailed route (at most 20 iterations, two antenna rounds) and fill cells; the eco stage; then fill, the final report and the GDS.
 The eco stage extracts the routed and filled block in an OpenROAD session of its own and prints its figures on one line, `eco round 0:`, with setup WNS and TNS, hold WNS at each corner, and the slew, capacitance, fan-out (antenna diodes aside, as sign-off counts) and router violation counts.
-While any slack is negative or any count is above zero, the next round repairs on that extraction's SPEF with the setup and hold margins (first, while every wire is still extracted, sizing up the driver of each slew or capacitance miss by one step and strengthening to sg13g2_buf_4 every weaker buffer on a clock-gate enable path short of the setup margin, since repair_design and repair_timing time the nets of the cells they change without their wires and read such long-wire misses as mended when they were not), legalizes only new and changed cells, reroutes the touched nets and those that the last router report names, repairs antennas and fills, and its block is then extracted and printed as `eco round N:`.
+While any slack is negative or any count is above zero, the next round repairs on that extraction's SPEF with the setup and hold margins (first, while every wire is still extracted, sizing up the driver of each slew or capacitance miss by one step and strengthening to sg13g2_buf_4 every weaker buffer on a path short of the setup margin, since repair_design and repair_timing time the nets of the cells they change without their wires and read such long-wire misses as mended when they were not), legalizes only new and changed cells, reroutes the touched nets and those that the last router report names, repairs antennas and fills, and its block is then extracted and printed as `eco round N:`.
 The first round runs even on a clean block, and before repairing it takes out the delay cells that hold repair put in after the clock tree and after global route, against estimated wires and the flow's wider margin at the SRAM clock pins, where the extracted block does not need them (flow/scripts/eco_recover.tcl): each delay cell in turn has its loads joined to its input net, or else, load by load, each load that does not need the delay; a change stays only if hold through that net's driver keeps the 0.05 ns margin at both corners, setup through it keeps 0.53 ns (0.5 ns for the wire that the estimate leaves out), and the net stays within the fanout limit of 8.
 5_route.odb is written only from a block that an extraction finds clean, and the stage fails with no 5_route.odb if a block still fails after `ECO_ROUNDS` rounds (4 by default; 0 only reports).
 The stage judges setup in the flow's own mode, which gives the SRAM clock pins 0.2 ns more uncertainty than sign-off, so it can repair a block that sign-off would pass.
@@ -116,9 +117,9 @@ The integration notes (doc/integration.rst) describe the pin map, supplies, cloc
 
 - Stage balance (signoff/pending): V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold delay cell. The eco stage's delay-cell recovery took route-7's block to 82.1% in the trial recover-2, rerouted and extracted (runs/recover.rst); taking whole cells alone gave 71.8% (recover-1), because a delay cell that one short path needs also delayed the compare chain behind the same load. Route-8's block, taken on through the eco stage of 1cfc961 in a scratch folder, passed the balance check at 84.1% (runs/route-8.rst). No block with the recovery has been through sign-off, so the row stays.
 - Release 1.0 and the clean rebuild: route-8, from a clean checkout of 467770d, stopped in the eco stage (runs/route-8.rst). Its fixes in the eco stage were each tried only on route-8's blocks by timing, and the stage with both (1cfc961) has not run a round end to end. A `make signoff` of the present commit from a clean checkout with `SIGNOFF_ARGS="--record --release"` is the next run; until it passes, nothing is released.
-- The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens clock-gate enable paths on the extracted wires first, but only for those two kinds of miss. The recovery allows 0.5 ns of setup for the same reason.
-- route-8's block differs from route-7's before the eco stage (84 against 85 leaf buffers after the clock tree, and different router iterations), although those stages' inputs were the same; the cause was not looked for, so two clean runs of one commit are not shown to give one block.
-- The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for.
+- The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
+- route-7's, route-8's and route-9's blocks differ before the eco stage (84, 85 and 80 leaf buffers after the clock tree, and different router iterations), although those stages' inputs were the same; the cause was not looked for, so two clean runs of one commit are not shown to give one block.
+- The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for. Each round of the eco stage can also slow a high-fanout tree (scan_en on route-8, the core reset on route-9) in ways its own estimates do not show, so the stage may need several rounds.
 - The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes 10 to 40 minutes at 8 threads, with its extraction about 10 more.
 - The eco stage's repair times the nets it creates without wires, since estimating them would replace the extracted parasitics, so its figures are only known after the reporting extraction that ends the stage.
 - DRC leaves out the kit's extra rule set (see Status). Density was not checked.
