@@ -21,7 +21,7 @@ Round 1 mended the clock-gate paths and ten of the eleven slew misses, and left 
 Which of round 1's changes (352 delay cells out, 60 loads moved, hold and setup repair, 195 new or changed cells) slowed the tree was not traced.
 The second round's strengthening looked only at clock-gate enable paths and changed nothing there, so the run was stopped in its second round.
 
-The strengthening now takes every path short of the setup margin, not only those into clock-gate enables (the commit after 906579d).
+The strengthening now takes every path short of the setup margin, not only those into clock-gate enables (commit a60a485).
 On route-9's round-1 block and its extraction it changed 20 buffers and read setup at +0.122 ns, from -1.294 ns; that was timed, not rerouted.
 
 What was not run
