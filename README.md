@@ -15,7 +15,7 @@ The block is **not signed off**, and release 1.0 has not been made.
 
 The last block through sign-off is route-7, built this way from a clean checkout, whose run signoff-5 ends in SIGNOFF PASS (runs/route-7.rst): setup, hold, slew, capacitance, fanout, clocks, crossings, routing, antennas, the grid, IR drop, DRC and LVS all pass.
 The checkout was moved on by two flow fixes during that run, and `make signoff` was restarted once at the eco stage, so its figures equal a clean run of commit 62023d7 without having been made as one piece.
-On route-7 the own stage-balance check fails: V1's worst delay is 73.3% of V5's, against 75%, and 0.77 ns of V5's worst path is a hold delay cell (signoff/pending).
+On route-7 the own stage-balance check fails: V1's worst delay is 73.3% of V5's, against 75%, and 0.77 ns of V5's worst path is a hold delay cell (signoff/pending at the time).
 The other own checks pass there: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, the verify fan-out of at most 32 loads, and the abstract check of the LEF and Liberty views against the integration notes.
 
 Since route-7 the eco stage takes out the delay cells, and the loads on a delay cell, that the extracted block does not need for hold (flow/scripts/eco_recover.tcl).
@@ -115,7 +115,7 @@ The integration notes (doc/integration.rst) describe the pin map, supplies, cloc
 
 ## Open items
 
-- Stage balance (signoff/pending): V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold delay cell. The eco stage's delay-cell recovery took route-7's block to 82.1% in the trial recover-2, rerouted and extracted (runs/recover.rst); taking whole cells alone gave 71.8% (recover-1), because a delay cell that one short path needs also delayed the compare chain behind the same load. Route-8's block, taken on through the eco stage of 1cfc961 in a scratch folder, passed the balance check at 84.1% (runs/route-8.rst). No block with the recovery has been through sign-off, so the row stays.
+- Stage balance: V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold delay cell. The eco stage's delay-cell recovery took route-7's block to 82.1% in the trial recover-2, rerouted and extracted (runs/recover.rst); taking whole cells alone gave 71.8% (recover-1), because a delay cell that one short path needs also delayed the compare chain behind the same load. Route-8's block, taken on through the eco stage of 1cfc961 in a scratch folder, passed the balance check at 84.1% (runs/route-8.rst). No block with the recovery has been through sign-off. signoff/pending is left empty for the release run, so that the run's own balance check decides this item; a failure there fails the run.
 - Release 1.0 and the clean rebuild: route-8, from a clean checkout of 467770d, stopped in the eco stage (runs/route-8.rst). Its fixes in the eco stage were each tried only on route-8's blocks by timing, and the stage with both (1cfc961) has not run a round end to end. A `make signoff` of the present commit from a clean checkout with `SIGNOFF_ARGS="--record --release"` is the next run; until it passes, nothing is released.
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
 - route-7's, route-8's and route-9's blocks differ before the eco stage (84, 85 and 80 leaf buffers after the clock tree, and different router iterations), although those stages' inputs were the same; the cause was not looked for, so two clean runs of one commit are not shown to give one block.
