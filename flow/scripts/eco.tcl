@@ -149,7 +149,43 @@ if {$electrical > 0} {
     }
   }
   puts "eco: $upsized drivers of slew or capacitance misses sized up"
+
+  # Keep repair_design off the nets that pass the fanout limit only by their
+  # antenna diodes
+  # Sign-off and this stage's verdict leave the diodes aside, but
+  # repair_design counts them as loads. On route-9's first round it split the
+  # core reset tree below place12508 (eight loads and three diodes) with
+  # sg13g2_buf_1 fanout buffers, which it timed without wires; routed, one of
+  # them drove 0.22 pF, and recovery checks fell to -1.29 ns.
+  set violations [regexp -all {\(VIOLATED\)} $fanout_report]
+  set parsed [regexp -all -inline -line {^(\S+)\s+(\d+)\s+\d+(?:\s+-?\d+)?\s+\(VIOLATED\)\s*$} $fanout_report]
+  if {[llength $parsed] != 3 * $violations} {
+    error "eco: [expr {[llength $parsed] / 3}] of $violations fanout violations parsed"
+  }
+  set held {}
+  foreach {- name limit} $parsed {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set net [get_nets -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -of_objects [get_ports $name]]
+    } else {
+      error "eco: fanout violation at $name, which is no single pin or port"
+    }
+    set loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads <= $limit} {
+      set_dont_touch $net
+      lappend held $net
+    }
+  }
+  puts "eco: [llength $held] nets over the fanout limit only by antenna diodes kept from repair_design"
   repair_design -verbose
+  foreach net $held { unset_dont_touch $net }
 }
 if {$repair_setup} {
   # Strengthen the buffers on the failing paths first, on the extracted wires
