@@ -279,3 +279,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0 after detailed route and after eco round 1
      -
      - route-9.rst
+   * - eco-3
+     - route-9's routed block through the eco stage of 262b39b in a scratch folder: clean after one round; stage balance 82.7% (V1 3.800 ns, V5 4.596 ns); no sign-off
+     - +0.277 (extracted, flow mode)
+     - 0
+     - +0.043 (extracted, fast)
+     - 0
+     - 0 after eco round 1
+     -
+     - route-9.rst
