@@ -40,6 +40,13 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
   + [regexp -all {\(VIOLATED\)} $fanout_report]}]
 puts "eco: $electrical slew, capacitance and fanout violations"
 
+# Find register clock pins far from their clock driver (eco_clock.tcl)
+source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+set far_clock [ocf_far_clock_pins [ord::get_db_block] $ocf_clock_reach_um]
+set far_clock_pins 0
+dict for {name terms} $far_clock { incr far_clock_pins [llength $terms] }
+puts "eco: $far_clock_pins register clock pins over $ocf_clock_reach_um um from their clock driver"
+
 # Collect the signal nets of the router's last report
 # The report escapes every bracket; the database escapes those of the
 # hierarchy and not a bus's own index.
@@ -110,12 +117,57 @@ if {$recover} {
 }
 
 # Pass an unchanged block on as it is, with its router report
-if {!$repair_setup && !$repair_hold && $electrical == 0 && [dict size $drc_nets] == 0 && $recovered == 0} {
+if {!$repair_setup && !$repair_hold && $electrical == 0 && [dict size $drc_nets] == 0 && $recovered == 0
+    && $far_clock_pins == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(ECO_SOURCE) $::env(ECO_OUT)
   file copy -force $::env(ECO_DRC_REPORT) ${report_stem}_drc.rpt
   exit
 }
+
+# Give far register clock pins a leaf buffer beside them
+# Pins of one net within 200 um of the first pin of a group share a buffer at
+# the group's centre, so that each buffer drives a short net; the long wire
+# from the tree's buffer then ends at one buffer input. Timing repair below
+# sees the clock latency that the buffer adds.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set group_reach [expr {200 * [$block getDbUnitsPerMicron]}]
+set leaf_buffers 0
+dict for {name terms} $far_clock {
+  set groups {}
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y members
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lset groups $index [list $seed_x $seed_y [concat $members [list $term]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $x $y [list $term]] }
+  }
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    foreach term $members {
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set micron [$block getDbUnitsPerMicron]
+    set x [expr {double($sum_x) / [llength $members] / $micron}]
+    set y [expr {double($sum_y) / [llength $members] / $micron}]
+    set pins [lmap term $members {get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"}]
+    insert_buffer -buffer_cell [$leaf_master getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clkbuf_$leaf_buffers -net_name eco_clknet_$leaf_buffers
+    [[lindex $members 0] getNet] setSigType CLOCK
+    incr leaf_buffers
+  }
+}
+puts "eco: $leaf_buffers leaf buffers for $far_clock_pins far register clock pins"
 
 # Repair with the detailed routes in place
 # No parasitics are estimated here, since that would replace the extracted

@@ -113,6 +113,17 @@ foreach {- name limit} $parsed {
 puts [format "eco_extract: %s: %d slew, %d capacitance and %d fanout violations" $label \
   $slew $capacitance $fanout]
 
+# Count register clock pins far from their clock driver (eco_clock.tcl)
+source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+set far_clock 0
+dict for {name terms} [ocf_far_clock_pins [ord::get_db_block] $ocf_clock_reach_um] {
+  foreach term $terms {
+    puts "eco_extract: [[$term getInst] getName]/[[$term getMTerm] getName] is over $ocf_clock_reach_um um from the driver of $name"
+    incr far_clock
+  }
+}
+puts "eco_extract: $label: $far_clock register clock pins over $ocf_clock_reach_um um from their clock driver"
+
 # Count the markers of the router report that came with this block
 set stream [open $::env(ECO_EXTRACT_DRC)]
 set router [regexp -all -line {^\s*violation type:} [read $stream]]
@@ -127,7 +138,7 @@ report_checks -path_delay min -group_path_count 10 -format end
 set figures [list \
   [format {"block": "%s", "setup_wns_ns": %.6f, "setup_tns_ns": %.6f} $label $setup $setup_total] \
   "\"hold_wns_ns\": \{[join $hold {, }]\}" \
-  [format {"slew": %d, "capacitance": %d, "fanout": %d, "router": %d} $slew $capacitance $fanout $router]]
+  [format {"slew": %d, "capacitance": %d, "fanout": %d, "router": %d, "far_clock": %d} $slew $capacitance $fanout $router $far_clock]]
 set stream [open $::env(ECO_EXTRACT_SUMMARY) w]
 puts $stream "\{[join $figures {, }]\}"
 close $stream

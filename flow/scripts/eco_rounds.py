@@ -17,7 +17,7 @@ import shutil
 import subprocess
 import sys
 
-COUNTS = ("slew", "capacitance", "fanout", "router")
+COUNTS = ("slew", "capacitance", "fanout", "router", "far_clock")
 
 
 def file_hash(path):
@@ -79,7 +79,7 @@ def publish(block, router_report, output, reports):
 
 def describe(figures):
     hold = ", ".join(f"{slack:+.3f} ns {corner}" for corner, slack in figures["hold_wns_ns"].items())
-    counts = ", ".join(f"{figures[name]} {name}" for name in COUNTS)
+    counts = ", ".join(f"{figures[name]} {name.replace('_', ' ')}" for name in COUNTS)
     return (f"setup WNS {figures['setup_wns_ns']:+.3f} ns, TNS {figures['setup_tns_ns']:+.3f} ns, "
             f"hold WNS {hold}, {counts} violations")
 
