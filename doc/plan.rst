@@ -224,7 +224,9 @@ Two pieces of work moved: the compare against the best SAD went from V4 to V5, w
 The verdict registers are held between the two slots during global placement, because the verdict stage takes both slots' sums and, placed beside one slot, put about 1.2 mm of wire into the other slot's V4 paths.
 The stage-balance check measures the result on the routed block: on route-7 the lowest stage, V1, is 73.3% of V5 against 75%, because 0.77 ns of V5's worst path is a hold delay cell that the repair after the clock tree put where it also delays the best-SAD compare (runs/route-7.rst).
 The split itself was left as it is, since without the delay cell V3 would be the slowest stage and V1 above 80%; what changed is the eco stage, which now takes out the delay cells that the extracted block does not need for hold, or moves off them the loads that do not need the delay.
-On route-7's block, rerouted and extracted in the trial recover-2, the stages then read V1 3.930, V2 4.002, V3 4.715, V4 4.221 and V5 4.785 ns, and V1 stood at 82.1% of V5 (runs/recover.rst); no block built with the step has been through sign-off yet (runs/route-8.rst).
+On route-7's block, rerouted and extracted in the trial recover-2, the stages then read V1 3.930, V2 4.002, V3 4.715, V4 4.221 and V5 4.785 ns, and V1 stood at 82.1% of V5 (runs/recover.rst).
+On route-10, the block of release 1.0, the check passes at 75.2%: V1 4.585, V2 3.887, V3 4.179, V4 4.600 and V5 5.169 ns, with V2 the lowest (runs/route-10.rst).
+The margin is small: 1.39 ns of V5's worst path is one sg13g2_nand3b_1 driving 0.105 pF at a 1.44 ns slew, which no repair touches because the path has 2.09 ns of slack, and the same flow gave 82.7% on route-9's block (eco-3).
 
 The verify latency, from a candidate's last patch-buffer read to its registered verdict, is six cycles and fixed, against the limit of 10.
 

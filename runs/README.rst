@@ -288,3 +288,39 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0 after eco round 1
      -
      - route-9.rst
+   * - route-10
+     - clean checkout of 262b39b through the views; eco clean after one round; own checks pass (balance 75.2%)
+     - +0.210 (extracted, flow mode, after eco round 1)
+     - 0
+     - +0.034 (extracted, fast)
+     - 0
+     - 0 after detailed route and after eco round 1
+     - 746,156
+     - route-10.rst
+   * - signoff-6
+     - sign-off of route-10's first pass (--record): SIGNOFF FAIL on one clock-pin slew, 202.4 ps at typical against 150 ps
+     - +0.326
+     - 0
+     - +0.034
+     -
+     - 0
+     - 746,156
+     - route-10.rst
+   * - signoff-7
+     - route-10 with the eco stage of 81b0a25 (clean after two rounds), sign-off with --record: SIGNOFF PASS; own checks pass (balance 75.2%)
+     - +0.326
+     - 0
+     - +0.052
+     -
+     - 0
+     - 746,522
+     - route-10.rst
+   * - signoff-8
+     - the same block, sign-off with --release at f70e5c8: SIGNOFF PASS, figures within 2% of the record; own checks pass; release 1.0
+     - +0.326
+     - 0
+     - +0.052
+     -
+     - 0
+     - 746,522
+     - route-10.rst

@@ -6,49 +6,52 @@ It is a flat IHP SG13G2 block at 120 MHz with about 30,000 cells and eight SRAM 
 
 ![Routed block](runs/layout.png)
 
-The picture shows the routed block of run route-7 (runs/layout.png, rendered from the GDS by flow/scripts/save_layout_picture.py with the kit's layer colours): the four window banks in two columns in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band; the vertical stripes are the TopMetal1 supply pins.
+The picture shows the routed block of run route-10, the block of release 1.0 (runs/layout.png, rendered from the GDS by flow/scripts/save_layout_picture.py with the kit's layer colours): the four window banks in two columns in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band; the vertical stripes are the TopMetal1 supply pins.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made.
+The block is **signed off**: release 1.0 passed `signoff run --release` (signoff-8, SIGNOFF PASS) with every own check passing and signoff/pending empty (runs/route-10.rst).
 `make signoff` builds the full-size block from RTL to GDS (scan, inferred clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 
-The last block through sign-off is route-7, built this way from a clean checkout, whose run signoff-5 ends in SIGNOFF PASS (runs/route-7.rst): setup, hold, slew, capacitance, fanout, clocks, crossings, routing, antennas, the grid, IR drop, DRC and LVS all pass.
-The checkout was moved on by two flow fixes during that run, and `make signoff` was restarted once at the eco stage, so its figures equal a clean run of commit 62023d7 without having been made as one piece.
-On route-7 the own stage-balance check fails: V1's worst delay is 73.3% of V5's, against 75%, and 0.77 ns of V5's worst path is a hold delay cell (signoff/pending at the time).
-The other own checks pass there: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, the verify fan-out of at most 32 loads, and the abstract check of the LEF and Liberty views against the integration notes.
+The block of release 1.0 is route-10. `make signoff` started it in a fresh clone of commit 262b39b with an empty build folder, and every stage up to detailed route ran there.
+Its first sign-off, signoff-6, failed on one clock pin: u_candidate_queue.issue_pointer[0]_reg hung 1,165 um from its clock buffer, and its slew reached 202.4 ps at the typical corner, against 150 ps.
+Commit 81b0a25 gives the eco stage a scripted step for such pins (flow/scripts/eco_clock.tcl); the clone was brought to it, and `make signoff SIGNOFF_ARGS=--record` ran the eco stage and everything after it again in the same build folder, since no earlier stage's inputs had changed.
+The eco stage was clean after two rounds, and signoff-7 ended in SIGNOFF PASS and wrote the record (runs/signoff.csv, commit f70e5c8); `make signoff SIGNOFF_ARGS=--release` at f70e5c8 then ended in SIGNOFF PASS as signoff-8, with the figures within 2% of the record.
+`signoff run` takes `--record` and `--release` only in runs of their own, so the release is two calls of `make signoff`, the second reusing every stage of the first.
+The own checks passed beside both: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 75.2% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
+The run was not made as one piece from an empty build folder at one commit, and two builds of one commit do not place the same block (Open items), so a fresh build's figures would differ from the record.
 
-Since route-7 the eco stage takes out the delay cells, and the loads on a delay cell, that the extracted block does not need for hold (flow/scripts/eco_recover.tcl).
-On route-7's routed block, rerouted and extracted in a trial (recover-2, runs/recover.rst), that step left the lowest stage at 82.1% of the slowest and the balance check passed; that block did not go through sign-off.
-The rebuild meant as the release run, route-8, was started from a clean checkout of commit 467770d and did not reach sign-off: its eco stage met paths that repair_timing and repair_design read as mended on estimates without wires (scan_en into the clock gates' enables, and three slew misses at SRAM data pins), was changed three times while under way (2c90df0, e7d3214 and 1cfc961), and was stopped in its third round (runs/route-8.rst).
-A second rebuild, route-9, ran the eco stage of 1cfc961 and was stopped in its second round on the core reset tree, which its first round had left 1.29 ns short in the flow's mode (runs/route-9.rst); the stage now strengthens the weak buffers of every failing path on the extracted wires, which was timed on that block and not rerouted.
-The present flow has not been run from a clean checkout through sign-off, and the release bars (`signoff run --release`) have not been run on any block.
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its RTL, constraints, flow, checks and sign-off configuration are those of commit f70e5c8, on which signoff-8 passed; the commits after f70e5c8 up to the tag change only this README, doc/ and runs/.
+The hand-off views (below) are built by `make views`; none is committed.
+The open items and weaknesses below stand for the release.
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
-The RTL was frozen at commit bd587c2. After freeze it changed once, in commit a04fdce, on the stage-balance reports of route-6 and balance-1: the verify split moved (runs/balance-2.rst). The figures below come from the RTL and flow of commit 62023d7 (route-7 and signoff-5), except where a row names another run.
+The RTL was frozen at commit bd587c2. After freeze it changed once, in commit a04fdce, on the stage-balance reports of route-6 and balance-1: the verify split moved (runs/balance-2.rst). The figures below come from route-10 with the eco stage of commit 81b0a25 (signoff-7 and signoff-8, runs/route-10.rst), except where a row names another run.
 The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around a core of 2,354.88 x 1,179.36 um, which the 54% starting utilization gave at freeze.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | core_clk 120 MHz, ring_clk 25 MHz | met at 8.333 ns and 40 ns; worst setup slack +0.094 ns (func, slow corner) | signoff-5 |
-| Setup and hold, both clocks, every mode, with OCV | no negative slack | setup +0.094 ns (func, slow), +2.907 ns (shift, slow); hold +0.045 ns (fast), +0.162 ns (slow) in both modes | signoff-5 |
-| Clock slew at the clock pins | at most 150 ps at typical | 122.6 ps | signoff-5 |
-| Skew at the port registers | sign-off's bar with macros: 3% of the period or 500 ps from the mean | 0.190 ns; skew 0.743 ns, insertion 2.67 ns at the slow corner | signoff-5 |
-| Verify latency | at most 10 cycles, fixed | 6 cycles, fixed, for all 470 candidates of the bench | checks latency on route-7 |
-| Stage balance | every stage within 25% of the slowest | **73.3%** (V1 3.948 ns against V5 5.385 ns) on route-7; 82.1% (V1 3.930 ns against V5 4.785 ns) on route-7's block after the recovery trial, not signed off | checks balance on route-7 and on recover-2; 84.1% on route-8's block after the eco stage (runs/route-8.rst) |
-| Verify fan-out after cloning | at most 32 loads, clones equivalent | 15 loads at most; equivalence passes | checks fanout on route-7; signoff-5 equiv |
-| Static IR drop | at most 3% per rail | 0.19% (2.22 mV), fed over the TopMetal1 pins (78 VDD, 79 VSS) | signoff-5 |
-| Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | signoff-5 bench |
-| Cells | about 30,000 (ceiling 60,000) | 28,718 logic cells, 37,209 with synthesis buffers | signoff-5 |
-| Starting utilization | 54% | 54.28% of the fixed 2,354.88 x 1,179.36 um core after global placement (53.86% on the synthesized netlist); 60.2% routed | placed-check on route-7; signoff-5 |
-| Coverage | 90% of lines and branches | 99.84% and 98.59% | signoff-5 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff-5 |
-| Global route | no overflow | 0 | route-7 |
-| Detailed route | no violation | 0 after detailed route and after the eco stage | route-7; signoff-5 routing |
-| DRC | clean | 0 markers (main rule set) | signoff-5 |
-| LVS | clean | clean | signoff-5 |
-| Power | (reported) | 42.2 mW at the typical corner with the workload's activity | signoff-5 |
+| Clock | core_clk 120 MHz, ring_clk 25 MHz | met at 8.333 ns and 40 ns; worst setup slack +0.326 ns (func, slow corner) | signoff-7, signoff-8 |
+| Setup and hold, both clocks, every mode, with OCV | no negative slack | setup +0.326 ns (func, slow), +3.425 ns (shift, slow); hold +0.052 ns (fast), +0.164 ns (slow) in both modes | signoff-7, signoff-8 |
+| Clock slew at the clock pins | at most 150 ps at typical | 98.0 ps (202.4 ps before the eco stage's clock-reach step, signoff-6) | signoff-7 |
+| Skew at the port registers | sign-off's bar with macros: 3% of the period or 500 ps from the mean | 0.342 ns; skew 0.658 ns, insertion 2.61 ns at the slow corner | signoff-7 |
+| Verify latency | at most 10 cycles, fixed | 6 cycles, fixed, for all 470 candidates of the bench | checks latency on route-10 |
+| Stage balance | every stage within 25% of the slowest | 75.2% (V2 3.887 ns against V5 5.169 ns) | checks balance on route-10 |
+| Verify fan-out after cloning | at most 32 loads, clones equivalent | 15 loads at most; equivalence passes | checks fanout on route-10; signoff-7 equiv |
+| Static IR drop | at most 3% per rail | 0.18% (2.11 mV), fed over the TopMetal1 pins (78 VDD, 79 VSS) | signoff-7 |
+| Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | signoff-7 bench |
+| Cells | about 30,000 (ceiling 60,000) | 28,718 logic cells, 37,209 with synthesis buffers | signoff-7 |
+| Starting utilization | 54% | 53.86% of the fixed 2,354.88 x 1,179.36 um core on the synthesized netlist (route-10), 54.28% after global placement (placed-check on route-7); 60.0% routed | route-10; signoff-7 |
+| Coverage | 90% of lines and branches | 99.84% and 98.59% | signoff-7 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff-7 |
+| Global route | no overflow | 0 | route-10 |
+| Detailed route | no violation | 0 after detailed route and after the eco stage | route-10; signoff-7 routing |
+| DRC | clean | 0 markers (main rule set) | signoff-7, signoff-8 |
+| LVS | clean | clean | signoff-7, signoff-8 |
+| Power | (reported) | 41.8 mW at the typical corner with the workload's activity | signoff-7 |
 
 ## Using the repository
 
@@ -65,7 +68,7 @@ The integration notes (doc/integration.rst) give what the chip needs to place, f
 | `make handoff` | Copies the latency, balance and fan-out logs of `make checks` into build/views/reports/ |
 | `make clock-gates` | Counts the registers behind a clock gate in each unit of the synthesized netlist |
 | `make checks` | The project's own checks on the routed block: four-state RTL run, scan shift through every chain, verify latency, stage balance, fan-out, and the abstract check |
-| `make signoff` | Every stage from a clean checkout to GDS, the views, and the whole `signoff run` with the own checks running beside it (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | Every stage from a clean checkout to GDS, the views, and the whole `signoff run` with the own checks running beside it (`SIGNOFF_ARGS=--record` renews runs/signoff.csv; `SIGNOFF_ARGS=--release` applies the release bars and holds the figures to that record, in a call of its own) |
 | `make layout-picture` | Renders the routed GDS to build/flow/layout.png (runs/layout.png is a copy) |
 | `make cases` | Regenerates the bench cases in tests/cases/ from the reference model |
 
@@ -97,6 +100,7 @@ Utilization, clock skew and insertion delay at the port registers are measured b
 | reports/latency_*.log, balance.log, fanout.log | The verify latency, stage balance and fan-out checks, copied by `make handoff` |
 
 The integration notes (doc/integration.rst) describe the pin map, supplies, clocks, row timing, test and antennas, and `make abstract` holds the LEF and Liberty views to their pin map.
+Excerpts of route-10's hand-off reports are in runs/excerpts/handoff-route-10.txt.
 
 ## Layout of the repository
 
@@ -115,20 +119,22 @@ The integration notes (doc/integration.rst) describe the pin map, supplies, cloc
 
 ## Open items
 
-- Stage balance: V1 is 73.3% of V5 on route-7, against 75% (70.3% on route-6). The RTL gives each lane its own weights and moves the best-SAD compare from V4 to V5 and the rounding constant from V2 to V1, and the flow holds the verdict registers between the slots during global placement (runs/balance-2.rst). On route-7, 0.77 ns of V5's worst path is a hold delay cell. The eco stage's delay-cell recovery took route-7's block to 82.1% in the trial recover-2, rerouted and extracted (runs/recover.rst); taking whole cells alone gave 71.8% (recover-1), because a delay cell that one short path needs also delayed the compare chain behind the same load. Route-8's block, taken on through the eco stage of 1cfc961 in a scratch folder, passed the balance check at 84.1% (runs/route-8.rst). No block with the recovery has been through sign-off. signoff/pending is left empty for the release run, so that the run's own balance check decides this item; a failure there fails the run.
-- Release 1.0 and the clean rebuild: route-8, from a clean checkout of 467770d, stopped in the eco stage (runs/route-8.rst). Its fixes in the eco stage were each tried only on route-8's blocks by timing, and the stage with both (1cfc961) has not run a round end to end. A `make signoff` of the present commit from a clean checkout with `SIGNOFF_ARGS="--record --release"` is the next run; until it passes, nothing is released.
+- Stage balance passes with little margin: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. 1.39 ns of V5's worst path is one sg13g2_nand3b_1 driving 0.105 pF at a 1.44 ns slew at the slow corner, which no repair touches because the path has 2.09 ns of slack; no step sizes cells for balance. The figure moves with the placement: the same eco stage gave 82.7% on route-9's block (eco-3, runs/route-9.rst), and route-7 failed at 73.3% before the eco stage took out the delay cells that the extracted block does not need (runs/recover.rst). A fresh build may fall under 75%.
+- Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried.
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
-- route-7's, route-8's and route-9's blocks differ before the eco stage (84, 85 and 80 leaf buffers after the clock tree, and different router iterations), although those stages' inputs were the same; the cause was not looked for, so two clean runs of one commit are not shown to give one block.
+- Two runs of one commit do not give one block. The floorplan step (2_1_floorplan) wrote databases that differ in 2,328 bytes in two scratch runs from route-9's synthesized database, although every instance, place, orientation, net, connection, object id and property that was dumped from both agrees; global placement from route-8's and route-9's floorplan databases repeated each run's own placement at 6 threads (24 and 17 of about 30,000 instance lines differ, all in clone names), so the divergence enters in the floorplan step, in data that the dump did not read. Route-7 to route-10 therefore each placed, and then routed and repaired, a different block from the same inputs (84, 85, 80 and 90 leaf buffers after the clock tree). Where in the floorplan step the difference arises was not found.
 - The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for. Each round of the eco stage can also slow a high-fanout tree (scan_en on route-8, the core reset on route-9) in ways its own estimates do not show, so the stage may need several rounds.
 - The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes 10 to 40 minutes at 8 threads, with its extraction about 10 more.
 - The eco stage's repair times the nets it creates without wires, since estimating them would replace the extracted parasitics, so its figures are only known after the reporting extraction that ends the stage.
+- The eco stage's clock-reach step (flow/scripts/eco_clock.tcl) stands in for sign-off's clock-pin slew bar of 150 ps at the typical corner, which the flow does not time: it buffers register clock pins over 800 um from their clock driver, set from route-10, where a pin 1,165 um away failed at 202.4 ps and one 888 um away passed. A pin nearer than 800 um on a weak or loaded net could still fail sign-off. The clock tree builder, which leaves such registers on upper nets of small gated trees, was not changed.
+- Hold repair in this OpenROAD build leaves the nets it changes without wires, so an eco round's count of removed wires can read 0 (route-10); detailed routing routes every net without a wire, and the extraction after each round found every signal net routed.
 - DRC leaves out the kit's extra rule set (see Status). Density was not checked.
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
-- Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block; `make mutant-proofs` leaves their proofs undecided after 600 s each, so they are not proved. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing. It is proved equal to the design only if no verdict is taken while no row is processed and no row start meets the start of processing, and neither condition is proved; without the second the proof finds a difference, which needs row starts closer than the interface allows. `make mutant-proofs` therefore fails, and it is not part of `make signoff`.
+- Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block; `make mutant-proofs` leaves their proofs undecided after 600 s each, so they are not proved. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing. It is proved equal to the design only if no verdict is taken while no row is processed and no row start meets the start of processing, and neither condition is proved; without the second the proof finds a difference, which needs row starts closer than the interface allows. `make mutant-proofs` therefore fails, and it is not part of `make signoff`. For mutants 17 and 102, reading row_control and vector_window shows that a difference needs a processing start after a row scan that found no labelled block and before the next row start, which needs two row starts in consecutive cycles (the interface asks for 384 cycles at least). Proofs under that assumption, and under the rule that the input buffer's settled flag falls only after a row start, with row_control as the driver or with block_search alone under the pattern of processing starts that follows, run by hand in a scratch folder and not part of `make mutant-proofs`, were left undecided by abc pdr after 2,400 s each, and ABC's gate-level abstraction found no stable abstraction in 900 s; the argument is not proved.
 - The interface does not say in which cycle `vec_in_ready` must first be high after a core reset (the RTL raises it in the third cycle after the pin), nor what a `vec_in_row_start` pulse in the first two cycles after the release does (the RTL drops it). The bench reports the first transfer's cycle and does not assert one.
 - The RTL instantiates no clock gate, though the requirements ask for clock gates behind a wrapper: gates written through a wrapper raced their data in zero-delay simulation, so synthesis infers them (runs/bench.rst). 59% of the registers are behind a gate; the verify pipeline, loaded every cycle, has none (doc/plan.rst, "Scan and clock gating").
 - The worst-case row time of 10,650 cycles is a bound from the reference model with per-block costs measured in RTL simulation; the longest row measured was 10,057 cycles.
 - The flow's stage stamps hash the project's files that each stage lists, the tool versions and the command, but not the installed flow's own scripts or platform files, so a changed installation needs `make clean`.
 - Shift mode assumes that the tester pulses one clock at a time in capture, so it has no hold check between registers of different clocks (constraints/occlusion_filler.sdc, doc/plan.rst); the test program must keep to that.
-- `make signoff` of route-7 was restarted once at the eco stage after a fix (runs/route-7.rst), and route-8's twice, so no single uninterrupted run from a clean checkout of a commit has reached sign-off yet.
+
