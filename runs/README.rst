@@ -324,3 +324,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 746,522
      - route-10.rst
+   * - signoff-9
+     - the same block, sign-off with --release at 87976b2 (tag v1.0): SIGNOFF PASS, figures within 2% of the record; own checks pass
+     - +0.326
+     - 0
+     - +0.052
+     -
+     - 0
+     - 746,522
+     - route-10.rst

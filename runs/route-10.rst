@@ -105,6 +105,7 @@ Signoff-7 is that ``make signoff SIGNOFF_ARGS=--record`` on the second pass: SIG
 The own checks passed beside it, so ``make signoff`` exited with status 0.
 
 Signoff-8 is ``make signoff SIGNOFF_ARGS=--release`` in the same clone, brought to f70e5c8 (which adds only that record): every stage kept its stamp, the own checks ran again and passed, and ``signoff run --release`` ended in SIGNOFF PASS with 30 checks passed, the record check among them (19 of 19 figures within 2% of the record), and frozen, rebuilt, levels and faults not applicable.
+Signoff-9 is the same call at 87976b2, the commit tagged v1.0, which changes only the README, doc/ and runs/ from f70e5c8: SIGNOFF PASS with 30 checks passed, the record check among them, and the own checks passing.
 The release run leaves out the kit's extra DRC rules above 10,000 cells and does not check density; it notes the three surviving mutants (README, open items).
 
 .. list-table:: Route-10 before and after the clock-reach fix, and the thin margins of signoff-4
@@ -154,5 +155,5 @@ The release run leaves out the kit's extra DRC rules above 10,000 cells and does
 What was not run
 ----------------
 
-No ``make signoff`` ran from an empty build folder at 81b0a25 or f70e5c8 as one piece: the stages up to detailed route ran at 262b39b, whose stage inputs are the same.
+No ``make signoff`` ran from an empty build folder at 81b0a25, f70e5c8 or 87976b2 as one piece: the stages up to detailed route ran at 262b39b, whose stage inputs are the same.
 A fresh build of the same commit places a different block (README, open items), so its figures would differ from this record.

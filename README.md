@@ -10,7 +10,7 @@ The picture shows the routed block of run route-10, the block of release 1.0 (ru
 
 ## Status
 
-The block is **signed off**: release 1.0 passed `signoff run --release` (signoff-8, SIGNOFF PASS) with every own check passing and signoff/pending empty (runs/route-10.rst).
+The block is **signed off**: release 1.0 passed `signoff run --release` (signoff-8, and signoff-9 at the tagged commit, both SIGNOFF PASS) with every own check passing and signoff/pending empty (runs/route-10.rst).
 `make signoff` builds the full-size block from RTL to GDS (scan, inferred clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 
 The block of release 1.0 is route-10. `make signoff` started it in a fresh clone of commit 262b39b with an empty build folder, and every stage up to detailed route ran there.
@@ -20,12 +20,6 @@ The eco stage was clean after two rounds, and signoff-7 ended in SIGNOFF PASS an
 `signoff run` takes `--record` and `--release` only in runs of their own, so the release is two calls of `make signoff`, the second reusing every stage of the first.
 The own checks passed beside both: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 75.2% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
 The run was not made as one piece from an empty build folder at one commit, and two builds of one commit do not place the same block (Open items), so a fresh build's figures would differ from the record.
-
-## Release 1.0
-
-Release 1.0 is the tag `v1.0`. Its RTL, constraints, flow, checks and sign-off configuration are those of commit f70e5c8, on which signoff-8 passed; the commits after f70e5c8 up to the tag change only this README, doc/ and runs/.
-The hand-off views (below) are built by `make views`; none is committed.
-The open items and weaknesses below stand for the release.
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
@@ -52,6 +46,13 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 | DRC | clean | 0 markers (main rule set) | signoff-7, signoff-8 |
 | LVS | clean | clean | signoff-7, signoff-8 |
 | Power | (reported) | 41.8 mW at the typical corner with the workload's activity | signoff-7 |
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0` on commit 87976b2. Its RTL, constraints, flow, checks and sign-off configuration are those of f70e5c8, on which signoff-8 passed; 87976b2 changes only this README, doc/ and runs/ from it.
+`make signoff SIGNOFF_ARGS=--release` at 87976b2 in the same build folder, signoff-9, ended in SIGNOFF PASS too, with every own check passing and the figures within 2% of the record (runs/route-10.rst).
+The hand-off views (below) are built by `make views`; none is committed.
+The open items and weaknesses below stand for the release.
 
 ## Using the repository
 
