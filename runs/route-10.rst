@@ -14,6 +14,7 @@ Hold repair put in 942 delay cells after the clock tree and 218 after global rou
 
 The block differs again from route-7's, route-8's and route-9's (84, 85 and 80 leaf buffers there).
 The difference enters in the floorplan step: two runs of it in a scratch folder from route-9's synthesized database wrote databases that differ in 2,328 bytes, although every instance, place, net, connection, object id and property dumped from both agrees, and global placement from route-8's and route-9's floorplan databases repeated each run's own placement at another thread count (README, open items).
+The cause was found after the release: flow/scripts/scan_insert.tcl and flow/scripts/clone_registers.tcl destroyed cells in the order of their handles' text, which holds memory addresses (README, open items).
 
 The eco stage, first pass (262b39b)
 -----------------------------------

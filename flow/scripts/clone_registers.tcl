@@ -257,8 +257,11 @@ foreach flop [$block getInsts] {
     }
     incr index
   }
-  foreach net [lsort -unique $old_nets] {
-    remove_dead_repeaters $net
+  # In name order, not in the order of the handles' memory addresses, so that
+  # the database comes out the same in every run; a net that an earlier call
+  # took away is no longer found
+  foreach net_name [lsort -unique [lmap net $old_nets {$net getName}]] {
+    remove_dead_repeaters [$block findNet $net_name]
   }
   set sizes [lmap group $groups {llength $group}]
   puts $report [format "%-60s %6d %7d %s" $name [llength $leaves] [llength $groups] [join $sizes " "]]

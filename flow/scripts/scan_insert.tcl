@@ -68,7 +68,11 @@ foreach inst [$block getInsts] {
 
 # Remove the tie cells that no longer drive anything
 set removed 0
-foreach tie [lsort -unique $ties] {
+# In name order: a handle's text holds a memory address, and destroying in
+# that order left the database's free lists, and so every later stage,
+# different from run to run
+foreach name [lsort -unique [lmap tie $ties {$tie getName}]] {
+  set tie [$block findInst $name]
   if {[[$tie getMaster] getName] ne "sg13g2_tielo"} {
     continue
   }

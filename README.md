@@ -20,6 +20,7 @@ The eco stage was clean after two rounds, and signoff-7 ended in SIGNOFF PASS an
 `signoff run` takes `--record` and `--release` only in runs of their own, so the release is two calls of `make signoff`, the second reusing every stage of the first.
 The own checks passed beside both: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 75.2% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
 The run was not made as one piece from an empty build folder at one commit, and two builds of one commit do not place the same block (Open items), so a fresh build's figures would differ from the record.
+After release 1.0 the floorplan and global placement scripts changed so that two builds place the same block (Open items); the flow at the head of main has not been through sign-off with that change.
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
@@ -123,7 +124,7 @@ Excerpts of route-10's hand-off reports are in runs/excerpts/handoff-route-10.tx
 - Stage balance passes with little margin: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. 1.39 ns of V5's worst path is one sg13g2_nand3b_1 driving 0.105 pF at a 1.44 ns slew at the slow corner, which no repair touches because the path has 2.09 ns of slack; no step sizes cells for balance. The figure moves with the placement: the same eco stage gave 82.7% on route-9's block (eco-3, runs/route-9.rst), and route-7 failed at 73.3% before the eco stage took out the delay cells that the extracted block does not need (runs/recover.rst). A fresh build may fall under 75%.
 - Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried.
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
-- Two runs of one commit do not give one block. The floorplan step (2_1_floorplan) wrote databases that differ in 2,328 bytes in two scratch runs from route-9's synthesized database, although every instance, place, orientation, net, connection, object id and property that was dumped from both agrees; global placement from route-8's and route-9's floorplan databases repeated each run's own placement at 6 threads (24 and 17 of about 30,000 instance lines differ, all in clone names), so the divergence enters in the floorplan step, in data that the dump did not read. Route-7 to route-10 therefore each placed, and then routed and repaired, a different block from the same inputs (84, 85, 80 and 90 leaf buffers after the clock tree). Where in the floorplan step the difference arises was not found.
+- Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so the database's free lists, and from there the object order that global placement follows, differed from run to run: route-7 to route-10 placed, routed and repaired four different blocks from the same inputs (84, 85, 80 and 90 leaf buffers after the clock tree). Since release 1.0 both scripts destroy in name order; with that, two runs in a scratch folder from route-9's synthesized database wrote byte-identical databases from the floorplan through global placement (before, two runs of the floorplan step alone differed in 2,328 bytes). The stages after global placement were not run twice, and no block built with the change has been through sign-off.
 - The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for. Each round of the eco stage can also slow a high-fanout tree (scan_en on route-8, the core reset on route-9) in ways its own estimates do not show, so the stage may need several rounds.
 - The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes 10 to 40 minutes at 8 threads, with its extraction about 10 more.
 - The eco stage's repair times the nets it creates without wires, since estimating them would replace the extracted parasitics, so its figures are only known after the reporting extraction that ends the stage.
