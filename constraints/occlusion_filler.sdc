@@ -63,6 +63,13 @@ set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Edges at most 1.0 ns, 12% of core_clk's period, at every corner
+# The kit's cells allow 2.5 ns. On route-10, 126 nets of weak cells on long
+# wires switched in 1.0 to 1.8 ns at the slow corner, on paths with slack to
+# spare that no timing repair touches; such edges cost power and make the
+# delay of a pipeline stage depend on where placement put its cells.
+set_max_transition 1.0 [current_design]
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
