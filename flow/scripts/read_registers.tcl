@@ -23,6 +23,18 @@ proc read_register {term} {
   return NULL
 }
 
+# Reserve the width of the widest scan flop for each register
+# Repair may size a fixed register up, and a larger cell on the same origin
+# would reach into the halo or over its neighbour.
+set slot 0
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match sg13g2_sdfrbpq_* [$master getName]] && [$master getWidth] > $slot} {
+      set slot [$master getWidth]
+    }
+  }
+}
+
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -53,16 +65,15 @@ foreach macro [$block getInsts] {
     if {$flop eq "NULL"} {
       continue
     }
-    set width [[$flop getMaster] getWidth]
     set pin [$term getBBox]
     set row_index [expr {(([$pin yMin] + [$pin yMax]) / 2 - [$core yMin]) / $row_height}]
     set y [expr {[$core yMin] + $row_index * $row_height}]
     if {[$pin xMax] >= [$box xMax]} {
       set x [expr {[$box xMax] + $halo}]
-      set step $width
+      set step $slot
     } else {
-      set x [expr {[$box xMin] - $halo - $width}]
-      set step [expr {-$width}]
+      set x [expr {[$box xMin] - $halo - $slot}]
+      set step [expr {-$slot}]
     }
     while {[dict exists $taken "$row_index $x"]} {
       set x [expr {$x + $step}]
