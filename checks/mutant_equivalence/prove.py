@@ -15,8 +15,44 @@ from check_support import Check, guarded, run_tool, tail  # noqa: E402
 
 ROOT = os.path.dirname(CHECKS)
 HERE = os.path.dirname(os.path.abspath(__file__))
-TOOLS = ['yosys', 'sby', 'yosys-abc', 'yosys-smtbmc']
-SHARED = ('clk', 'rst_n')
+TOOLS = ['yosys', 'sby', 'yosys-abc', 'yosys-smtbmc', 'yices-smt2']
+DEFAULT_ENGINE = 'abc scorr; pdr'
+FLOP_TYPES = {'$dff', '$adff', '$aldff', '$dffe', '$adffe', '$aldffe', '$sdff', '$sdffe', '$sdffce', '$dffsr', '$dffsre'}
+INTERFACE_DOC = os.path.join(ROOT, 'doc', 'interface.rst')
+
+
+def module_names(path):
+    with open(path) as handle:
+        return set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+
+
+def design_files():
+    with open(os.path.join(ROOT, 'design.json')) as handle:
+        return [os.path.join(ROOT, path) for path in json.load(handle)['files']]
+
+
+def rtl_files(check, name, modules, ports_only, work):
+    """Files that hold the modules, with port-only copies of the ones named in ports_only"""
+    chosen = []
+    found = set()
+    for path in design_files():
+        names = module_names(path)
+        if names & set(ports_only):
+            module = sorted(names & set(ports_only))[0]
+            with open(path) as handle:
+                header = re.search(rf"module\s+{module}\b.*?\);", handle.read(), re.S)
+            stub = os.path.join(work, f"{module}_ports.sv")
+            with open(stub, 'w') as handle:
+                handle.write(header.group(0) + "\nendmodule\n")
+            chosen.append(stub)
+            found |= names
+        elif names & set(modules):
+            chosen.append(path)
+            found |= names
+    missing = (set(modules) | set(ports_only)) - found
+    if missing:
+        check.stop(f"{name}: no RTL file holds {', '.join(sorted(missing))}")
+    return chosen
 
 
 def read_ports(check, work, files):
@@ -38,24 +74,91 @@ def declaration(direction, width, name):
     return f"{direction} logic{vector} {name}" if direction else f"logic{vector} {name}"
 
 
-def wrapper_text(entry, ports):
-    target = ports[entry['module']]
-    drivers = entry.get('drivers', [])
+def indent(text):
+    return [f"  {line}" if line.strip() else "" for line in text.strip('\n').splitlines()]
 
-    # Collect the nets that the drivers produce
+
+def net_plan(modules, ports, drivers=None):
+    """Nets driven inside the wrapper and free inputs, by port name"""
     driven = {}
-    for driver in drivers:
-        for port, (direction, width) in ports[driver].items():
+    for module in modules if drivers is None else drivers:
+        for port, (direction, width) in ports[module].items():
             if direction == 'output':
                 driven[port] = width
-
-    # Free inputs: shared clock and reset, then every input no driver produces
     inputs = {}
-    for module in drivers + [entry['module']]:
+    for module in modules:
         for port, (direction, width) in ports[module].items():
             if direction == 'input' and port not in driven:
                 inputs[port] = width
+    return driven, inputs
+
+
+def conditions(table, entry):
+    """Monitor text, assumptions and their sources for one lemma or mutant entry"""
+    monitors = list(entry.get('monitors', []))
+    assumptions = []
+    for rule in entry.get('interface', []):
+        monitors += [name for name in table['interface'][rule].get('monitors', []) if name not in monitors]
+        assumptions += [(text, f"interface rule {rule}") for text in table['interface'][rule]['assume']]
+    for lemma in entry.get('lemmas', []):
+        source = table['lemmas'][lemma]
+        monitors += [name for name in source.get('monitors', []) if name not in monitors]
+        assumptions += [(text, f"lemma {lemma}") for text in source['guarantee']]
+    lines = []
+    for name in monitors:
+        lines.append(f"  // Monitor {name.replace('_', ' ')}")
+        lines += indent(table['monitor'][name]['text'])
+    return monitors, assumptions, lines
+
+
+def reset_lines():
+    return ["  // Hold reset in the first cycle",
+            "  logic first = 1'b1;",
+            "  always_ff @(posedge clk) first <= 1'b0;",
+            "  always_comb if (first) assume (!rst_n);"]
+
+
+def check_monitor_nets(check, table, name, monitors, nets):
+    for monitor in monitors:
+        absent = [net for net in table['monitor'][monitor]['nets'] if net not in nets]
+        if absent:
+            check.stop(f"{name}: monitor {monitor} needs {', '.join(absent)}, which the wrapper does not have")
+
+
+def lemma_wrapper(check, table, entry, ports):
+    modules = entry['modules']
+    driven, inputs = net_plan(modules, ports)
+    monitors, assumptions, monitor_lines = conditions(table, entry)
+    check_monitor_nets(check, table, entry['name'], monitors, set(driven) | set(inputs))
+
+    lines = ["module lemma ("]
+    lines.append(",\n".join(f"  {declaration('input', width, port)}" for port, width in inputs.items()))
+    lines.append(");")
+    for port, width in driven.items():
+        lines.append(f"  {declaration(None, width, port)};")
+    lines += reset_lines() + monitor_lines
+    for module in modules:
+        connections = ", ".join(f".{port}({port})" for port in ports[module])
+        lines.append(f"  {module} u_{module} ({connections});")
+    lines.append("  // Assume the interface rules and earlier lemmas")
+    for text, _ in assumptions:
+        lines.append(f"  always_comb if (!first) assume ({text});")
+    lines.append("  // Prove the guarantees and their invariants")
+    for text in entry['guarantee'] + entry.get('invariant', []):
+        lines.append(f"  always_comb if (!first) assert ({text});")
+    for text in entry.get('cover', []):
+        lines.append(f"  always_comb if (!first) cover ({text});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n", assumptions
+
+
+def miter_wrapper(check, table, entry, ports, merged):
+    target = ports[entry['module']]
+    drivers = entry.get('drivers', [])
+    driven, inputs = net_plan(drivers + [entry['module']], ports, drivers)
     outputs = [(port, width) for port, (direction, width) in target.items() if direction == 'output']
+    monitors, assumptions, monitor_lines = conditions(table, entry)
+    check_monitor_nets(check, table, entry['name'], monitors, set(driven) | set(inputs))
 
     lines = ["module miter ("]
     lines.append(",\n".join(f"  {declaration('input', width, port)}" for port, width in inputs.items()))
@@ -65,11 +168,9 @@ def wrapper_text(entry, ports):
     for port, width in outputs:
         lines.append(f"  {declaration(None, width, 'gold_' + port)};")
         lines.append(f"  {declaration(None, width, 'mutant_' + port)};")
-
-    # Hold reset in the first cycle
-    lines.append("  logic first = 1'b1;")
-    lines.append("  always_ff @(posedge clk) first <= 1'b0;")
-    lines.append("  always_comb if (first) assume (!rst_n);")
+    lines += reset_lines() + monitor_lines
+    for text, _ in assumptions:
+        lines.append(f"  always_comb if (!first) assume ({text});")
     for condition in entry.get('assume', []):
         lines.append(f"  always_comb assume ({condition});")
 
@@ -85,8 +186,18 @@ def wrapper_text(entry, ports):
     # Compare every output in every cycle
     for port, _ in outputs:
         lines.append(f"  always_comb assert (gold_{port} == mutant_{port});")
+
+    # Compare each merged register with its twin one cycle after both load
+    for base, width in merged:
+        lines.append(f"  {declaration(None, width, 'own_' + base)};")
+        lines.append(f"  {declaration(None, width, 'twin_' + base)};")
+        lines.append(f"  always_comb if (!first) assert (own_{base} == twin_{base});")
+    for text in entry.get('invariant', []):
+        lines.append(f"  always_comb if (!first) assert ({text});")
+    for text in entry.get('cover', []):
+        lines.append(f"  always_comb if (!first) cover ({text});")
     lines.append("endmodule")
-    return "\n".join(lines) + "\n"
+    return "\n".join(lines) + "\n", assumptions
 
 
 def mutant_text(check, entry):
@@ -103,81 +214,217 @@ def mutant_text(check, entry):
     return renamed
 
 
-def rtl_files(entry):
-    with open(os.path.join(ROOT, 'design.json')) as handle:
-        files = json.load(handle)['files']
-    wanted = set(entry.get('drivers', [])) | {entry['module']}
-    chosen = []
-    for path in files:
-        with open(os.path.join(ROOT, path)) as handle:
-            names = set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
-        if names & wanted:
-            chosen.append(os.path.join(ROOT, path))
-    return chosen
+def registers(check, entry, work, path):
+    """Flip-flop groups of the module, each with its driver cells and bit offsets"""
+    json_path = os.path.join(work, 'registers.json')
+    log = os.path.join(work, 'registers.log')
+    script = f"read_slang {path} --top {entry['module']}; proc; opt_clean; write_json {json_path}"
+    if run_tool(check, ['yosys', '-q', '-p', script], log, 300) != 0:
+        check.stop(f"{entry['name']}: yosys could not list the registers: {' / '.join(tail(log, 5))}")
+    with open(json_path) as handle:
+        module = json.load(handle)['modules'][entry['module']]
+    groups = {}
+    for cell, value in module['cells'].items():
+        if value['type'] not in FLOP_TYPES:
+            continue
+        match = re.fullmatch(r"\$driver\$(\w+)(\[\d+\])?", cell)
+        if not match:
+            check.stop(f"{entry['name']}: flip-flop {cell} has no register name to merge by")
+        base = match.group(1)
+        bits = module['netnames'][base]['bits']
+        q = value['connections']['Q']
+        low = bits.index(q[0])
+        if bits[low:low + len(q)] != q:
+            check.stop(f"{entry['name']}: flip-flop {cell} does not drive one slice of {base}")
+        groups.setdefault(base, {'width': len(bits), 'cells': []})['cells'].append((cell, low, len(q)))
+    return groups
 
 
-def prove(check, args, entry):
+# The mutant copy reads the gold copy's registers, except those kept apart, and
+# loads its own into own_ nets. Because every own_ net is asserted equal to its
+# twin, a proof of the merged miter holds for the full one, by induction over
+# the cycles, while the solver sees one copy of the data path.
+def merge_script(merged, groups):
+    """Let the mutant copy read the gold registers and load its own into own_ nets"""
+    lines = ["cd miter"]
+    for base, _ in merged:
+        lines.append(f"connect -nomap -unset own_{base}")
+    for base, _ in merged:
+        for cell, low, width in groups[base]['cells']:
+            lines.append(f"connect -nomap -port $driver$mutant.{cell[len('$driver$'):]} Q own_{base}[{low + width - 1}:{low}]")
+        lines.append(f"connect -nomap -set twin_{base} gold.{base}")
+        lines.append(f"connect -nomap -set mutant.{base} gold.{base}")
+    lines.append("cd ..")
+    return lines
+
+
+def run_sby(check, args, name, work, mode, engine, depth, sources, top, script_before, script_after):
+    sby_path = os.path.join(work, f"{mode}.sby")
+    with open(sby_path, 'w') as handle:
+        handle.write(f"[options]\nmode {mode}\n")
+        if depth:
+            handle.write(f"depth {depth}\n")
+        handle.write(f"timeout {args.timeout}\n\n")
+        handle.write(f"[engines]\n{engine}\n\n")
+        handle.write("[script]\n")
+        handle.write(f"read_slang {' '.join(os.path.basename(path) for path in sources)} --top {top}\n")
+        handle.write("\n".join(script_before + [f"prep -top {top}", "flatten"] + script_after) + "\n\n")
+        handle.write("[files]\n" + "\n".join(sources) + "\n")
+    log = os.path.join(work, f"{mode}.log")
+    run_tool(check, ['sby', '-f', '-d', os.path.join(work, mode), sby_path], log, args.timeout + 120)
+    status_path = os.path.join(work, mode, 'status')
+    status = open(status_path).read().split()[0] if os.path.exists(status_path) else 'ERROR'
+    return status, log
+
+
+# Read out-of-range array selects as zero in both copies, so that they agree
+# there; they are the x arms of $shiftx and $bmux. Start from zeros, since every
+# register has an asynchronous reset that is held in the first cycle.
+FINISH_SCRIPT = ["techmap", "opt -fast", "setundef -zero", "setundef -zero -init"]
+
+
+def describe(assumptions):
+    sources = sorted(set(source for _, source in assumptions))
+    return f", assuming {', '.join(sources)}" if sources else ""
+
+
+def prove_lemma(check, args, table, entry, proved):
     name = entry['name']
     work = os.path.join(args.work, name)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    check.say(f"{name}: survivor {entry['survivor']}, {entry['file']} ({entry['module']}), expect {entry['expect']}")
+    check.say(f"lemma {name}: {' and '.join(entry['modules'])}, engine {entry.get('engine', DEFAULT_ENGINE)}")
+    unproved = [lemma for lemma in entry.get('lemmas', []) if lemma not in proved]
+    if unproved:
+        check.fail(f"lemma {name}: needs lemma {', '.join(unproved)}, which is not proved")
+        return
+
+    files = rtl_files(check, name, entry['modules'], entry.get('ports_only', []), work)
+    ports = read_ports(check, work, files)
+    wrapper_path = os.path.join(work, 'lemma.sv')
+    text, assumptions = lemma_wrapper(check, table, entry, ports)
+    with open(wrapper_path, 'w') as handle:
+        handle.write(text)
+    sources = files + [wrapper_path]
+
+    # Read the stub outputs as free values in every cycle
+    undriven = ["setundef -undriven -anyseq"] if entry.get('ports_only') else []
+    status, log = run_sby(check, args, name, work, 'prove', entry.get('engine', DEFAULT_ENGINE), entry.get('depth'),
+                          sources, 'lemma', [], undriven + FINISH_SCRIPT)
+    if status != 'PASS':
+        check.fail(f"lemma {name}: not proved ({status}), see {log}")
+        for line in tail(log, 6):
+            check.say(f"  {line}")
+        return
+
+    # Reach each cover point to show that the assumptions leave room
+    if entry.get('cover'):
+        status, log = run_sby(check, args, name, work, 'cover', 'smtbmc yices', entry.get('cover_depth', 20),
+                              sources, 'lemma', [], undriven + FINISH_SCRIPT)
+        if not check.require(status == 'PASS', f"lemma {name}: a cover point is not reached ({status}), see {log}"):
+            return
+        check.say(f"lemma {name}: {len(entry['cover'])} cover points reached")
+    engine = entry.get('engine', DEFAULT_ENGINE)
+    method = f"k-induction of depth {entry['depth']}" if entry.get('depth') else engine
+    check.say(f"lemma {name}: proved by {method}{describe(assumptions)}")
+    proved.add(name)
+
+
+def prove_mutant(check, args, table, entry, proved):
+    name = entry['name']
+    work = os.path.join(args.work, name)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    engine = entry.get('engine', DEFAULT_ENGINE)
+    method = entry.get('method', 'full')
+    if entry.get('mode', 'prove') != 'prove' and entry['expect'] != 'different':
+        check.stop(f"{name}: a bounded run cannot show equivalence")
+    check.say(f"{name}: survivor {entry['survivor']}, {entry['file']} ({entry['module']}), "
+              f"{method} miter, engine {engine}, expect {entry['expect']}")
+    unproved = [lemma for lemma in entry.get('lemmas', []) if lemma not in proved]
+    if unproved:
+        check.fail(f"{name}: needs lemma {', '.join(unproved)}, which is not proved")
+        return
 
     # Write the mutated copy and the miter
-    files = rtl_files(entry)
-    missing = ({entry['module']} | set(entry.get('drivers', []))) - {
-        name for path in files for name in re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M)}
-    if missing:
-        check.stop(f"{name}: no RTL file holds {', '.join(sorted(missing))}")
+    modules = [entry['module']] + entry.get('drivers', [])
+    files = rtl_files(check, name, modules, [], work)
     mutant_path = os.path.join(work, f"{entry['module']}_mutant.sv")
     with open(mutant_path, 'w') as handle:
         handle.write(mutant_text(check, entry))
     ports = read_ports(check, work, files)
+    merged = []
+    before = []
+    if method == 'merged':
+        gold_path = [path for path in files if entry['module'] in module_names(path)][0]
+        groups = registers(check, entry, work, gold_path)
+        unknown = set(entry['separate']) - set(groups)
+        if unknown:
+            check.stop(f"{name}: no register {', '.join(sorted(unknown))} in {entry['module']}")
+        merged = [(base, groups[base]['width']) for base in sorted(groups) if base not in entry['separate']]
+        before = ["hierarchy -top miter", "proc", "flatten"] + merge_script(merged, groups)
+        check.say(f"{name}: {len(merged)} registers merged, kept apart: {', '.join(entry['separate']) or 'none'}")
     miter_path = os.path.join(work, 'miter.sv')
+    text, assumptions = miter_wrapper(check, table, entry, ports, merged)
     with open(miter_path, 'w') as handle:
-        handle.write(wrapper_text(entry, ports))
-
-    # Prove with property-directed reachability, which covers every reachable state
+        handle.write(text)
     sources = files + [mutant_path, miter_path]
-    sby_path = os.path.join(work, 'proof.sby')
-    with open(sby_path, 'w') as handle:
-        handle.write("[options]\nmode prove\n")
-        handle.write(f"timeout {args.timeout}\n\n")
-        handle.write("[engines]\nabc scorr; pdr\n\n")
-        handle.write("[script]\n")
-        handle.write(f"read_slang {' '.join(os.path.basename(path) for path in sources)} --top miter\n")
-        # Read out-of-range array selects as zero in both copies, so that they
-        # agree there; they are the x arms of $shiftx and $bmux
-        handle.write("prep -top miter\nflatten\ntechmap\nopt -fast\nsetundef -zero\n")
+    mode = entry.get('mode', 'prove')
+    status, log = run_sby(check, args, name, work, mode, engine, entry.get('depth'),
+                          sources, 'miter', before, FINISH_SCRIPT)
 
-        # Start both copies from zeros so that scorr can pair their registers.
-        # Every register has an asynchronous reset, held in the first cycle.
-        handle.write("setundef -zero -init\n\n")
-        handle.write("[files]\n" + "\n".join(sources) + "\n")
-    log = os.path.join(work, 'sby.log')
-    run_tool(check, ['sby', '-f', '-d', os.path.join(work, 'proof'), sby_path], log, args.timeout + 120)
-
-    # Read the verdict
-    status_path = os.path.join(work, 'proof', 'status')
-    status = open(status_path).read().split()[0] if os.path.exists(status_path) else 'ERROR'
-    if status == 'PASS':
+    # Read the verdict; a bounded run can only show a difference
+    if status == 'PASS' and mode == 'bmc':
+        result = 'undecided'
+        detail = f"no difference within {entry['depth']} cycles"
+    elif status == 'PASS':
         result = 'equivalent'
-        cluster = ' and '.join([entry['module']] + entry.get('drivers', []))
-        detail = f"proved by abc pdr over every state of {cluster} reachable after a reset, other inputs free"
+        cluster = ' and '.join(modules)
+        how = f"k-induction of depth {entry['depth']}" if entry.get('depth') else engine
+        detail = f"proved by {how} over every state of {cluster} reachable after a reset{describe(assumptions)}"
     elif status == 'FAIL':
         result = 'different'
         trace = [line for line in tail(log, 40) if 'counterexample' in line.lower() or 'failed' in line.lower()]
         detail = trace[-1].strip() if trace else 'counterexample found'
     else:
-        check.fail(f"{name}: proof undecided ({status}), see {log}")
-        for line in tail(log, 8):
-            check.say(f"  {line}")
-        return
-
+        result = 'undecided'
+        detail = f"{status}, see {log}"
     if entry.get('assume') and result == 'equivalent':
-        detail += f", under the assumptions {'; '.join(entry['assume'])}"
+        detail += f", and under the unproved assumptions {'; '.join(entry['assume'])}"
     check.say(f"{name}: {result}: {detail}")
+    if result == 'undecided' and entry['expect'] == 'equivalent':
+        for line in tail(log, 6):
+            check.say(f"  {line}")
     check.require(result == entry['expect'], f"{name}: expected {entry['expect']}, got {result}")
+
+    # Reach each cover point to show that the proof's assumptions leave room
+    if entry.get('cover') and result == 'equivalent':
+        status, log = run_sby(check, args, name, work, 'cover', 'smtbmc yices', entry.get('cover_depth', 20),
+                              sources, 'miter', before, FINISH_SCRIPT)
+        if check.require(status == 'PASS', f"{name}: a cover point is not reached ({status}), see {log}"):
+            check.say(f"{name}: {len(entry['cover'])} cover points reached")
+
+    # A proof that rests on a free assumption over internal nets proves nothing
+    if entry.get('assume') and entry['expect'] == 'equivalent':
+        check.fail(f"{name}: rests on assumptions that no lemma proves: {'; '.join(entry['assume'])}")
+
+
+def check_interface(check, table):
+    """Hold each cited rule to its section of the interface description"""
+    with open(INTERFACE_DOC) as handle:
+        lines = handle.read().splitlines()
+    sections = {}
+    current = None
+    for index, line in enumerate(lines):
+        if index + 1 < len(lines) and re.fullmatch(r"[-~=]{3,}", lines[index + 1]) and line.strip():
+            current = line.strip()
+            sections[current] = []
+        elif current:
+            sections[current].append(line)
+    for name, rule in table['interface'].items():
+        body = " ".join(sections.get(rule['section'], []))
+        check.require(rule['rule'] in body,
+                      f"interface rule {name}: \"{rule['rule']}\" not found in section {rule['section']} of doc/interface.rst")
 
 
 def main(check, args):
@@ -185,15 +432,41 @@ def main(check, args):
     if missing:
         check.stop(f"missing tools: {', '.join(missing)}")
     with open(args.table, 'rb') as handle:
-        entries = tomllib.load(handle).get('mutant', [])
+        table = tomllib.load(handle)
+    table.setdefault('monitor', {})
+    table.setdefault('interface', {})
+    lemmas = table.get('lemma', [])
+    table['lemmas'] = {entry['name']: entry for entry in lemmas}
+    entries = table.get('mutant', [])
     if args.only:
         entries = [entry for entry in entries if entry['name'] in args.only]
     if not entries:
         check.stop("no mutant to prove")
-    os.makedirs(args.work, exist_ok=True)
-    check.say(f"{len(entries)} mutants from {os.path.relpath(args.table, ROOT)}, work in {args.work}")
+
+    # Prove only the lemmas that the chosen entries need, in file order
+    needed = set()
     for entry in entries:
-        prove(check, args, entry)
+        needed |= set(entry.get('lemmas', []))
+    changed = True
+    while changed:
+        before = len(needed)
+        for entry in lemmas:
+            if entry['name'] in needed:
+                needed |= set(entry.get('lemmas', []))
+        changed = len(needed) != before
+    unknown = needed - set(table['lemmas'])
+    if unknown:
+        check.stop(f"unknown lemmas: {', '.join(sorted(unknown))}")
+
+    os.makedirs(args.work, exist_ok=True)
+    check.say(f"{len(entries)} mutants and {len(needed)} lemmas from {os.path.relpath(args.table, ROOT)}, work in {args.work}")
+    check_interface(check, table)
+    proved = set()
+    for entry in lemmas:
+        if entry['name'] in needed:
+            prove_lemma(check, args, table, entry, proved)
+    for entry in entries:
+        prove_mutant(check, args, table, entry, proved)
 
 
 if __name__ == '__main__':

@@ -57,7 +57,7 @@ The open items and weaknesses below stand for the release.
 
 ## Using the repository
 
-You need the installed `signoff` command (version 1.6d), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout with its Python module, and Python 3 with numpy and pytest.
+You need the installed `signoff` command (version 1.6d), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout with its Python module, and Python 3 with numpy and pytest. `make mutant-proofs` also needs SymbiYosys with yices.
 `signoff` is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 The integration notes (doc/integration.rst) give what the chip needs to place, feed, clock and test the block, and the abstract check holds the views to their pin map.
 
@@ -133,7 +133,7 @@ Excerpts of route-10's hand-off reports are in runs/excerpts/handoff-route-10.tx
 - DRC leaves out the kit's extra rule set (see Status). Density was not checked.
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
-- Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block; `make mutant-proofs` leaves their proofs undecided after 600 s each, so they are not proved. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing. It is proved equal to the design only if no verdict is taken while no row is processed and no row start meets the start of processing, and neither condition is proved; without the second the proof finds a difference, which needs row starts closer than the interface allows. `make mutant-proofs` therefore fails, and it is not part of `make signoff`. For mutants 17 and 102, reading row_control and vector_window shows that a difference needs a processing start after a row scan that found no labelled block and before the next row start, which needs two row starts in consecutive cycles (the interface asks for 384 cycles at least). Proofs under that assumption, and under the rule that the input buffer's settled flag falls only after a row start, with row_control as the driver or with block_search alone under the pattern of processing starts that follows, run by hand in a scratch folder and not part of `make mutant-proofs`, were left undecided by abc pdr after 2,400 s each, and ABC's gate-level abstraction found no stable abstraction in 900 s; the argument is not proved.
+- Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 17 without the third lemma, and mutant 97, which the bench kills. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing, and stays open: with the same lemmas it is equal to the design only if no verdict is taken after a row's processing start while no row is processed, that is after the row's last decision or in a row without a labelled block. That holds if the row scan finds no more labelled blocks than the input counted for the row and no verdict returns without a request; the first is a property of the window contents over 171 columns and the second of the patch path, and no lemma covers either. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
 - The interface does not say in which cycle `vec_in_ready` must first be high after a core reset (the RTL raises it in the third cycle after the pin), nor what a `vec_in_row_start` pulse in the first two cycles after the release does (the RTL drops it). The bench reports the first transfer's cycle and does not assert one.
 - The RTL instantiates no clock gate, though the requirements ask for clock gates behind a wrapper: gates written through a wrapper raced their data in zero-delay simulation, so synthesis infers them (runs/bench.rst). 59% of the registers are behind a gate; the verify pipeline, loaded every cycle, has none (doc/plan.rst, "Scan and clock gating").
 - The worst-case row time of 10,650 cycles is a bound from the reference model with per-block costs measured in RTL simulation; the longest row measured was 10,057 cycles.
