@@ -98,9 +98,9 @@ if {$recover} {
   source $::env(FLOW_SCRIPTS)/eco_recover.tcl
   # The constraints' set_max_fanout
   lassign [ocf_recover_delay_cells $block $hold_margin $setup_margin 8 $::env(CORNERS)] counts recovered_nets
-  puts [format "eco: recovery tried %d delay cells: %d removed, %d loads moved off %d more, %d kept for hold, %d for setup, %d for fanout" \
+  puts [format "eco: recovery tried %d delay cells: %d removed, %d loads moved off %d more, %d moved to their endpoints, %d kept for hold, %d for setup, %d for fanout" \
     [dict get $counts tried] [dict get $counts removed] [dict get $counts moved] [dict get $counts split] \
-    [dict get $counts hold] [dict get $counts setup] [dict get $counts fanout]]
+    [dict get $counts relocated] [dict get $counts hold] [dict get $counts setup] [dict get $counts fanout]]
   set recovered [dict size $recovered_nets]
   # Read the extracted parasitics again for every net that is unchanged; the
   # SPEF's entries for the removed cells are reported as not found

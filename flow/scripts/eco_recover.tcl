@@ -7,7 +7,11 @@
 # ocf_recover_delay_cells takes each sg13g2_dlygate cell in turn:
 #   - out whole: its loads join its input net;
 #   - else load by load: each load that does not need the delay joins the
-#     input net, and the cell goes once no load is left on it.
+#     input net, and the cell goes once no load is left on it;
+#   - else, on a path within 3 ns of the setup limit, at the endpoints: where at
+#     most two register or macro pins need the delay, each gets a delay cell of
+#     its own and the shared one goes, so the delay stays off the longer
+#     paths that pass through the shared cell's loads to other endpoints.
 # A change stays only if every path through the input net's driver keeps the
 # hold margin at each corner, setup through it keeps the setup margin and
 # 0.5 ns more, and the input net keeps within the fanout limit; otherwise it is
@@ -70,10 +74,79 @@ proc ocf_may_pass {pin delay hold_margin} {
   return [expr {[get_property $pin slack_min] - $delay >= $hold_margin - 0.03}]
 }
 
+# Give the endpoints that need a delay cell's delay a delay cell of their own
+# Returns the nets to reroute, or an empty list where the move is put back.
+proc ocf_move_to_endpoints {inst loads out_net in_net driver_pin hold_margin setup_margin corners} {
+  foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
+
+  # Find the endpoints short of the hold margin without the cell
+  set endpoints [dict create]
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -through $driver_pin -path_delay min -corner $corner \
+        -slack_max $hold_margin -group_path_count 3 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      dict set endpoints [get_full_name $pin] $pin
+    }
+  }
+  set usable [expr {[dict size $endpoints] > 0 && [dict size $endpoints] <= 2}]
+  dict for {name pin} $endpoints {
+    if {[get_property $pin is_port]} { set usable 0 }
+  }
+
+  # Put a delay cell before each of them
+  set block [ord::get_db_block]
+  set master [[$inst getMaster] getName]
+  set added {}
+  if {$usable} {
+    dict for {name pin} $endpoints {
+      set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set iterm [$cell findITerm [get_property $pin lib_pin_name]]
+      lassign [$cell getLocation] x y
+      set micron [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $master -load_pins $pin -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_hold_ -net_name eco_hold_net_
+      # The new cell's name carries a suffix, so it is found as the driver
+      lappend added [[[$iterm getNet] getFirstOutput] getInst]
+    }
+  }
+
+  # Keep the move only if hold and setup through the driver keep their margins,
+  # and setup at the endpoints too, whose other paths now take the delay
+  set setup_ok $usable
+  dict for {name pin} $endpoints {
+    foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      if {[$path_end slack] * 1e9 < $setup_margin + 0.5} { set setup_ok 0 }
+    }
+  }
+  if {$setup_ok && [ocf_worst_slack $driver_pin min $corners] >= $hold_margin
+      && [ocf_worst_slack $driver_pin max $corners] >= $setup_margin + 0.5} {
+    set nets [list $in_net]
+    foreach buffer $added {
+      lappend nets [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    return $nets
+  }
+
+  # Put everything back
+  foreach buffer $added {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} { $iterm disconnect; $iterm connect $input }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $loads { $iterm disconnect; $iterm connect $out_net }
+  return {}
+}
+
 # Recover delay cells; returns a dict of the figures and the nets to reroute
 proc ocf_recover_delay_cells {block hold_margin setup_margin max_fanout corners} {
   set nets [dict create]
-  set counts [dict create tried 0 removed 0 split 0 moved 0 hold 0 setup 0 fanout 0]
+  set counts [dict create tried 0 removed 0 split 0 moved 0 relocated 0 hold 0 setup 0 fanout 0]
   foreach inst [$block getInsts] {
     if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
     if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
@@ -136,7 +209,17 @@ proc ocf_recover_delay_cells {block hold_margin setup_margin max_fanout corners}
       odb::dbNet_destroy $out_net
       dict incr counts removed
     } elseif {$left == [llength $loads]} {
-      dict incr counts $verdict
+      set moved {}
+      if {$verdict eq "hold" && $in_loads + [llength $loads] <= $max_fanout
+          && [get_property [get_pins $name/X] slack_max] < 3.0} {
+        set moved [ocf_move_to_endpoints $inst $loads $out_net $in_net $driver_pin $hold_margin $setup_margin $corners]
+      }
+      if {[llength $moved]} {
+        foreach net $moved { dict set nets [$net getName] $net }
+        dict incr counts relocated
+      } else {
+        dict incr counts $verdict
+      }
     } else {
       dict incr counts split
     }
