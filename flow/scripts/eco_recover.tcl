@@ -101,9 +101,13 @@ proc ocf_move_to_endpoints {inst loads out_net in_net driver_pin hold_margin set
     dict for {name pin} $endpoints {
       set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set iterm [$cell findITerm [get_property $pin lib_pin_name]]
-      lassign [$cell getLocation] x y
+      # Place it at the pin, not at the cell's origin, which for a macro lies
+      # hundreds of microns away
+      set box [$iterm getBBox]
       set micron [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $master -load_pins $pin -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+      insert_buffer -buffer_cell $master -load_pins $pin -location [list $x $y] \
         -buffer_name eco_hold_ -net_name eco_hold_net_
       # The new cell's name carries a suffix, so it is found as the driver
       lappend added [[[$iterm getNet] getFirstOutput] getInst]
