@@ -228,6 +228,11 @@ On route-7's block, rerouted and extracted in the trial recover-2, the stages th
 On route-10, the block of release 1.0, the check passes at 75.2%: V1 4.585, V2 3.887, V3 4.179, V4 4.600 and V5 5.169 ns, with V2 the lowest (runs/route-10.rst).
 The margin is small: 1.39 ns of V5's worst path is one sg13g2_nand3b_1 driving 0.105 pF at a 1.44 ns slew, which no repair touches because the path has 2.09 ns of slack, and the same flow gave 82.7% on route-9's block (eco-3).
 
+Two steps since release 1.0 take such delay off the long paths, and neither adds delay to a short stage.
+The constraints limit every edge to 1.0 ns, 12% of core_clk's period, so repair gives weak cells on long wires a stronger drive.
+The eco stage moves a hold delay cell that sits on a path within 3 ns of the setup limit to the endpoints that need its delay, where at most two do: on route-12 a cell at v4_row_sum[0]'s output that only v5_sad[0] needed put 0.68 ns into V5's worst path, and balance read 72.0%.
+On route-13, with both steps, the check read 77.8% after the eco stage's second round (V1 3.775, V2 4.850, V3 4.169, V4 4.220 and V5 4.569 ns), and V2 became the slowest stage through the buffer tree of one lane's fraction bit (runs/route-13.rst); route-13 was not signed off.
+
 The verify latency, from a candidate's last patch-buffer read to its registered verdict, is six cycles and fixed, against the limit of 10.
 
 Fill decision and output

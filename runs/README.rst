@@ -333,3 +333,30 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 746,522
      - route-10.rst
+   * - route-11
+     - clean checkout of 58469c2 (edges limited to 1.0 ns) by make signoff; stopped in detailed placement (DPL-0033), two fixed read registers sized up into a macro halo
+     -
+     -
+     -
+     -
+     -
+     -
+     - route-13.rst
+   * - route-12
+     - clean checkout of af33a21 by make signoff; stopped in eco round 2, stage balance 72.6% at the clock tree and 72.0% after eco round 1, a hold delay cell on V5's worst path
+     - +0.270 (extracted, flow mode, after eco round 1)
+     - 0
+     - -0.010 (extracted, fast)
+     - 0
+     - 0 after detailed route and after eco round 1
+     -
+     - route-13.rst
+   * - route-13
+     - clean checkout of d37d3da by make signoff, databases byte-identical to route-12's through detailed route and fill; eco round 2 still had 11 slew misses at SRAM A_DIN pins; balance 77.8% after round 2; not signed off when recorded
+     - +0.253 (extracted, flow mode, after eco round 2)
+     - 0
+     - +0.045 (extracted, fast)
+     - 0
+     - 0 after detailed route and after each eco round
+     -
+     - route-13.rst

@@ -20,7 +20,10 @@ The eco stage was clean after two rounds, and signoff-7 ended in SIGNOFF PASS an
 `signoff run` takes `--record` and `--release` only in runs of their own, so the release is two calls of `make signoff`, the second reusing every stage of the first.
 The own checks passed beside both: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 75.2% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
 The run was not made as one piece from an empty build folder at one commit, and two builds of one commit do not place the same block (Open items), so a fresh build's figures would differ from the record.
-After release 1.0 the floorplan and global placement scripts changed so that two builds place the same block (Open items); the flow at the head of main has not been through sign-off with that change.
+After release 1.0 the flow changed, and no block built by the flow at the head of main has been signed off (runs/route-13.rst).
+The floorplan and global placement scripts now destroy cells in name order, and two clean builds, route-12 and route-13, in different clones wrote byte-identical databases from synthesis through detailed route and fill.
+The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay; on route-13 stage balance read 77.8% after the eco stage's second round, against 72.0% on route-12 without that step.
+Route-13's eco stage still had 11 slew misses at SRAM inputs after its second round, caused by that step placing delay cells at the macros' origins; commit 479546c places them at the pins, and has not been through a routed run.
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
@@ -77,7 +80,7 @@ The integration notes (doc/integration.rst) give what the chip needs to place, f
 The flow's stages, in order: synthesis with clock gating and each lane's fraction registers kept; the fixed outline, macros, pins on fixed pitches, grid and scan flops; global placement with the verdict registers held between the two slots, then tie cells moved to their SRAM pins, register cloning and chain stitching; repair and legalization; clock tree with leaf buffers for far registers, a diode at every input port, and repair after it; global route with repair and antenna repair; detailed route (at most 20 iterations, two antenna rounds) and fill cells; the eco stage; then fill, the final report and the GDS.
 The eco stage extracts the routed and filled block in an OpenROAD session of its own and prints its figures on one line, `eco round 0:`, with setup WNS and TNS, hold WNS at each corner, and the slew, capacitance, fan-out (antenna diodes aside, as sign-off counts) and router violation counts.
 While any slack is negative or any count is above zero, the next round repairs on that extraction's SPEF with the setup and hold margins (first, while every wire is still extracted, sizing up the driver of each slew or capacitance miss by one step and strengthening to sg13g2_buf_4 every weaker buffer on a path short of the setup margin, since repair_design and repair_timing time the nets of the cells they change without their wires and read such long-wire misses as mended when they were not), legalizes only new and changed cells, reroutes the touched nets and those that the last router report names, repairs antennas and fills, and its block is then extracted and printed as `eco round N:`.
-The first round runs even on a clean block, and before repairing it takes out the delay cells that hold repair put in after the clock tree and after global route, against estimated wires and the flow's wider margin at the SRAM clock pins, where the extracted block does not need them (flow/scripts/eco_recover.tcl): each delay cell in turn has its loads joined to its input net, or else, load by load, each load that does not need the delay; a change stays only if hold through that net's driver keeps the 0.05 ns margin at both corners, setup through it keeps 0.53 ns (0.5 ns for the wire that the estimate leaves out), and the net stays within the fanout limit of 8.
+The first round runs even on a clean block, and before repairing it takes out the delay cells that hold repair put in after the clock tree and after global route, against estimated wires and the flow's wider margin at the SRAM clock pins, where the extracted block does not need them (flow/scripts/eco_recover.tcl): each delay cell in turn has its loads joined to its input net, or else, load by load, each load that does not need the delay, or else, on a path within 3 ns of the setup limit, it goes and each of the at most two register or macro pins that need its delay gets a delay cell of its own, so that the delay stays off the longer paths through its loads; a change stays only if hold through that net's driver keeps the 0.05 ns margin at both corners, setup through it (and at the endpoints that take a delay cell of their own) keeps 0.53 ns (0.5 ns for the wire that the estimate leaves out), and the net stays within the fanout limit of 8.
 5_route.odb is written only from a block that an extraction finds clean, and the stage fails with no 5_route.odb if a block still fails after `ECO_ROUNDS` rounds (4 by default; 0 only reports).
 The stage judges setup in the flow's own mode, which gives the SRAM clock pins 0.2 ns more uncertainty than sign-off, so it can repair a block that sign-off would pass.
 A stage's stamp includes its command and so its thread count: calling a stage with another `FLOW_THREADS` value (8 by default) runs it again, and every stage after it.
@@ -121,19 +124,21 @@ Excerpts of route-10's hand-off reports are in runs/excerpts/handoff-route-10.tx
 
 ## Open items
 
-- Stage balance passes with little margin: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. 1.39 ns of V5's worst path is one sg13g2_nand3b_1 driving 0.105 pF at a 1.44 ns slew at the slow corner, which no repair touches because the path has 2.09 ns of slack; no step sizes cells for balance. The figure moves with the placement: the same eco stage gave 82.7% on route-9's block (eco-3, runs/route-9.rst), and route-7 failed at 73.3% before the eco stage took out the delay cells that the extracted block does not need (runs/recover.rst). A fresh build may fall under 75%.
-- Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried.
+- Stage balance passes with little margin on the released block: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. It moves with the placement, and two sources of that were found: slow edges of weak cells on long wires (1.39 ns of route-10's V5 path in one sg13g2_nand3b_1 at a 1.44 ns slew) and hold delay cells on a path that a short path shares (0.68 ns of route-12's V5 path, 72.0%). Since release 1.0 the constraints limit every edge to 1.0 ns and the eco stage moves such delay cells to the endpoints that need them; route-13 then read 77.8% after its second eco round, with V2 the slowest stage through a buffer tree of one lane's rd_frac[2] (1.1 ns), which no step shortens. Neither change has been through sign-off, and on route-13 V1 (3.775 ns) stays within 0.14 ns of failing against V2.
+- Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried. Three one-piece runs from empty build folders were started after the release (route-11 to route-13); none reached sign-off (runs/route-13.rst).
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
-- Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so the database's free lists, and from there the object order that global placement follows, differed from run to run: route-7 to route-10 placed, routed and repaired four different blocks from the same inputs (84, 85, 80 and 90 leaf buffers after the clock tree). Since release 1.0 both scripts destroy in name order; with that, two runs in a scratch folder from route-9's synthesized database wrote byte-identical databases from the floorplan through global placement (before, two runs of the floorplan step alone differed in 2,328 bytes). The stages after global placement were not run twice, and no block built with the change has been through sign-off.
+- Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so route-7 to route-10 placed, routed and repaired four different blocks from the same inputs. Since release 1.0 both scripts destroy in name order, and two clean builds in different clones (route-12 at af33a21 and route-13 at d37d3da, whose stage inputs agree up to the eco stage) wrote byte-identical databases from synthesis through detailed route and fill. The eco stage and the stages after it were not run twice on one block.
 - The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for. Each round of the eco stage can also slow a high-fanout tree (scan_en on route-8, the core reset on route-9) in ways its own estimates do not show, so the stage may need several rounds.
 - The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes 10 to 40 minutes at 8 threads, with its extraction about 10 more.
 - The eco stage's repair times the nets it creates without wires, since estimating them would replace the extracted parasitics, so its figures are only known after the reporting extraction that ends the stage.
 - The eco stage's clock-reach step (flow/scripts/eco_clock.tcl) stands in for sign-off's clock-pin slew bar of 150 ps at the typical corner, which the flow does not time: it buffers register clock pins over 800 um from their clock driver, set from route-10, where a pin 1,165 um away failed at 202.4 ps and one 888 um away passed. A pin nearer than 800 um on a weak or loaded net could still fail sign-off. The clock tree builder, which leaves such registers on upper nets of small gated trees, was not changed.
 - Hold repair in this OpenROAD build leaves the nets it changes without wires, so an eco round's count of removed wires can read 0 (route-10); detailed routing routes every net without a wire, and the extraction after each round found every signal net routed.
+- The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it first placed the cells for SRAM pins at the macros' origins (fixed in 479546c, not yet run on a routed block). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
+- The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit, and no block built with it has been signed off.
 - DRC leaves out the kit's extra rule set (see Status). Density was not checked.
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
-- Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 17 without the third lemma, and mutant 97, which the bench kills. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing, and stays open: with the same lemmas it is equal to the design only if no verdict is taken after a row's processing start while no row is processed, that is after the row's last decision or in a row without a labelled block. That holds if the row scan finds no more labelled blocks than the input counted for the row and no verdict returns without a request; the first is a property of the window contents over 171 columns and the second of the patch path, and no lemma covers either. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
+- Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 17 without the third lemma, and mutant 97, which the bench kills. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing, and stays open: with the same lemmas it is equal to the design only if no verdict is taken after a row's processing start while no row is processed, that is after the row's last decision or in a row without a labelled block. That holds if the row scan finds no more labelled blocks than the input counted for the row and no verdict returns without a request; the first is a property of the window contents over 171 columns and the second of the patch path, and no lemma covers either. In a scratch folder, outside the check, a lemma for the patch path (no verdict without a request, under the interface's rule that responses arrive in request order) was proved by k-induction, while lemmas relating the window banks' stored labels to the row counts were left undecided or refuted within 600 s each. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
 - The interface does not say in which cycle `vec_in_ready` must first be high after a core reset (the RTL raises it in the third cycle after the pin), nor what a `vec_in_row_start` pulse in the first two cycles after the release does (the RTL drops it). The bench reports the first transfer's cycle and does not assert one.
 - The RTL instantiates no clock gate, though the requirements ask for clock gates behind a wrapper: gates written through a wrapper raced their data in zero-delay simulation, so synthesis infers them (runs/bench.rst). 59% of the registers are behind a gate; the verify pipeline, loaded every cycle, has none (doc/plan.rst, "Scan and clock gating").
 - The worst-case row time of 10,650 cycles is a bound from the reference model with per-block costs measured in RTL simulation; the longest row measured was 10,057 cycles.
