@@ -352,11 +352,20 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      - route-13.rst
    * - route-13
-     - clean checkout of d37d3da by make signoff, databases byte-identical to route-12's through detailed route and fill; eco round 2 still had 11 slew misses at SRAM A_DIN pins; balance 77.8% after round 2; not signed off when recorded
-     - +0.253 (extracted, flow mode, after eco round 2)
+     - clean checkout of d37d3da by make signoff, databases byte-identical to route-12's through detailed route and fill; eco clean after four rounds (slew misses at SRAM A_DIN pins until round 4); own checks pass (balance 77.8%)
+     - +0.254 (extracted, flow mode, after eco round 4)
      - 0
-     - +0.045 (extracted, fast)
+     - +0.052 (extracted, fast)
      - 0
      - 0 after detailed route and after each eco round
      -
+     - route-13.rst
+   * - signoff-10
+     - route-13, sign-off with --record at d37d3da in the same make signoff call: SIGNOFF PASS; own checks pass (balance 77.8%); no --release run
+     - +0.452
+     - 0
+     - +0.052
+     -
+     - 0
+     - 757,519
      - route-13.rst

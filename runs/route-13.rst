@@ -90,11 +90,16 @@ Route-13: the eco stage
    eco round 1: setup WNS +0.177 ns, TNS +0.000 ns, hold WNS +0.005 ns slow, -0.070 ns fast, 20 slew, 0 capacitance, 0 fanout, 0 router, 0 far clock violations: fails
    eco: 35 new or changed cells, 0 removed, 71 nets touched, 37 wires removed
    eco round 2: setup WNS +0.253 ns, TNS +0.000 ns, hold WNS +0.196 ns slow, +0.045 ns fast, 11 slew, 0 capacitance, 0 fanout, 0 router, 0 far clock violations: fails
+   eco: 13 new or changed cells, 0 removed, 28 nets touched, 24 wires removed
+   eco round 3: setup WNS +0.254 ns, TNS +0.000 ns, hold WNS +0.196 ns slow, +0.052 ns fast, 1 slew, 0 capacitance, 0 fanout, 0 router, 0 far clock violations: fails
+   eco: 1 new or changed cells, 0 removed, 2 nets touched, 2 wires removed
+   eco round 4: setup WNS +0.254 ns, TNS +0.000 ns, hold WNS +0.196 ns slow, +0.052 ns fast, 0 slew, 0 capacitance, 0 fanout, 0 router, 0 far clock violations: clean
 
 Round 1 left 20 slew misses, 18 of them at the A_DIN pins of the window banks (up to 0.99 ns against the macros' 0.60 ns).
 The new step had put the delay cell for each SRAM endpoint at the macro's origin, its lower-left corner, up to 400 um from the pin, so each cell drove a long wire.
 Commit 479546c places the cell at the endpoint's pin; on route-12's block after its first round, the 74 cells then start within 0.5 um of their pins.
-That commit has not been through a routed run.
+That commit has not been through a full routed run; its first eco round on route-13's routed block, run in a scratch folder at 4 threads, is described below.
+On route-13 the repair of rounds 2 to 4 buffered those nets, and round 4, the last that ECO_ROUNDS allows, found the block clean.
 
 Stage balance, measured by the project's check on the block after round 2 (extracted here with the kit's rules, slow corner), passes at 77.8%:
 
@@ -137,9 +142,31 @@ V2 is now the slowest stage: 1.1 ns of its worst path is the buffer tree of lane
      - 5.248 ns
      - 4.569 ns
 
+Signoff-10
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` went on from the eco stage through the final block, the views, the own checks and ``signoff run`` in the same call, and ended in SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), which wrote runs/signoff.csv.
+Every own check passed on the final block: four-state, scan shift (chains of 776, 776, 775, 776, 775, 776, 775 and 274 flops), verify latency of 6 cycles for 470 candidates, stage balance at 77.8% (the figures above, unchanged from round 2), fan-out of 15 at most, and the abstract check.
+
+.. code-block:: text
+
+   setup_slack_func_slow_1p08V_125C_ns 0.451827
+   hold_slack_func_fast_1p32V_m40C_ns 0.051574
+   hold_slack_func_slow_1p08V_125C_ns 0.195866
+   setup_slack_shift_slow_1p08V_125C_ns 3.440809
+   clock_slew_ps 103.37
+   port_skew_ns 0.3913255746914719
+   clock_skew_ns 0.6302639999999999
+   ir_drop_pct 0.22074999999999997
+   power_mw 45.73468146009801
+   placed_cells 39290
+   cell_area_um2 757519.2576
+   utilisation_pct 60.37654838103269
+   SIGNOFF PASS occlusion_filler: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 What was not run
 ----------------
 
-Route-13 did not reach sign-off within the time of this work: when this record was written, its eco stage was in round 3, and the final block, the views, the own checks on the final block and ``signoff run`` had not run.
-Commit 479546c, which places the endpoint delay cells at their pins, has not been through a routed run, and no block built by the flow at the head of main has been signed off.
-Release 1.0 (route-10) stays the signed-off block.
+Route-13 is the first block built and signed off by one ``make signoff`` call from an empty build folder, at d37d3da.
+``signoff run --release`` was not run on it, so it is not a release; release 1.0 (route-10) stays the released block.
+Commit 479546c, which places the endpoint delay cells at their pins, came after route-13 and has not been through a routed run; the flow at the head of main is therefore not the one that built route-13.

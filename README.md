@@ -20,10 +20,10 @@ The eco stage was clean after two rounds, and signoff-7 ended in SIGNOFF PASS an
 `signoff run` takes `--record` and `--release` only in runs of their own, so the release is two calls of `make signoff`, the second reusing every stage of the first.
 The own checks passed beside both: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 75.2% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
 The run was not made as one piece from an empty build folder at one commit, and two builds of one commit do not place the same block (Open items), so a fresh build's figures would differ from the record.
-After release 1.0 the flow changed, and no block built by the flow at the head of main has been signed off (runs/route-13.rst).
+After release 1.0 the flow changed. Route-13, built by one `make signoff SIGNOFF_ARGS=--record` call from an empty build folder at d37d3da, ended in SIGNOFF PASS (signoff-10, setup +0.452 ns, hold +0.052 ns fast) with every own check passing and stage balance at 77.8%; it has not been through `--release`, and commit 479546c changed the eco stage after it, so the flow at the head of main has not built a signed-off block (runs/route-13.rst).
 The floorplan and global placement scripts now destroy cells in name order, and two clean builds, route-12 and route-13, in different clones wrote byte-identical databases from synthesis through detailed route and fill.
 The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay; on route-13 stage balance read 77.8% after the eco stage's second round, against 72.0% on route-12 without that step.
-Route-13's eco stage still had 11 slew misses at SRAM inputs after its second round, caused by that step placing delay cells at the macros' origins; commit 479546c places them at the pins, and has not been through a routed run.
+Route-13's eco stage needed all four rounds, because that step placed delay cells at the macros' origins and left slew misses at SRAM inputs; commit 479546c places them at the pins, and has not been through a routed run.
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
@@ -124,8 +124,8 @@ Excerpts of route-10's hand-off reports are in runs/excerpts/handoff-route-10.tx
 
 ## Open items
 
-- Stage balance passes with little margin on the released block: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. It moves with the placement, and two sources of that were found: slow edges of weak cells on long wires (1.39 ns of route-10's V5 path in one sg13g2_nand3b_1 at a 1.44 ns slew) and hold delay cells on a path that a short path shares (0.68 ns of route-12's V5 path, 72.0%). Since release 1.0 the constraints limit every edge to 1.0 ns and the eco stage moves such delay cells to the endpoints that need them; route-13 then read 77.8% after its second eco round, with V2 the slowest stage through a buffer tree of one lane's rd_frac[2] (1.1 ns), which no step shortens. Neither change has been through sign-off, and on route-13 V1 (3.775 ns) stays within 0.14 ns of failing against V2.
-- Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried. Three one-piece runs from empty build folders were started after the release (route-11 to route-13); none reached sign-off (runs/route-13.rst).
+- Stage balance passes with little margin on the released block: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. It moves with the placement, and two sources of that were found: slow edges of weak cells on long wires (1.39 ns of route-10's V5 path in one sg13g2_nand3b_1 at a 1.44 ns slew) and hold delay cells on a path that a short path shares (0.68 ns of route-12's V5 path, 72.0%). Since release 1.0 the constraints limit every edge to 1.0 ns and the eco stage moves such delay cells to the endpoints that need them; route-13 then read 77.8% after its second eco round, with V2 the slowest stage through a buffer tree of one lane's rd_frac[2] (1.1 ns), which no step shortens. Both changes passed sign-off on route-13 (signoff-10), not yet in a release, and on route-13 V1 (3.775 ns) stays within 0.14 ns of failing against V2.
+- Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried. Three one-piece runs from empty build folders were started after the release; route-13, the third, reached SIGNOFF PASS with --record (runs/route-13.rst).
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
 - Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so route-7 to route-10 placed, routed and repaired four different blocks from the same inputs. Since release 1.0 both scripts destroy in name order, and two clean builds in different clones (route-12 at af33a21 and route-13 at d37d3da, whose stage inputs agree up to the eco stage) wrote byte-identical databases from synthesis through detailed route and fill. The eco stage and the stages after it were not run twice on one block.
 - The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for. Each round of the eco stage can also slow a high-fanout tree (scan_en on route-8, the core reset on route-9) in ways its own estimates do not show, so the stage may need several rounds.
@@ -134,7 +134,7 @@ Excerpts of route-10's hand-off reports are in runs/excerpts/handoff-route-10.tx
 - The eco stage's clock-reach step (flow/scripts/eco_clock.tcl) stands in for sign-off's clock-pin slew bar of 150 ps at the typical corner, which the flow does not time: it buffers register clock pins over 800 um from their clock driver, set from route-10, where a pin 1,165 um away failed at 202.4 ps and one 888 um away passed. A pin nearer than 800 um on a weak or loaded net could still fail sign-off. The clock tree builder, which leaves such registers on upper nets of small gated trees, was not changed.
 - Hold repair in this OpenROAD build leaves the nets it changes without wires, so an eco round's count of removed wires can read 0 (route-10); detailed routing routes every net without a wire, and the extraction after each round found every signal net routed.
 - The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it first placed the cells for SRAM pins at the macros' origins (fixed in 479546c, not yet run on a routed block). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
-- The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit, and no block built with it has been signed off.
+- The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit; route-13 is the one block built with it, signed off by signoff-10 and not released.
 - DRC leaves out the kit's extra rule set (see Status). Density was not checked.
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
