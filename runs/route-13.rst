@@ -98,8 +98,13 @@ Route-13: the eco stage
 Round 1 left 20 slew misses, 18 of them at the A_DIN pins of the window banks (up to 0.99 ns against the macros' 0.60 ns).
 The new step had put the delay cell for each SRAM endpoint at the macro's origin, its lower-left corner, up to 400 um from the pin, so each cell drove a long wire.
 Commit 479546c places the cell at the endpoint's pin; on route-12's block after its first round, the 74 cells then start within 0.5 um of their pins.
-That commit has not been through a full routed run; its first eco round on route-13's routed block, run in a scratch folder at 4 threads, is described below.
+That commit has not been through a full routed run; its first eco round on route-13's routed block was run in a scratch folder at 4 threads.
 On route-13 the repair of rounds 2 to 4 buffered those nets, and round 4, the last that ECO_ROUNDS allows, found the block clean.
+In that scratch run (flow/scripts/eco_rounds.py with one round, at 479546c, on a copy of route-13's 5_3_fillcell.odb), round 1 ended with 4 slew misses instead of 20, one router violation, and hold at -0.074 ns (fast) and -0.004 ns (slow), so the stage would still need more rounds:
+
+.. code-block:: text
+
+   eco round 1: setup WNS +0.236 ns, TNS +0.000 ns, hold WNS -0.004 ns slow, -0.074 ns fast, 4 slew, 0 capacitance, 0 fanout, 1 router, 0 far clock violations: fails
 
 Stage balance, measured by the project's check on the block after round 2 (extracted here with the kit's rules, slow corner), passes at 77.8%:
 
