@@ -39,8 +39,9 @@ ECO_SETUP_MARGIN = 0.03
 ECO_HOLD_MARGIN = 0.05
 # route-4 needed two rounds, the third takes what the second one's routing
 # breaks, and the fourth what the reroute after the first round's delay-cell
-# recovery breaks
-ECO_ROUNDS = 4
+# recovery breaks; route-13 was clean only after the fourth, so two more give
+# the stage room where a change moves the first round's repairs
+ECO_ROUNDS = 6
 ECO_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc \
   flow/scripts/eco.tcl flow/scripts/eco_recover.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_rounds.py \
   flow/scripts/eco_clock.tcl \

@@ -81,7 +81,7 @@ The flow's stages, in order: synthesis with clock gating and each lane's fractio
 The eco stage extracts the routed and filled block in an OpenROAD session of its own and prints its figures on one line, `eco round 0:`, with setup WNS and TNS, hold WNS at each corner, and the slew, capacitance, fan-out (antenna diodes aside, as sign-off counts) and router violation counts.
 While any slack is negative or any count is above zero, the next round repairs on that extraction's SPEF with the setup and hold margins (first, while every wire is still extracted, sizing up the driver of each slew or capacitance miss by one step and strengthening to sg13g2_buf_4 every weaker buffer on a path short of the setup margin, since repair_design and repair_timing time the nets of the cells they change without their wires and read such long-wire misses as mended when they were not), legalizes only new and changed cells, reroutes the touched nets and those that the last router report names, repairs antennas and fills, and its block is then extracted and printed as `eco round N:`.
 The first round runs even on a clean block, and before repairing it takes out the delay cells that hold repair put in after the clock tree and after global route, against estimated wires and the flow's wider margin at the SRAM clock pins, where the extracted block does not need them (flow/scripts/eco_recover.tcl): each delay cell in turn has its loads joined to its input net, or else, load by load, each load that does not need the delay, or else, on a path within 3 ns of the setup limit, it goes and each of the at most two register or macro pins that need its delay gets a delay cell of its own, so that the delay stays off the longer paths through its loads; a change stays only if hold through that net's driver keeps the 0.05 ns margin at both corners, setup through it (and at the endpoints that take a delay cell of their own) keeps 0.53 ns (0.5 ns for the wire that the estimate leaves out), and the net stays within the fanout limit of 8.
-5_route.odb is written only from a block that an extraction finds clean, and the stage fails with no 5_route.odb if a block still fails after `ECO_ROUNDS` rounds (4 by default; 0 only reports).
+5_route.odb is written only from a block that an extraction finds clean, and the stage fails with no 5_route.odb if a block still fails after `ECO_ROUNDS` rounds (6 by default; 0 only reports).
 The stage judges setup in the flow's own mode, which gives the SRAM clock pins 0.2 ns more uncertainty than sign-off, so it can repair a block that sign-off would pass.
 A stage's stamp includes its command and so its thread count: calling a stage with another `FLOW_THREADS` value (8 by default) runs it again, and every stage after it.
 
