@@ -369,3 +369,30 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 757,519
      - route-13.rst
+   * - route-14
+     - clean checkout of a732e6d (eco stage with delay cells placed at their endpoints' pins, six rounds allowed) by make signoff; eco clean after two rounds; own checks pass (balance 77.8%)
+     - +0.238 (extracted, flow mode, after eco round 2)
+     - 0
+     - +0.048 (extracted, fast)
+     - 0
+     - 0 after detailed route and after each eco round
+     -
+     - route-14.rst
+   * - signoff-11
+     - route-14, sign-off with --record at a732e6d in the same make signoff call: SIGNOFF PASS, 29 passed; own checks pass
+     - +0.438
+     - 0
+     - +0.048
+     -
+     - 0
+     - 757,243
+     - route-14.rst
+   * - signoff-12
+     - route-14, make signoff SIGNOFF_ARGS=--release at 11b2255 (the record commit) in the same build folder, every stage reused: SIGNOFF PASS, 30 passed; own checks pass
+     - +0.438
+     - 0
+     - +0.048
+     -
+     - 0
+     - 757,243
+     - route-14.rst

@@ -6,55 +6,53 @@ It is a flat IHP SG13G2 block at 120 MHz with about 30,000 cells and eight SRAM 
 
 ![Routed block](runs/layout.png)
 
-The picture shows the routed block of run route-10, the block of release 1.0 (runs/layout.png, rendered from the GDS by flow/scripts/save_layout_picture.py with the kit's layer colours): the four window banks in two columns in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band; the vertical stripes are the TopMetal1 supply pins.
+The picture shows the routed block of run route-14, the block of release 1.1 (runs/layout.png, rendered from the GDS by flow/scripts/save_layout_picture.py with the kit's layer colours): the four window banks in two columns in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band; the vertical stripes are the TopMetal1 supply pins.
 
 ## Status
 
-The block is **signed off**: release 1.0 passed `signoff run --release` (signoff-8, and signoff-9 at the tagged commit, both SIGNOFF PASS) with every own check passing and signoff/pending empty (runs/route-10.rst).
+The block is **signed off**: release 1.1 passed `signoff run --release` (signoff-12, SIGNOFF PASS) on route-14 with every own check passing and signoff/pending empty (runs/route-14.rst).
 `make signoff` builds the full-size block from RTL to GDS (scan, inferred clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 
-The block of release 1.0 is route-10. `make signoff` started it in a fresh clone of commit 262b39b with an empty build folder, and every stage up to detailed route ran there.
-Its first sign-off, signoff-6, failed on one clock pin: u_candidate_queue.issue_pointer[0]_reg hung 1,165 um from its clock buffer, and its slew reached 202.4 ps at the typical corner, against 150 ps.
-Commit 81b0a25 gives the eco stage a scripted step for such pins (flow/scripts/eco_clock.tcl); the clone was brought to it, and `make signoff SIGNOFF_ARGS=--record` ran the eco stage and everything after it again in the same build folder, since no earlier stage's inputs had changed.
-The eco stage was clean after two rounds, and signoff-7 ended in SIGNOFF PASS and wrote the record (runs/signoff.csv, commit f70e5c8); `make signoff SIGNOFF_ARGS=--release` at f70e5c8 then ended in SIGNOFF PASS as signoff-8, with the figures within 2% of the record.
+Route-14 is one `make signoff SIGNOFF_ARGS=--record` call in a fresh clone of commit a732e6d with an empty build folder, at FLOW_THREADS=8 and SIGNOFF_THREADS=8.
+Every stage ran in that call, the eco stage was clean after two of its six rounds, and signoff-11 ended in SIGNOFF PASS and wrote the record (runs/signoff.csv, commit 11b2255).
+`make signoff SIGNOFF_ARGS=--release` at 11b2255 in the same build folder reused every stage and ended in SIGNOFF PASS as signoff-12, with the same figures.
 `signoff run` takes `--record` and `--release` only in runs of their own, so the release is two calls of `make signoff`, the second reusing every stage of the first.
-The own checks passed beside both: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 75.2% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
-The run was not made as one piece from an empty build folder at one commit, and two builds of one commit do not place the same block (Open items), so a fresh build's figures would differ from the record.
-After release 1.0 the flow changed. Route-13, built by one `make signoff SIGNOFF_ARGS=--record` call from an empty build folder at d37d3da, ended in SIGNOFF PASS (signoff-10, setup +0.452 ns, hold +0.052 ns fast) with every own check passing and stage balance at 77.8%; it has not been through `--release`, and commit 479546c changed the eco stage after it, so the flow at the head of main has not built a signed-off block (runs/route-13.rst).
-The floorplan and global placement scripts now destroy cells in name order, and two clean builds, route-12 and route-13, in different clones wrote byte-identical databases from synthesis through detailed route and fill.
-The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay; on route-13 stage balance read 77.8% after the eco stage's second round, against 72.0% on route-12 without that step.
-Route-13's eco stage needed all four rounds, because that step placed delay cells at the macros' origins and left slew misses at SRAM inputs; commit 479546c places them at the pins, and has not been through a routed run.
+The own checks passed beside both: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 77.8% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
+The floorplan and global placement scripts destroy cells in name order, and the clean builds route-12 and route-13 in different clones wrote byte-identical databases from synthesis through detailed route and fill; route-14's databases were not compared with theirs.
+The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay and places it at each endpoint's pin; without that step stage balance read 72.0% on route-12.
+Release 1.0 (route-10, runs/route-10.rst) was signed off before these changes, with stage balance at 75.2%.
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
-The RTL was frozen at commit bd587c2. After freeze it changed once, in commit a04fdce, on the stage-balance reports of route-6 and balance-1: the verify split moved (runs/balance-2.rst). The figures below come from route-10 with the eco stage of commit 81b0a25 (signoff-7 and signoff-8, runs/route-10.rst), except where a row names another run.
+The RTL was frozen at commit bd587c2. After freeze it changed once, in commit a04fdce, on the stage-balance reports of route-6 and balance-1: the verify split moved (runs/balance-2.rst). The figures below come from route-14 at commit a732e6d, the RTL of a04fdce with the constraints and flow of a732e6d (signoff-11 and signoff-12, runs/route-14.rst), except where a row names another run.
 The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around a core of 2,354.88 x 1,179.36 um, which the 54% starting utilization gave at freeze.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | core_clk 120 MHz, ring_clk 25 MHz | met at 8.333 ns and 40 ns; worst setup slack +0.326 ns (func, slow corner) | signoff-7, signoff-8 |
-| Setup and hold, both clocks, every mode, with OCV | no negative slack | setup +0.326 ns (func, slow), +3.425 ns (shift, slow); hold +0.052 ns (fast), +0.164 ns (slow) in both modes | signoff-7, signoff-8 |
-| Clock slew at the clock pins | at most 150 ps at typical | 98.0 ps (202.4 ps before the eco stage's clock-reach step, signoff-6) | signoff-7 |
-| Skew at the port registers | sign-off's bar with macros: 3% of the period or 500 ps from the mean | 0.342 ns; skew 0.658 ns, insertion 2.61 ns at the slow corner | signoff-7 |
-| Verify latency | at most 10 cycles, fixed | 6 cycles, fixed, for all 470 candidates of the bench | checks latency on route-10 |
-| Stage balance | every stage within 25% of the slowest | 75.2% (V2 3.887 ns against V5 5.169 ns) | checks balance on route-10 |
-| Verify fan-out after cloning | at most 32 loads, clones equivalent | 15 loads at most; equivalence passes | checks fanout on route-10; signoff-7 equiv |
-| Static IR drop | at most 3% per rail | 0.18% (2.11 mV), fed over the TopMetal1 pins (78 VDD, 79 VSS) | signoff-7 |
-| Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | signoff-7 bench |
-| Cells | about 30,000 (ceiling 60,000) | 28,718 logic cells, 37,209 with synthesis buffers | signoff-7 |
-| Starting utilization | 54% | 53.86% of the fixed 2,354.88 x 1,179.36 um core on the synthesized netlist (route-10), 54.28% after global placement (placed-check on route-7); 60.0% routed | route-10; signoff-7 |
-| Coverage | 90% of lines and branches | 99.84% and 98.59% | signoff-7 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff-7 |
-| Global route | no overflow | 0 | route-10 |
-| Detailed route | no violation | 0 after detailed route and after the eco stage | route-10; signoff-7 routing |
-| DRC | clean | 0 markers (main rule set) | signoff-7, signoff-8 |
-| LVS | clean | clean | signoff-7, signoff-8 |
-| Power | (reported) | 41.8 mW at the typical corner with the workload's activity | signoff-7 |
+| Clock | core_clk 120 MHz, ring_clk 25 MHz | met at 8.333 ns and 40 ns; worst setup slack +0.438 ns (func, slow corner) | signoff-11, signoff-12 |
+| Setup and hold, both clocks, every mode, with OCV | no negative slack | setup +0.438 ns (func, slow), +3.441 ns (shift, slow); hold +0.048 ns (fast), +0.196 ns (slow) in both modes | signoff-11, signoff-12 |
+| Clock slew at the clock pins | at most 150 ps at typical | 103.8 ps | signoff-12 |
+| Skew at the port registers | sign-off's bar with macros: 3% of the period or 500 ps from the mean | 0.391 ns; skew 0.631 ns, insertion 2.56 ns at the slow corner | signoff-12 |
+| Verify latency | at most 10 cycles, fixed | 6 cycles, fixed, for all 470 candidates of the bench | checks latency on route-14 |
+| Stage balance | every stage within 25% of the slowest | 77.8% (V1 3.775 ns against V2 4.850 ns) | checks balance on route-14 |
+| Verify fan-out after cloning | at most 32 loads, clones equivalent | 15 loads at most; equivalence passes | checks fanout on route-14; signoff-12 equiv |
+| Static IR drop | at most 3% per rail | 0.22% (2.65 mV), fed over the TopMetal1 pins (78 VDD, 79 VSS) | signoff-12 |
+| Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | signoff-12 bench |
+| Cells | about 30,000 (ceiling 60,000) | 28,718 logic cells, 37,209 with synthesis buffers, 39,256 placed | signoff-12 |
+| Starting utilization | 54% | 53.86% of the fixed 2,354.88 x 1,179.36 um core on the synthesized netlist (route-10), 54.28% after global placement (placed-check on route-7); 60.4% routed (signoff-12) | route-10; signoff-7 |
+| Coverage | 90% of lines and branches | 99.84% and 98.59% | signoff-12 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff-12 |
+| Global route | no overflow | 0 | route-14 |
+| Detailed route | no violation | 0 after detailed route and after the eco stage | route-14; signoff-12 routing |
+| DRC | clean | 0 markers (main rule set) | signoff-11, signoff-12 |
+| LVS | clean | clean | signoff-11, signoff-12 |
+| Power | (reported) | 45.7 mW at the typical corner with the workload's activity | signoff-12 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the tag `v1.0` on commit 87976b2. Its RTL, constraints, flow, checks and sign-off configuration are those of f70e5c8, on which signoff-8 passed; 87976b2 changes only this README, doc/ and runs/ from it.
-`make signoff SIGNOFF_ARGS=--release` at 87976b2 in the same build folder, signoff-9, ended in SIGNOFF PASS too, with every own check passing and the figures within 2% of the record (runs/route-10.rst).
+Release 1.1 is commit 11b2255, tagged `v1.1`. Its RTL, constraints, flow, checks and sign-off configuration are those of a732e6d, on which signoff-11 passed; 11b2255 adds only the record of that run.
+`make signoff SIGNOFF_ARGS=--release` at 11b2255 in the same build folder, signoff-12, ended in SIGNOFF PASS with every own check passing (runs/route-14.rst).
+It replaces release 1.0 (tag `v1.0`, commit 87976b2, route-10), whose stage balance was 75.2%.
 The hand-off views (below) are built by `make views`; none is committed.
 The open items and weaknesses below stand for the release.
 
@@ -124,21 +122,22 @@ Excerpts of route-10's hand-off reports are in runs/excerpts/handoff-route-10.tx
 
 ## Open items
 
-- Stage balance passes with little margin on the released block: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. It moves with the placement, and two sources of that were found: slow edges of weak cells on long wires (1.39 ns of route-10's V5 path in one sg13g2_nand3b_1 at a 1.44 ns slew) and hold delay cells on a path that a short path shares (0.68 ns of route-12's V5 path, 72.0%). Since release 1.0 the constraints limit every edge to 1.0 ns and the eco stage moves such delay cells to the endpoints that need them; route-13 then read 77.8% after its second eco round, with V2 the slowest stage through a buffer tree of one lane's rd_frac[2] (1.1 ns), which no step shortens. Both changes passed sign-off on route-13 (signoff-10), not yet in a release, and on route-13 V1 (3.775 ns) stays within 0.14 ns of failing against V2.
-- Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried. Three one-piece runs from empty build folders were started after the release; route-13, the third, reached SIGNOFF PASS with --record (runs/route-13.rst).
+- The measured figures in the integration notes (doc/integration.rst: clock insertion and skew by corner, static drop, chain lengths, sign-off scope) are still those of route-10, the block of release 1.0; release 1.1's block, route-14, has the same pin map, chains within one flop of them and slightly different figures (insertion 2.56 ns slow, 1.64 ns typical, 1.13 ns fast for core_clk, static drop 0.22%, clock-pin slew 103.8 ps; runs/route-14.rst), and the notes were not brought up to it.
+- Stage balance passes with little margin on the released block: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. It moves with the placement, and two sources of that were found: slow edges of weak cells on long wires (1.39 ns of route-10's V5 path in one sg13g2_nand3b_1 at a 1.44 ns slew) and hold delay cells on a path that a short path shares (0.68 ns of route-12's V5 path, 72.0%). Since release 1.0 the constraints limit every edge to 1.0 ns and the eco stage moves such delay cells to the endpoints that need them; route-13 then read 77.8% after its second eco round, with V2 the slowest stage through a buffer tree of one lane's rd_frac[2] (1.1 ns), which no step shortens. Both changes are in release 1.1, whose block route-14 also reads 77.8%, and there V1 (3.775 ns) stays within 0.14 ns of failing against V2.
+- Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried. Release 1.1 was made as one such call (route-14) and a second call with --release that reused every stage (runs/route-14.rst).
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
-- Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so route-7 to route-10 placed, routed and repaired four different blocks from the same inputs. Since release 1.0 both scripts destroy in name order, and two clean builds in different clones (route-12 at af33a21 and route-13 at d37d3da, whose stage inputs agree up to the eco stage) wrote byte-identical databases from synthesis through detailed route and fill. The eco stage and the stages after it were not run twice on one block.
+- Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so route-7 to route-10 placed, routed and repaired four different blocks from the same inputs. Since release 1.0 both scripts destroy in name order, and two clean builds in different clones (route-12 at af33a21 and route-13 at d37d3da, whose stage inputs agree up to the eco stage) wrote byte-identical databases from synthesis through detailed route and fill. The eco stage and the stages after it were not run twice on one block, and route-14 was not compared with them.
 - The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for. Each round of the eco stage can also slow a high-fanout tree (scan_en on route-8, the core reset on route-9) in ways its own estimates do not show, so the stage may need several rounds.
 - The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes 10 to 40 minutes at 8 threads, with its extraction about 10 more.
 - The eco stage's repair times the nets it creates without wires, since estimating them would replace the extracted parasitics, so its figures are only known after the reporting extraction that ends the stage.
 - The eco stage's clock-reach step (flow/scripts/eco_clock.tcl) stands in for sign-off's clock-pin slew bar of 150 ps at the typical corner, which the flow does not time: it buffers register clock pins over 800 um from their clock driver, set from route-10, where a pin 1,165 um away failed at 202.4 ps and one 888 um away passed. A pin nearer than 800 um on a weak or loaded net could still fail sign-off. The clock tree builder, which leaves such registers on upper nets of small gated trees, was not changed.
 - Hold repair in this OpenROAD build leaves the nets it changes without wires, so an eco round's count of removed wires can read 0 (route-10); detailed routing routes every net without a wire, and the extraction after each round found every signal net routed.
-- The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it first placed the cells for SRAM pins at the macros' origins (fixed in 479546c, not yet run on a routed block). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
-- The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit; route-13 is the one block built with it, signed off by signoff-10 and not released.
+- The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it placed the cells for SRAM pins at the macros' origins, and since 479546c it places them at the pins (route-14, clean after two eco rounds). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
+- The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit; route-13 and route-14 were built with it, and route-14 is the block of release 1.1.
 - DRC leaves out the kit's extra rule set (see Status). Density was not checked.
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
-- Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 17 without the third lemma, and mutant 97, which the bench kills. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing, and stays open: with the same lemmas it is equal to the design only if no verdict is taken after a row's processing start while no row is processed, that is after the row's last decision or in a row without a labelled block. That holds if the row scan finds no more labelled blocks than the input counted for the row and no verdict returns without a request; the first is a property of the window contents over 171 columns and the second of the patch path, and no lemma covers either. In a scratch folder, outside the check, a lemma for the patch path (no verdict without a request, under the interface's rule that responses arrive in request order) was proved by k-induction, while lemmas relating the window banks' stored labels to the row counts were left undecided or refuted within 600 s each. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
+- Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 17 without the third lemma, and mutant 97, which the bench kills. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing, and stays open. It is equal to the design only if no verdict is taken after a row's processing has ended, which holds only if the search finds no more labelled blocks in the row than the input counted, since the search does not stop when fill_decision ends the row. A lemma on the patch path or the response order therefore cannot close it alone, and the count needs a model of the window banks' label bits. In a scratch folder outside the check, a lemma for the patch path (no verdict without a request, under the rule that responses arrive in request order) was proved by k-induction, lemmas relating the stored labels to the row counts were undecided or refuted within 600 s each, and the bookkeeping half was written as a k-induction of depth 3 with yices over the count, whose base case passes and whose induction still fails on states that the invariants of the row-start lemma would exclude. Lemmas for the write-back addresses, the SRAM model and the label count were not attempted. No legal input sequence that kills the mutant was found, and none was searched for by simulation or bounded model check on the full design, whose first processed row comes at least 1,536 cycles after reset. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
 - The interface does not say in which cycle `vec_in_ready` must first be high after a core reset (the RTL raises it in the third cycle after the pin), nor what a `vec_in_row_start` pulse in the first two cycles after the release does (the RTL drops it). The bench reports the first transfer's cycle and does not assert one.
 - The RTL instantiates no clock gate, though the requirements ask for clock gates behind a wrapper: gates written through a wrapper raced their data in zero-delay simulation, so synthesis infers them (runs/bench.rst). 59% of the registers are behind a gate; the verify pipeline, loaded every cycle, has none (doc/plan.rst, "Scan and clock gating").
 - The worst-case row time of 10,650 cycles is a bound from the reference model with per-block costs measured in RTL simulation; the longest row measured was 10,057 cycles.
