@@ -396,3 +396,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 757,243
      - route-14.rst
+   * - route-15
+     - make signoff SIGNOFF_ARGS=--record at 363d030 from an empty build folder on a new machine: the same block as route-14, signoff-13 SIGNOFF PASS (29 passed) with runs/signoff.csv unchanged; own checks pass
+     - +0.438
+     - 0
+     - +0.048
+     -
+     - 0
+     - 757,243
+     - route-15.rst

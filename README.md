@@ -19,6 +19,7 @@ Every stage ran in that call, the eco stage was clean after two of its six round
 `signoff run` takes `--record` and `--release` only in runs of their own, so the release is two calls of `make signoff`, the second reusing every stage of the first.
 The own checks passed beside both: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 77.8% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
 The floorplan and global placement scripts destroy cells in name order, and the clean builds route-12 and route-13 in different clones wrote byte-identical databases from synthesis through detailed route and fill; route-14's databases were not compared with theirs.
+Route-15 repeated route-14's call on a new machine, in a fresh clone of 363d030 (no stage input changed since a732e6d), and signoff-13 passed and wrote the record unchanged, with the same eco rounds, balance table and chain lengths (runs/route-15.rst).
 The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay and places it at each endpoint's pin; without that step stage balance read 72.0% on route-12.
 Release 1.0 (route-10, runs/route-10.rst) was signed off before these changes, with stage balance at 75.2%.
 
@@ -122,11 +123,10 @@ Excerpts of route-10's hand-off reports are in runs/excerpts/handoff-route-10.tx
 
 ## Open items
 
-- The measured figures in the integration notes (doc/integration.rst: clock insertion and skew by corner, static drop, chain lengths, sign-off scope) are still those of route-10, the block of release 1.0; release 1.1's block, route-14, has the same pin map, chains within one flop of them and slightly different figures (insertion 2.56 ns slow, 1.64 ns typical, 1.13 ns fast for core_clk, static drop 0.22%, clock-pin slew 103.8 ps; runs/route-14.rst), and the notes were not brought up to it.
 - Stage balance passes with little margin on the released block: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. It moves with the placement, and two sources of that were found: slow edges of weak cells on long wires (1.39 ns of route-10's V5 path in one sg13g2_nand3b_1 at a 1.44 ns slew) and hold delay cells on a path that a short path shares (0.68 ns of route-12's V5 path, 72.0%). Since release 1.0 the constraints limit every edge to 1.0 ns and the eco stage moves such delay cells to the endpoints that need them; route-13 then read 77.8% after its second eco round, with V2 the slowest stage through a buffer tree of one lane's rd_frac[2] (1.1 ns), which no step shortens. Both changes are in release 1.1, whose block route-14 also reads 77.8%, and there V1 (3.775 ns) stays within 0.14 ns of failing against V2.
 - Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried. Release 1.1 was made as one such call (route-14) and a second call with --release that reused every stage (runs/route-14.rst).
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
-- Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so route-7 to route-10 placed, routed and repaired four different blocks from the same inputs. Since release 1.0 both scripts destroy in name order, and two clean builds in different clones (route-12 at af33a21 and route-13 at d37d3da, whose stage inputs agree up to the eco stage) wrote byte-identical databases from synthesis through detailed route and fill. The eco stage and the stages after it were not run twice on one block, and route-14 was not compared with them.
+- Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so route-7 to route-10 placed, routed and repaired four different blocks from the same inputs. Since release 1.0 both scripts destroy in name order, and two clean builds in different clones (route-12 at af33a21 and route-13 at d37d3da, whose stage inputs agree up to the eco stage) wrote byte-identical databases from synthesis through detailed route and fill. Route-15 ran route-14's stage inputs again on a new machine, the eco stage and the stages after it included, and printed the same eco rounds and wrote the same sign-off record; the two blocks' databases were not compared byte for byte, since route-14's were on the replaced machine.
 - The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for. Each round of the eco stage can also slow a high-fanout tree (scan_en on route-8, the core reset on route-9) in ways its own estimates do not show, so the stage may need several rounds.
 - The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes 10 to 40 minutes at 8 threads, with its extraction about 10 more.
 - The eco stage's repair times the nets it creates without wires, since estimating them would replace the extracted parasitics, so its figures are only known after the reporting extraction that ends the stage.
