@@ -32,7 +32,7 @@ ring_clk, typ     0.737                     0.070
 ring_clk, fast    0.496                     0.054
 ================  ========================  ========================
 
-The eco rounds, balance table, chain lengths, clock summaries and sign-off lines are in excerpts/route-15.txt.
+The eco rounds, balance table, chain lengths, clock summaries and sign-off lines are in excerpts/route-15.txt, and the hand-off reports of `make views` in excerpts/handoff-route-15.txt.
 
 Not checked
 -----------

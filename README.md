@@ -104,7 +104,7 @@ Utilization, clock skew and insertion delay at the port registers are measured b
 | reports/latency_*.log, balance.log, fanout.log | The verify latency, stage balance and fan-out checks, copied by `make handoff` |
 
 The integration notes (doc/integration.rst) describe the pin map, supplies, clocks, row timing, test and antennas, and `make abstract` holds the LEF and Liberty views to their pin map.
-Excerpts of route-10's hand-off reports are in runs/excerpts/handoff-route-10.txt.
+Excerpts of route-15's hand-off reports are in runs/excerpts/handoff-route-15.txt (route-10's, of release 1.0, in handoff-route-10.txt).
 
 ## Layout of the repository
 
