@@ -587,6 +587,28 @@ The abstract carries no antenna figures, so your antenna checker sees neither th
 Every output is driven by a buffer inside the block.
 The chip must check the antenna rule on its own wiring, and in particular at the inputs of the gates that it drives from the block's outputs, where the block's driver is not visible to it.
 
+Fill and density
+----------------
+
+The block carries no metal or active fill, because the kit's filler fills only inside the chip's seal ring.
+Your fill run therefore fills the block's area too, and that fill is not in the block's extraction or its Liberty views, so its effect on the block's timing is not known (the thinnest margin is hold at the fast corner, +0.048 ns).
+The kit's density rules, run alone on the block, find it below the global minimum of 35% on Activ and on Metal1 to Metal5, and below 25% on TopMetal1 (runs/density-1.rst).
+With a seal ring drawn around a copy of the block, one pass of the kit's filler left it below those minima, as the table shows, and left 1 to 15 windows of 800 x 800 um below 25% on each metal layer.
+
+==========  ===========  =====================  =======
+Layer       Block alone  After the kit's fill   Minimum
+==========  ===========  =====================  =======
+Activ       29.70%       32.25%                 35%
+Metal1      27.85%       28.10%                 35%
+Metal2      16.66%       22.15%                 35%
+Metal3      20.37%       23.10%                 35%
+Metal4      19.43%       25.00%                 35%
+Metal5       9.25%       20.15%                 35%
+TopMetal1   14.28%       14.24%                 25%
+==========  ===========  =====================  =======
+
+Plan the chip's fill with this in mind: the global figures are judged over the whole chip, but the windows over the block need more fill than one pass of the kit's filler gives.
+
 What sign-off covered
 ---------------------
 
@@ -597,10 +619,9 @@ The project's own checks passed on the same block: the four-state run, the scan 
 Left out                                   Reason
 =========================================  ==============================================================
 The kit's extra DRC rule set               Left out as a release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4
-Density                                    Not checked at the block
+Density                                    Not checked by sign-off; the kit's density deck run alone fails at the block (see Fill and density)
 Timing of the block inside the chip        Sign-off times the block alone against its port budgets, and the chip times it from its Liberty views
 The Liberty views against the layout       Not compared by sign-off
-The present pin map and the input diodes   Not yet through a routed build or sign-off run
 =========================================  ==============================================================
 
 The Liberty views are written from the nominal extraction at every corner, while sign-off and the hand-off reports scale wire capacitance by 1.12 at the slow corner and 0.88 at the fast one.

@@ -405,3 +405,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 757,243
      - route-15.rst
+   * - density-1
+     - the kit's density deck alone on route-15's GDS, then on a scratch copy filled by the kit's filler inside a drawn seal ring: below the global minimum on Activ, Metal1 to Metal5 and TopMetal1 both times (Metal5 9.25%, then 20.15%, against 35%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - density-1.rst
