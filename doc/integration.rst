@@ -607,6 +607,7 @@ Metal5       9.25%       20.15%                 35%
 TopMetal1   14.28%       14.24%                 25%
 ==========  ===========  =====================  =======
 
+The flow's own fill (OpenROAD's density_fill with the platform's rules) would, by an estimate from its area, still leave the block below the same minima (runs/density-1.rst), so the block is delivered without it.
 Plan the chip's fill with this in mind: the global figures are judged over the whole chip, but the windows over the block need more fill than one pass of the kit's filler gives.
 
 What sign-off covered

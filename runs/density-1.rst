@@ -38,7 +38,9 @@ Consequence
 
 The global rules are judged on the whole chip, and the window rules on every 800 um window, so a chip of which this block is a large part fails them unless more fill goes into the block's area than the kit's filler puts there in one pass, or the rest of the chip makes up the global figure.
 The fill that the chip adds over the block is not in the block's extraction, so its effect on the timing margins (hold +0.048 ns at the fast corner) was not measured.
-Fill inside the flow, before the eco stage's last extraction, was not tried.
+Fill inside the flow was tried only as an estimate: OpenROAD's density_fill with the flow platform's fill rules, run on a copy of route-15's final database, put fill of 0.07%, 6.58%, 5.49%, 9.46% and 18.36% of the die on Metal1 to Metal5 and 0.16% on TopMetal1.
+Since that fill keeps clear of the wires, adding it to the block-alone figures gives about 27.9%, 23.2%, 25.9%, 28.9% and 27.6% on Metal1 to Metal5 and 14.4% on TopMetal1, still below the minima, and the flow's fill stage stays off (USE_FILL unset).
+That estimate was not streamed to GDS or run through the density deck, and it fills no Activ.
 
 Not checked
 -----------

@@ -135,7 +135,7 @@ Excerpts of route-15's hand-off reports are in runs/excerpts/handoff-route-15.tx
 - The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it placed the cells for SRAM pins at the macros' origins, and since 479546c it places them at the pins (route-14, clean after two eco rounds). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
 - The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit; route-13 and route-14 were built with it, and route-14 is the block of release 1.1.
 - DRC leaves out the kit's extra rule set (see Status).
-- The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-15's GDS (runs/density-1.rst) finds Activ at 29.7% and Metal1 to Metal5 at 9.3% to 27.9% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. Fill inside the flow was not tried (doc/integration.rst, "Fill and density").
+- The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-15's GDS (runs/density-1.rst) finds Activ at 29.7% and Metal1 to Metal5 at 9.3% to 27.9% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. OpenROAD's density_fill with the flow platform's rules, run on a copy of the final database, would add 0.1% to 18.4% of the die per metal layer and leave each below its minimum too (an estimate from the fill's area, not run through the deck), so the flow's fill stage stays off (doc/integration.rst, "Fill and density").
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
 - Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 17 without the third lemma, and mutant 97, which the bench kills. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing, and stays open. It is equal to the design only if no verdict is taken after a row's processing has ended, which holds only if the search finds no more labelled blocks in the row than the input counted, since the search does not stop when fill_decision ends the row. A lemma on the patch path or the response order therefore cannot close it alone, and the count needs a model of the window banks' label bits. In a scratch folder outside the check, a lemma for the patch path (no verdict without a request, under the rule that responses arrive in request order) was proved by k-induction, lemmas relating the stored labels to the row counts were undecided or refuted within 600 s each, and the bookkeeping half was written as a k-induction of depth 3 with yices over the count, whose base case passes and whose induction still fails on states that the invariants of the row-start lemma would exclude. Lemmas for the write-back addresses, the SRAM model and the label count were not attempted. A search for a legal input sequence that kills it found none. A Verilator co-simulation of the design and the mutant side by side, outside the repository, compared every output and the STATUS_ROW candidate count in every cycle over 2,140 randomized legal runs (3.8 billion core cycles, 2.72 million row starts, 1.14 million rows overrunning into the next, 5.19 million verdicts taken, 105,000 core and 235,000 ring resets in mid-traffic, row spacing from 384 cycles, rows of 0 to 260 entries, labelled density from 0 to 100%, patch latency up to 2,000 cycles, and random configuration writes); the harness caught the same stuck condition placed on st_row_time. Bounded model checks of the candidate queue, patch path, accumulators, verdict stage and both copies of fill_decision, with the row schedule and the search reduced to their interface contract, found no difference to depth 60 (yices and abc bmc3) with at most three candidates a block; with eight, yices was undecided at step 66 after 60 minutes, and abc pdr was undecided at 60 minutes in both settings. These runs rest on the same assumed search contract and are no proof, and the full design from reset, whose first processed row comes at least 1,536 cycles after reset, was not model-checked. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
