@@ -414,3 +414,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      -
      - density-1.rst
+   * - signoff-14
+     - route-15, make signoff SIGNOFF_ARGS=--release at 77c70cb (release 1.2) in route-15's build folder, every stage reused: SIGNOFF PASS, 30 passed; own checks pass
+     - +0.438
+     - 0
+     - +0.048
+     -
+     - 0
+     - 757,243
+     - route-15.rst

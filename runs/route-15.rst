@@ -5,6 +5,7 @@ Route-15 is the block built by ``make signoff SIGNOFF_ARGS=--record`` as one cal
 No file that a stage reads changed between a732e6d, the commit of route-14, and 363d030, so the run shows whether the flow repeats its block from committed files alone.
 The call took 1 h 15 min, and signoff-13 ended it in SIGNOFF PASS (29 passed).
 The own checks passed beside it.
+The clone was then brought to 77c70cb, which adds only records and documents, and ``make signoff SIGNOFF_ARGS=--release`` reused every stage and ran sign-off again as signoff-14, which ended in SIGNOFF PASS (30 passed, its record check holding 19 items to runs/signoff.csv) with every own check passing; 77c70cb is release 1.2.
 
 Result
 ------
@@ -32,7 +33,7 @@ ring_clk, typ     0.737                     0.070
 ring_clk, fast    0.496                     0.054
 ================  ========================  ========================
 
-The eco rounds, balance table, chain lengths, clock summaries and sign-off lines are in excerpts/route-15.txt, and the hand-off reports of `make views` in excerpts/handoff-route-15.txt.
+The eco rounds, balance table, chain lengths, clock summaries and the sign-off lines of signoff-13 and signoff-14 are in excerpts/route-15.txt, and the hand-off reports of `make views` in excerpts/handoff-route-15.txt.
 
 Not checked
 -----------

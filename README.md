@@ -6,11 +6,11 @@ It is a flat IHP SG13G2 block at 120 MHz with about 30,000 cells and eight SRAM 
 
 ![Routed block](runs/layout.png)
 
-The picture shows the routed block of run route-14, the block of release 1.1 (runs/layout.png, rendered from the GDS by flow/scripts/save_layout_picture.py with the kit's layer colours): the four window banks in two columns in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band; the vertical stripes are the TopMetal1 supply pins.
+The picture shows the routed block of run route-14 (runs/layout.png, rendered from the GDS by flow/scripts/save_layout_picture.py with the kit's layer colours): the four window banks in two columns in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band; the vertical stripes are the TopMetal1 supply pins. Route-15, the block of release 1.2, is the same block rebuilt on another machine.
 
 ## Status
 
-The block is **signed off**: release 1.1 passed `signoff run --release` (signoff-12, SIGNOFF PASS) on route-14 with every own check passing and signoff/pending empty (runs/route-14.rst).
+The block is **signed off**: release 1.2 passed `signoff run --release` (signoff-14, SIGNOFF PASS) on route-15 with every own check passing and signoff/pending empty (runs/route-15.rst). Route-15 is route-14, the block of release 1.1, built again from an empty build folder on a new machine, and gave the same figures.
 `make signoff` builds the full-size block from RTL to GDS (scan, inferred clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 
 Route-14 is one `make signoff SIGNOFF_ARGS=--record` call in a fresh clone of commit a732e6d with an empty build folder, at FLOW_THREADS=8 and SIGNOFF_THREADS=8.
@@ -25,7 +25,7 @@ Release 1.0 (route-10, runs/route-10.rst) was signed off before these changes, w
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
-The RTL was frozen at commit bd587c2. After freeze it changed once, in commit a04fdce, on the stage-balance reports of route-6 and balance-1: the verify split moved (runs/balance-2.rst). The figures below come from route-14 at commit a732e6d, the RTL of a04fdce with the constraints and flow of a732e6d (signoff-11 and signoff-12, runs/route-14.rst), except where a row names another run.
+The RTL was frozen at commit bd587c2. After freeze it changed once, in commit a04fdce, on the stage-balance reports of route-6 and balance-1: the verify split moved (runs/balance-2.rst). The figures below come from route-14 at commit a732e6d, the RTL of a04fdce with the constraints and flow of a732e6d (signoff-11 and signoff-12, runs/route-14.rst), except where a row names another run; route-15 at 363d030 and its runs signoff-13 and signoff-14 read the same figures.
 The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around a core of 2,354.88 x 1,179.36 um, which the 54% starting utilization gave at freeze.
 
 | Target | Limit | Measured | Run |
@@ -49,11 +49,11 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 | LVS | clean | clean | signoff-11, signoff-12 |
 | Power | (reported) | 45.7 mW at the typical corner with the workload's activity | signoff-12 |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 11b2255, tagged `v1.1`. Its RTL, constraints, flow, checks and sign-off configuration are those of a732e6d, on which signoff-11 passed; 11b2255 adds only the record of that run.
-`make signoff SIGNOFF_ARGS=--release` at 11b2255 in the same build folder, signoff-12, ended in SIGNOFF PASS with every own check passing (runs/route-14.rst).
-It replaces release 1.0 (tag `v1.0`, commit 87976b2, route-10), whose stage balance was 75.2%.
+Release 1.2 is commit 77c70cb. Its RTL, constraints, flow, checks and sign-off configuration are those of release 1.1 (a732e6d), and it adds the record of route-15, the integration notes' figures from route-15 and the density record (runs/density-1.rst).
+Route-15 is one `make signoff SIGNOFF_ARGS=--record` call at 363d030 from an empty build folder (signoff-13, SIGNOFF PASS, runs/signoff.csv unchanged); `make signoff SIGNOFF_ARGS=--release` at 77c70cb in the same build folder reused every stage and ended in SIGNOFF PASS as signoff-14 (30 passed), with every own check passing (runs/route-15.rst).
+It replaces release 1.1 (commit 11b2255, route-14), whose block and figures are the same, and release 1.0 (commit 87976b2, route-10), whose stage balance was 75.2%.
 The hand-off views (below) are built by `make views`; none is committed.
 The open items and weaknesses below stand for the release.
 
