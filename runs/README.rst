@@ -423,3 +423,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 757,243
      - route-15.rst
+   * - drc-full-1
+     - the kit's main and extra rule sets, run alone on route-15's GDS with the kit's SRAM layout merged: main set 16 offgrid markers, all inside the kit's SRAM cell RM_IHPSG13_1P_BLDRV; extra set stopped unfinished after 97 minutes
+     -
+     -
+     -
+     -
+     - 16
+     -
+     - drc-full-1.rst
