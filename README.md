@@ -53,7 +53,7 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 
 Release 1.2 is commit 77c70cb. Its RTL, constraints, flow, checks and sign-off configuration are those of release 1.1 (a732e6d), and it adds the record of route-15, the integration notes' figures from route-15 and the density record (runs/density-1.rst).
 Route-15 is one `make signoff SIGNOFF_ARGS=--record` call at 363d030 from an empty build folder (signoff-13, SIGNOFF PASS, runs/signoff.csv unchanged); `make signoff SIGNOFF_ARGS=--release` at 77c70cb in the same build folder reused every stage and ended in SIGNOFF PASS as signoff-14 (30 passed), with every own check passing (runs/route-15.rst).
-The commits after it add records and documents only (density-1, drc-full-1).
+The commits after it add records and documents only (signoff-14 and drc-full-1).
 It replaces release 1.1 (commit 11b2255, route-14), whose block and figures are the same, and release 1.0 (commit 87976b2, route-10), whose stage balance was 75.2%.
 The hand-off views (below) are built by `make views`; none is committed.
 The open items and weaknesses below stand for the release.
