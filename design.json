@@ -1,6 +1,7 @@
 {
   "top": "occlusion_filler",
   "files": [
+    "rtl/clock_gate.sv",
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
     "rtl/window_bank.sv",

@@ -3,6 +3,7 @@
 module block_search (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         row_start,
   input  logic         proc_start,

@@ -3,6 +3,7 @@
 module candidate_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        row_start,
 

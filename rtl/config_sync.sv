@@ -4,6 +4,7 @@ module config_sync (
   input  logic        core_rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        test_enable,
 
   // Configuration, ring side
   input  logic        ring_cfg_enable,

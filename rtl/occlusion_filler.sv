@@ -185,6 +185,7 @@ module occlusion_filler #(
   ring_node u_ring_node (
     .clk                    (ring_clk),
     .rst_n                  (ring_reset_n),
+    .test_enable            (scan_en),
     .ring_in_data,
     .ring_in_valid,
     .ring_out_data,
@@ -208,6 +209,7 @@ module occlusion_filler #(
     .core_rst_n             (core_reset_n),
     .ring_clk,
     .ring_rst_n             (ring_reset_n),
+    .test_enable            (scan_en),
     .ring_cfg_enable,
     .ring_cfg_threshold,
     .ring_cfg_distance,
@@ -238,6 +240,7 @@ module occlusion_filler #(
   row_control u_row_control (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (scan_en),
     .vec_in_row_start,
     .cfg_enable,
     .cfg_threshold,
@@ -275,6 +278,7 @@ module occlusion_filler #(
   vector_window u_vector_window (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (scan_en),
     .vec_in_data,
     .vec_in_valid,
     .vec_in_ready,
@@ -305,6 +309,7 @@ module occlusion_filler #(
   block_search u_block_search (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (scan_en),
     .row_start,
     .proc_start,
     .proc_active,
@@ -346,6 +351,7 @@ module occlusion_filler #(
   candidate_queue u_candidate_queue (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (scan_en),
     .row_start,
     .push_valid,
     .push_first,
@@ -378,6 +384,7 @@ module occlusion_filler #(
   patch_request u_patch_request (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (scan_en),
     .row_start,
     .proc_row,
     .request_available,
@@ -398,6 +405,7 @@ module occlusion_filler #(
   patch_buffer u_patch_buffer (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (scan_en),
     .patch_rsp_data,
     .patch_rsp_valid,
     .patch_rsp_credit,
@@ -433,6 +441,7 @@ module occlusion_filler #(
     sad_accumulator u_sad_accumulator (
       .clk                  (core_clk),
       .rst_n                (core_reset_n),
+      .test_enable            (scan_en),
       .row_valid            (row_valid[slot]),
       .row_first            (row_first[slot]),
       .row_last             (row_last[slot]),
@@ -450,6 +459,7 @@ module occlusion_filler #(
   verdict_stage u_verdict_stage (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (scan_en),
     .done,
     .sad,
     .below_threshold,
@@ -465,6 +475,7 @@ module occlusion_filler #(
   fill_decision u_fill_decision (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (scan_en),
     .row_start,
     .proc_start,
     .proc_active,
@@ -502,6 +513,7 @@ module occlusion_filler #(
   vector_output u_vector_output (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_enable            (scan_en),
     .out_start,
     .out_base,
     .out_columns,

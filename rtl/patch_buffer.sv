@@ -3,6 +3,7 @@
 module patch_buffer (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   input  logic [143:0]      patch_rsp_data,
   input  logic              patch_rsp_valid,

@@ -3,6 +3,7 @@
 module patch_request (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        row_start,
   input  logic [6:0]  proc_row,

@@ -2,6 +2,7 @@
 module ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Ring bytes
   input  logic [7:0]  ring_in_data,

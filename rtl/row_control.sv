@@ -3,6 +3,7 @@
 module row_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        vec_in_row_start,
 

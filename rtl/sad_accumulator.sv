@@ -3,6 +3,7 @@
 module sad_accumulator (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
   input  logic           row_valid,
   input  logic           row_first,
   input  logic           row_last,

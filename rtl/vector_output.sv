@@ -3,6 +3,7 @@
 module vector_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         out_start,
   input  logic [8:0]   out_base,

@@ -3,6 +3,7 @@
 module vector_window (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic [31:0]  vec_in_data,
   input  logic         vec_in_valid,

@@ -3,6 +3,7 @@
 module verdict_stage (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic [1:0]       done,
   input  logic [1:0][13:0] sad,
   input  logic [1:0]       below_threshold,
@@ -17,6 +18,8 @@ module verdict_stage (
   logic        slot;
   logic        pass;
   logic        best;
+  logic        load;
+  logic        verdict_clk;
 
   logic        v5_valid;
   logic [13:0] v5_sad;
@@ -30,28 +33,41 @@ module verdict_stage (
   assign slot = done[1];
   assign pass = below_threshold[slot];
   assign best = pass && (slot_first[slot] || !v5_best_valid || below_best[slot]);
+  assign load = |done;
+
+  // Clock the verdict registers only in a cycle with a finished candidate
+  clock_gate u_verdict_gate (
+    .clk,
+    .enable     (load),
+    .test_enable,
+    .gated_clk  (verdict_clk)
+  );
 
   // Register the verdict
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v5_valid <= 1'b0;
+    end else begin
+      v5_valid <= load;
+    end
+  end
+
+  always_ff @(posedge verdict_clk or negedge rst_n) begin
+    if (!rst_n) begin
       v5_sad <= '0;
       v5_best <= 1'b0;
     end else begin
-      v5_valid <= |done;
-      if (|done) begin
-        v5_sad <= sad[slot];
-        v5_best <= best;
-      end
+      v5_sad <= sad[slot];
+      v5_best <= best;
     end
   end
 
   // Track the lowest passing SAD of the block
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge verdict_clk or negedge rst_n) begin
     if (!rst_n) begin
       v5_best_sad <= '0;
       v5_best_valid <= 1'b0;
-    end else if (|done) begin
+    end else begin
       if (best) begin
         v5_best_sad <= sad[slot];
         v5_best_valid <= 1'b1;

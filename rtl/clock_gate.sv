@@ -1,0 +1,19 @@
+// Clock gate
+// Wraps the kit's integrated clock gate: the enable is latched while clk is
+// low, and test_enable opens the gate in scan shift.
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
