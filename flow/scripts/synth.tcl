@@ -23,11 +23,6 @@ synth -top $::env(DESIGN_NAME) -run fine: {*}$adder_map
 chformal -remove
 delete t:\$print
 
-# Gate the clock of every register group that shares an enable
-# SCE is tied low here and joined to scan_en by the flow's scan step.
-# Groups under four registers keep their enable muxes, which are smaller than a gate.
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
-
 # Name each register after the RTL signal it drives
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*

@@ -11,7 +11,6 @@ synth -run :fine {*}$adder_map
 synth -top $::env(DESIGN_NAME) -run fine: {*}$adder_map
 chformal -remove
 delete t:\$print
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
