@@ -445,65 +445,149 @@ module block_search (
   end
 
   // Keep the row's budget and scan position
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic row_begin;
+  logic block_end;
+  logic load_budget;
+  logic load_scan_issue;
+  logic row_clk;
+  logic budget_clk;
+  logic scan_issue_clk;
+
+  assign row_begin = state == IDLE && proc_start;
+  assign block_end = state == FINISH && collected_count != 4'd0;
+  assign load_budget = row_begin || (block_end && verified);
+  assign load_scan_issue = row_begin || (issue_wide && scan_due)
+                           || (state == FINISH && finish_go && pending_after == 4'd0);
+
+  clock_gate u_row_gate (
+    .clk,
+    .enable     (row_begin),
+    .test_enable,
+    .gated_clk  (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_count <= '0;
-      budget_left <= '0;
-      over_budget <= 1'b0;
-      scan_issue <= '0;
-      scan_word <= '0;
-    end else if (state == IDLE && proc_start) begin
-      row_count <= slot_columns[8*proc_slot +: 8];
-      budget_left <= row_budget;
-      over_budget <= 1'b0;
-      scan_issue <= '0;
     end else begin
-      if (scan_hit) begin
-        scan_word <= data_word;
-      end
-      if (issue_wide && scan_due) begin
-        scan_issue <= scan_issue + 6'd1;
-      end else if (state == FINISH && finish_go && pending_after == 4'd0) begin
-        scan_issue <= scan_word + 6'd1;
-      end
-      if (state == FINISH && collected_count != 4'd0) begin
-        if (verified) begin
-          budget_left <= budget_left - {7'd0, collected_count};
-        end else begin
-          over_budget <= 1'b1;
-        end
-      end
+      row_count <= slot_columns[8*proc_slot +: 8];
+    end
+  end
+
+  clock_gate u_budget_gate (
+    .clk,
+    .enable     (load_budget),
+    .test_enable,
+    .gated_clk  (budget_clk)
+  );
+
+  always_ff @(posedge budget_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget_left <= '0;
+    end else if (row_begin) begin
+      budget_left <= row_budget;
+    end else begin
+      budget_left <= budget_left - {7'd0, collected_count};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      over_budget <= 1'b0;
+    end else if (row_begin) begin
+      over_budget <= 1'b0;
+    end else if (block_end && !verified) begin
+      over_budget <= 1'b1;
+    end
+  end
+
+  clock_gate u_scan_issue_gate (
+    .clk,
+    .enable     (load_scan_issue),
+    .test_enable,
+    .gated_clk  (scan_issue_clk)
+  );
+
+  always_ff @(posedge scan_issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_issue <= '0;
+    end else if (row_begin) begin
+      scan_issue <= '0;
+    end else if (issue_wide && scan_due) begin
+      scan_issue <= scan_issue + 6'd1;
+    end else begin
+      scan_issue <= scan_word + 6'd1;
     end
   end
 
   // Hold the scanned word
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic load_pending;
+  logic scan_clk;
+  logic pending_clk;
+
+  assign load_pending = scan_hit || state == START;
+
+  clock_gate u_scan_gate (
+    .clk,
+    .enable     (scan_hit),
+    .test_enable,
+    .gated_clk  (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
+      scan_word <= '0;
       scan_free <= '0;
       scan_side <= '0;
-      scan_pending <= '0;
       for (int bank = 0; bank < 4; bank++) begin
         scan_vector[bank] <= '0;
       end
-    end else if (scan_hit) begin
+    end else begin
+      scan_word <= data_word;
       scan_free <= data_free;
       scan_side <= data_side;
-      scan_pending <= data_labelled;
       for (int bank = 0; bank < 4; bank++) begin
         scan_vector[bank] <= data_vector[bank];
       end
-    end else if (state == START) begin
+    end
+  end
+
+  clock_gate u_pending_gate (
+    .clk,
+    .enable     (load_pending),
+    .test_enable,
+    .gated_clk  (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_pending <= '0;
+    end else if (scan_hit) begin
+      scan_pending <= data_labelled;
+    end else begin
       scan_pending[start_bank] <= 1'b0;
     end
   end
 
   // Take the next labelled block of the word
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic load_block;
+  logic block_clk;
+
+  assign load_block = state == START;
+
+  clock_gate u_block_gate (
+    .clk,
+    .enable     (load_block),
+    .test_enable,
+    .gated_clk  (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_column <= '0;
       block_vector <= '0;
       block_side <= 1'b0;
-    end else if (state == START) begin
+    end else begin
       block_column <= start_column;
       block_vector <= scan_vector[start_bank];
       block_side <= scan_side[start_bank];
@@ -548,44 +632,87 @@ module block_search (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Register the direction and the step limit
+  logic load_aim;
+  logic load_limit;
+  logic aim_clk;
+  logic limit_clk;
+
+  assign load_aim = state == AIM;
+  assign load_limit = state == AIM || state == LIMIT;
+
+  clock_gate u_aim_gate (
+    .clk,
+    .enable     (load_aim),
+    .test_enable,
+    .gated_clk  (aim_clk)
+  );
+
+  always_ff @(posedge aim_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_still <= 1'b0;
       step_x <= '0;
       step_y <= '0;
-      step_limit <= '0;
-    end else if (state == AIM) begin
+    end else begin
       block_still <= block_vector == 22'd0;
       step_x <= block_side ? -aim_x : aim_x;
       step_y <= block_side ? -aim_y : aim_y;
+    end
+  end
+
+  clock_gate u_limit_gate (
+    .clk,
+    .enable     (load_limit),
+    .test_enable,
+    .gated_clk  (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       step_limit <= '0;
-    end else if (state == LIMIT) begin
-      if (block_still || over_budget) begin
-        step_limit <= '0;
-      end else begin
-        step_limit <= smaller(smaller(row_steps, column_room), row_room);
-      end
+    end else if (state == AIM) begin
+      step_limit <= '0;
+    end else if (block_still || over_budget) begin
+      step_limit <= '0;
+    end else begin
+      step_limit <= smaller(smaller(row_steps, column_room), row_room);
     end
   end
 
   // Walk the steps
+  logic load_step;
+  logic step_clk;
+
+  assign load_step = state == LIMIT || issue_step;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      steps_issued <= '0;
       step_recent <= 1'b0;
-      step_column <= '0;
-      step_slot <= '0;
     end else begin
       step_recent <= issue_step;
-      if (state == LIMIT) begin
-        steps_issued <= '0;
-        step_column <= block_column + {{6{step_x[1]}}, step_x};
-        step_slot <= slot_move(proc_slot, step_y);
-      end else if (issue_step) begin
-        steps_issued <= steps_issued + 4'd1;
-        step_column <= step_column + {{6{step_x[1]}}, step_x};
-        step_slot <= slot_move(step_slot, step_y);
-      end
+    end
+  end
+
+  clock_gate u_step_gate (
+    .clk,
+    .enable     (load_step),
+    .test_enable,
+    .gated_clk  (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps_issued <= '0;
+      step_column <= '0;
+      step_slot <= '0;
+    end else if (state == LIMIT) begin
+      steps_issued <= '0;
+      step_column <= block_column + {{6{step_x[1]}}, step_x};
+      step_slot <= slot_move(proc_slot, step_y);
+    end else begin
+      steps_issued <= steps_issued + 4'd1;
+      step_column <= step_column + {{6{step_x[1]}}, step_x};
+      step_slot <= slot_move(step_slot, step_y);
     end
   end
 
@@ -607,29 +734,61 @@ module block_search (
     end
   end
 
+  // Decide at the end of the search whether the block's candidates fit the budget
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      collected_count <= '0;
-      for (int index = 0; index < 7; index++) begin
-        collected[index] <= '0;
-      end
       verified <= 1'b0;
+    end else if (state == RUN) begin
+      verified <= collected_count != 4'd0 && !over_budget && {7'd0, collected_count} <= budget_left;
+    end
+  end
+
+  logic load_count;
+  logic count_clk;
+
+  assign load_count = state == START || push_valid;
+
+  clock_gate u_count_gate (
+    .clk,
+    .enable     (load_count),
+    .test_enable,
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collected_count <= '0;
+    end else if (state == START) begin
+      collected_count <= '0;
     end else begin
-      // Decide at the end of the search whether the block's candidates fit the budget
-      if (state == RUN) begin
-        verified <= collected_count != 4'd0 && !over_budget && {7'd0, collected_count} <= budget_left;
-      end
-      if (state == START) begin
-        collected_count <= '0;
-      end else if (push_valid) begin
-        collected_count <= collected_count + 4'd1;
-        for (int index = 0; index < 7; index++) begin
-          if (4'(index) == collected_count) begin
-            collected[index] <= push_vector;
-          end
-        end
+      collected_count <= collected_count + 4'd1;
+    end
+  end
+
+  // Gate each collected entry on its own write
+  for (genvar index = 0; index < 7; index++) begin : entry
+    logic        load_entry;
+    logic        entry_clk;
+    logic [21:0] vector;
+
+    assign load_entry = state != START && push_valid && collected_count == 4'(index);
+
+    clock_gate u_entry_gate (
+      .clk,
+      .enable     (load_entry),
+      .test_enable,
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vector <= '0;
+      end else begin
+        vector <= push_vector;
       end
     end
+
+    assign collected[index] = vector;
   end
 
   // Commit, drop or decide at the end of the block
@@ -759,73 +918,167 @@ module block_search (
 
   // Fallback walk registers
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic walk_issue;
+  logic load_left_walk;
+  logic load_right_walk;
+  logic left_walk_clk;
+  logic right_walk_clk;
+
+  assign walk_issue = issue_wide && !scan_due;
+  assign load_left_walk = state == START || (walk_issue && take_left);
+  assign load_right_walk = state == START || (walk_issue && !take_left);
+
+  clock_gate u_left_walk_gate (
+    .clk,
+    .enable     (load_left_walk),
+    .test_enable,
+    .gated_clk  (left_walk_clk)
+  );
+
+  always_ff @(posedge left_walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       left_word <= '0;
       left_more <= 1'b0;
       left_next <= '0;
-      right_word <= '0;
-      right_more <= 1'b0;
-      right_next <= '0;
     end else if (state == START) begin
       left_word <= scan_word - 6'd1;
       left_more <= scan_word != 6'd0;
       left_next <= {6'd0, start_bank} + 8'd1;
+    end else begin
+      left_word <= left_word - 6'd1;
+      left_more <= left_word != 6'd0;
+      left_next <= left_next + 8'd4;
+    end
+  end
+
+  clock_gate u_right_walk_gate (
+    .clk,
+    .enable     (load_right_walk),
+    .test_enable,
+    .gated_clk  (right_walk_clk)
+  );
+
+  always_ff @(posedge right_walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right_word <= '0;
+      right_more <= 1'b0;
+      right_next <= '0;
+    end else if (state == START) begin
       right_word <= scan_word + 6'd1;
       right_more <= scan_word != LAST_WORD;
       right_next <= 8'd4 - {6'd0, start_bank};
-    end else if (issue_wide && !scan_due) begin
-      if (take_left) begin
-        left_word <= left_word - 6'd1;
-        left_more <= left_word != 6'd0;
-        left_next <= left_next + 8'd4;
-      end else begin
-        right_word <= right_word + 6'd1;
-        right_more <= right_word != LAST_WORD;
-        right_next <= right_next + 8'd4;
-      end
+    end else begin
+      right_word <= right_word + 6'd1;
+      right_more <= right_word != LAST_WORD;
+      right_next <= right_next + 8'd4;
     end
   end
 
   // Record the nearest hits and how far each side has been tested
+  logic take_result;
+  logic left_hit_new;
+  logic right_hit_new;
+  logic load_left_cover;
+  logic load_right_cover;
+  logic left_cover_clk;
+  logic right_cover_clk;
+  logic left_hit_clk;
+  logic right_hit_clk;
+
+  assign take_result = state != START && result_valid && !walk_resolved;
+  assign left_hit_new = take_result && result_left && result_left_hit && !found_left;
+  assign right_hit_new = take_result && result_right && result_right_hit && !found_right;
+  assign load_left_cover = state == START || (take_result && result_left);
+  assign load_right_cover = state == START || (take_result && result_right);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       found_left <= 1'b0;
-      left_distance <= '0;
-      left_vector <= '0;
       found_right <= 1'b0;
-      right_distance <= '0;
-      right_vector <= '0;
-      left_cover <= '0;
-      left_end <= 1'b0;
-      right_cover <= '0;
-      right_end <= 1'b0;
     end else if (state == START) begin
       found_left <= 1'b0;
       found_right <= 1'b0;
+    end else begin
+      if (left_hit_new) begin
+        found_left <= 1'b1;
+      end
+      if (right_hit_new) begin
+        found_right <= 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_left_cover_gate (
+    .clk,
+    .enable     (load_left_cover),
+    .test_enable,
+    .gated_clk  (left_cover_clk)
+  );
+
+  always_ff @(posedge left_cover_clk or negedge rst_n) begin
+    if (!rst_n) begin
       left_cover <= '0;
       left_end <= 1'b0;
+    end else if (state == START) begin
+      left_cover <= '0;
+      left_end <= 1'b0;
+    end else begin
+      left_cover <= block_column - {result_word, 2'd0};
+      left_end <= result_word == 6'd0;
+    end
+  end
+
+  clock_gate u_right_cover_gate (
+    .clk,
+    .enable     (load_right_cover),
+    .test_enable,
+    .gated_clk  (right_cover_clk)
+  );
+
+  always_ff @(posedge right_cover_clk or negedge rst_n) begin
+    if (!rst_n) begin
       right_cover <= '0;
       right_end <= 1'b0;
-    end else if (result_valid && !walk_resolved) begin
-      if (result_left) begin
-        left_cover <= block_column - {result_word, 2'd0};
-        left_end <= result_word == 6'd0;
-        if (result_left_hit && !found_left) begin
-          found_left <= 1'b1;
-          left_distance <= block_column - {result_word, result_left_bank};
-          left_vector <= result_left_vector;
-        end
-      end
-      if (result_right) begin
-        right_cover <= {result_word, 2'd3} - block_column;
-        right_end <= result_word == LAST_WORD;
-        if (result_right_hit && !found_right) begin
-          found_right <= 1'b1;
-          right_distance <= {result_word, result_right_bank} - block_column;
-          right_vector <= result_right_vector;
-        end
-      end
+    end else if (state == START) begin
+      right_cover <= '0;
+      right_end <= 1'b0;
+    end else begin
+      right_cover <= {result_word, 2'd3} - block_column;
+      right_end <= result_word == LAST_WORD;
+    end
+  end
+
+  clock_gate u_left_hit_gate (
+    .clk,
+    .enable     (left_hit_new),
+    .test_enable,
+    .gated_clk  (left_hit_clk)
+  );
+
+  always_ff @(posedge left_hit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_distance <= '0;
+      left_vector <= '0;
+    end else begin
+      left_distance <= block_column - {result_word, result_left_bank};
+      left_vector <= result_left_vector;
+    end
+  end
+
+  clock_gate u_right_hit_gate (
+    .clk,
+    .enable     (right_hit_new),
+    .test_enable,
+    .gated_clk  (right_hit_clk)
+  );
+
+  always_ff @(posedge right_hit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right_distance <= '0;
+      right_vector <= '0;
+    end else begin
+      right_distance <= {result_word, result_right_bank} - block_column;
+      right_vector <= result_right_vector;
     end
   end
 

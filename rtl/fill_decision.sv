@@ -93,6 +93,14 @@ module fill_decision (
   logic [7:0]  remaining_next;
   logic        row_complete;
 
+  logic        best_clk;
+  logic        verdict_write_clk;
+  logic        search_write_clk;
+  logic        count_time;
+  logic        time_clk;
+  logic        status_load;
+  logic        status_clk;
+
   // Capture the verdict with its entry
   // Cancelled verdicts belong to a row that has already been cut off. A verdict in
   // the row start cycle is dropped too, so every decision counted in the row's
@@ -128,12 +136,19 @@ module fill_decision (
   assign best_vector_next = taken_best ? taken_vector : best_vector;
   assign best_quality_next = taken_best ? taken_quality : best_quality;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_best_gate (
+    .clk,
+    .enable     (taken),
+    .test_enable,
+    .gated_clk  (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       have_best <= 1'b0;
       best_vector <= '0;
       best_quality <= '0;
-    end else if (taken) begin
+    end else begin
       have_best <= have_best_next;
       best_vector <= best_vector_next;
       best_quality <= best_quality_next;
@@ -166,30 +181,56 @@ module fill_decision (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_pending <= 1'b0;
-      verdict_write_bank <= '0;
-      verdict_write_address <= '0;
-      verdict_write_data <= '0;
       search_pending <= 1'b0;
-      search_write_bank <= '0;
-      search_write_address <= '0;
-      search_write_data <= '0;
     end else begin
       if (verdict_decides) begin
         verdict_pending <= 1'b1;
-        verdict_write_bank <= taken_column[1:0];
-        verdict_write_address <= proc_base + {3'd0, taken_column[7:2]};
-        verdict_write_data <= verdict_entry;
       end else if (write_grant && verdict_pending) begin
         verdict_pending <= 1'b0;
       end
       if (search_decides) begin
         search_pending <= 1'b1;
-        search_write_bank <= decision_column[1:0];
-        search_write_address <= proc_base + {3'd0, decision_column[7:2]};
-        search_write_data <= search_entry;
       end else if (write_grant && !verdict_pending) begin
         search_pending <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_verdict_write_gate (
+    .clk,
+    .enable     (verdict_decides),
+    .test_enable,
+    .gated_clk  (verdict_write_clk)
+  );
+
+  always_ff @(posedge verdict_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_write_bank <= '0;
+      verdict_write_address <= '0;
+      verdict_write_data <= '0;
+    end else begin
+      verdict_write_bank <= taken_column[1:0];
+      verdict_write_address <= proc_base + {3'd0, taken_column[7:2]};
+      verdict_write_data <= verdict_entry;
+    end
+  end
+
+  clock_gate u_search_write_gate (
+    .clk,
+    .enable     (search_decides),
+    .test_enable,
+    .gated_clk  (search_write_clk)
+  );
+
+  always_ff @(posedge search_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_write_bank <= '0;
+      search_write_address <= '0;
+      search_write_data <= '0;
+    end else begin
+      search_write_bank <= decision_column[1:0];
+      search_write_address <= proc_base + {3'd0, decision_column[7:2]};
+      search_write_data <= search_entry;
     end
   end
 
@@ -224,12 +265,21 @@ module fill_decision (
   end
 
   // Time the row from its row start
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_time = row_start || time_count != '1;
+
+  clock_gate u_time_gate (
+    .clk,
+    .enable     (count_time),
+    .test_enable,
+    .gated_clk  (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
       time_count <= '0;
     end else if (row_start) begin
       time_count <= 16'd1;
-    end else if (time_count != '1) begin
+    end else begin
       time_count <= time_count + 16'd1;
     end
   end
@@ -241,31 +291,48 @@ module fill_decision (
     if (!rst_n) begin
       processing <= 1'b0;
       row_filled <= 1'b0;
-      st_row_candidates <= '0;
-      st_row_fallbacks <= '0;
-      st_row_overruns <= '0;
-      st_row_time <= '0;
     end else if (row_start) begin
       processing <= 1'b0;
-      if (processing) begin
-        st_row_candidates <= row_filled ? verified_next : 11'd0;
-        st_row_fallbacks <= row_filled ? fallbacks_next : 8'd0;
-        st_row_overruns <= row_filled ? remaining_next : 8'd0;
-        st_row_time <= row_filled ? time_count : 16'd0;
-      end
     end else if (proc_start) begin
       row_filled <= proc_active;
       if (proc_active && proc_labelled == 8'd0) begin
         processing <= 1'b0;
-        st_row_candidates <= '0;
-        st_row_fallbacks <= '0;
-        st_row_overruns <= '0;
-        st_row_time <= '0;
       end else begin
         processing <= 1'b1;
       end
     end else if (row_complete) begin
       processing <= 1'b0;
+    end
+  end
+
+  assign status_load = row_start ? processing
+                     : proc_start ? proc_active && proc_labelled == 8'd0
+                     : row_complete;
+
+  clock_gate u_status_gate (
+    .clk,
+    .enable     (status_load),
+    .test_enable,
+    .gated_clk  (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_row_candidates <= '0;
+      st_row_fallbacks <= '0;
+      st_row_overruns <= '0;
+      st_row_time <= '0;
+    end else if (row_start) begin
+      st_row_candidates <= row_filled ? verified_next : 11'd0;
+      st_row_fallbacks <= row_filled ? fallbacks_next : 8'd0;
+      st_row_overruns <= row_filled ? remaining_next : 8'd0;
+      st_row_time <= row_filled ? time_count : 16'd0;
+    end else if (proc_start) begin
+      st_row_candidates <= '0;
+      st_row_fallbacks <= '0;
+      st_row_overruns <= '0;
+      st_row_time <= '0;
+    end else begin
       st_row_candidates <= verified_next;
       st_row_fallbacks <= fallbacks_next;
       st_row_overruns <= '0;
