@@ -56,80 +56,198 @@ module candidate_queue (
   logic [21:0]      fallback [DEPTH];
   logic [DEPTH-1:0] fallback_found;
 
+  logic             load_commit;
+  logic             load_tail;
+  logic             load_last;
+  logic             load_cancelled;
+
+  logic             free_clk;
+  logic             issue_clk;
+  logic             commit_clk;
+  logic             tail_clk;
+  logic             last_clk;
+  logic             cancelled_clk;
+
   assign queue_free = 5'd16 - (tail_pointer - free_pointer);
   assign last_index = tail_pointer[3:0] - 4'd1;
+
+  // Decode the pointer loads
+  assign load_commit = row_start || commit;
+  assign load_tail = row_start || (!commit && (drop || push_valid));
 
   // Move the pointers
   // At a row start every unrequested entry is dropped. Requested ones stay until
   // their verdicts return, and are marked cancelled.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_free_gate (
+    .clk,
+    .enable     (verdict_valid),
+    .test_enable,
+    .gated_clk  (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_pointer <= '0;
-      issue_pointer <= '0;
-      commit_pointer <= '0;
-      tail_pointer <= '0;
     end else begin
-      if (verdict_valid) begin
-        free_pointer <= free_pointer + 5'd1;
-      end
-      if (request_take) begin
-        issue_pointer <= issue_pointer + 5'd1;
-      end
-      if (row_start) begin
-        commit_pointer <= issue_pointer;
-        tail_pointer <= issue_pointer;
-      end else if (commit) begin
-        commit_pointer <= tail_pointer;
-      end else if (drop) begin
-        tail_pointer <= commit_pointer;
-      end else if (push_valid) begin
-        tail_pointer <= tail_pointer + 5'd1;
-      end
+      free_pointer <= free_pointer + 5'd1;
+    end
+  end
+
+  clock_gate u_issue_gate (
+    .clk,
+    .enable     (request_take),
+    .test_enable,
+    .gated_clk  (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_pointer <= '0;
+    end else begin
+      issue_pointer <= issue_pointer + 5'd1;
+    end
+  end
+
+  clock_gate u_commit_gate (
+    .clk,
+    .enable     (load_commit),
+    .test_enable,
+    .gated_clk  (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_pointer <= '0;
+    end else if (row_start) begin
+      commit_pointer <= issue_pointer;
+    end else begin
+      commit_pointer <= tail_pointer;
+    end
+  end
+
+  clock_gate u_tail_gate (
+    .clk,
+    .enable     (load_tail),
+    .test_enable,
+    .gated_clk  (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_pointer <= '0;
+    end else if (row_start) begin
+      tail_pointer <= issue_pointer;
+    end else if (drop) begin
+      tail_pointer <= commit_pointer;
+    end else begin
+      tail_pointer <= tail_pointer + 5'd1;
     end
   end
 
   // Write entries
   // A push in the row start cycle lands beyond the new tail and is never read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      side <= '0;
-      first <= '0;
-      for (int index = 0; index < DEPTH; index++) begin
-        vector[index] <= '0;
-        column[index] <= '0;
+  for (genvar index = 0; index < DEPTH; index++) begin : entry
+    logic        load_entry;
+    logic        entry_clk;
+    logic [21:0] entry_vector;
+    logic [7:0]  entry_column;
+    logic        entry_side;
+    logic        entry_first;
+
+    assign load_entry = push_valid && tail_pointer[3:0] == 4'(index);
+
+    clock_gate u_entry_gate (
+      .clk,
+      .enable     (load_entry),
+      .test_enable,
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_vector <= '0;
+        entry_column <= '0;
+        entry_side <= 1'b0;
+        entry_first <= 1'b0;
+      end else begin
+        entry_vector <= push_vector;
+        entry_column <= push_column;
+        entry_side <= push_side;
+        entry_first <= push_first;
       end
-    end else if (push_valid) begin
-      vector[tail_pointer[3:0]] <= push_vector;
-      column[tail_pointer[3:0]] <= push_column;
-      side[tail_pointer[3:0]] <= push_side;
-      first[tail_pointer[3:0]] <= push_first;
     end
+
+    assign vector[index] = entry_vector;
+    assign column[index] = entry_column;
+    assign side[index] = entry_side;
+    assign first[index] = entry_first;
   end
 
   // Mark the block's last entry and its fallback at the commit
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign load_last = commit || push_valid;
+
+  clock_gate u_last_gate (
+    .clk,
+    .enable     (load_last),
+    .test_enable,
+    .gated_clk  (last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
     if (!rst_n) begin
       last <= '0;
-      fallback_found <= '0;
-      for (int index = 0; index < DEPTH; index++) begin
-        fallback[index] <= '0;
-      end
     end else if (commit) begin
       last[last_index] <= 1'b1;
-      fallback[last_index] <= commit_fallback;
-      fallback_found[last_index] <= commit_fallback_found;
-    end else if (push_valid) begin
+    end else begin
       last[tail_pointer[3:0]] <= 1'b0;
     end
   end
 
+  for (genvar index = 0; index < DEPTH; index++) begin : fallback_entry
+    logic        load_fallback;
+    logic        fallback_clk;
+    logic [21:0] entry_fallback;
+    logic        entry_fallback_found;
+
+    assign load_fallback = commit && last_index == 4'(index);
+
+    clock_gate u_fallback_gate (
+      .clk,
+      .enable     (load_fallback),
+      .test_enable,
+      .gated_clk  (fallback_clk)
+    );
+
+    always_ff @(posedge fallback_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_fallback <= '0;
+        entry_fallback_found <= 1'b0;
+      end else begin
+        entry_fallback <= commit_fallback;
+        entry_fallback_found <= commit_fallback_found;
+      end
+    end
+
+    assign fallback[index] = entry_fallback;
+    assign fallback_found[index] = entry_fallback_found;
+  end
+
   // Cancel every requested entry at a row start
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign load_cancelled = row_start || push_valid;
+
+  clock_gate u_cancelled_gate (
+    .clk,
+    .enable     (load_cancelled),
+    .test_enable,
+    .gated_clk  (cancelled_clk)
+  );
+
+  always_ff @(posedge cancelled_clk or negedge rst_n) begin
     if (!rst_n) begin
       cancelled <= '0;
     end else if (row_start) begin
       cancelled <= '1;
-    end else if (push_valid) begin
+    end else begin
       cancelled[tail_pointer[3:0]] <= 1'b0;
     end
   end

@@ -53,6 +53,11 @@ module patch_request (
   logic        load;
   logic        raise;
 
+  logic        entry_clk;
+  logic        near_clk;
+  logic        far_clk;
+  logic        port_clk;
+
   // Offset floor((s*t + 1) / 2) in quarter pels, s = -1 for covering and +1 for uncovering
   // With h = t >>> 1 this is h + t[0] for uncovering and -h for covering.
   function automatic logic [11:0] half_offset(input logic [10:0] value, input logic uncover);
@@ -85,7 +90,14 @@ module patch_request (
   end
 
   // Load the entry
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_entry_gate (
+    .clk,
+    .enable     (load),
+    .test_enable,
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       side <= 1'b0;
       first <= 1'b0;
@@ -93,7 +105,7 @@ module patch_request (
       pel_y <= '0;
       vector_x <= '0;
       vector_y <= '0;
-    end else if (load) begin
+    end else begin
       side <= request_side;
       first <= request_first;
       pel_x <= {1'b0, request_column, 3'd0};
@@ -104,13 +116,20 @@ module patch_request (
   end
 
   // Compute the patch a offsets and three times the vector
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_near_gate (
+    .clk,
+    .enable     (stage_valid[0]),
+    .test_enable,
+    .gated_clk  (near_clk)
+  );
+
+  always_ff @(posedge near_clk or negedge rst_n) begin
     if (!rst_n) begin
       near_x <= '0;
       near_y <= '0;
       triple_x <= '0;
       triple_y <= '0;
-    end else if (stage_valid[0]) begin
+    end else begin
       near_x <= half_offset(vector_x, side);
       near_y <= half_offset(vector_y, side);
       triple_x <= {{2{vector_x[10]}}, vector_x} + {vector_x[10], vector_x, 1'b0};
@@ -119,7 +138,14 @@ module patch_request (
   end
 
   // Place patch a and compute the patch b offsets
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_far_gate (
+    .clk,
+    .enable     (stage_valid[1]),
+    .test_enable,
+    .gated_clk  (far_clk)
+  );
+
+  always_ff @(posedge far_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_x <= '0;
       a_y <= '0;
@@ -127,7 +153,7 @@ module patch_request (
       a_fy <= '0;
       far_x <= '0;
       far_y <= '0;
-    end else if (stage_valid[1]) begin
+    end else begin
       a_x <= pel_x + {{2{near_x[11]}}, near_x[11:2]};
       a_y <= {1'b0, pel_y} + {{1{near_y[11]}}, near_y[11:2]};
       a_fx <= near_x[1:0];
@@ -144,16 +170,30 @@ module patch_request (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       patch_req_valid <= 1'b0;
+    end else if (raise) begin
+      patch_req_valid <= 1'b1;
+    end else if (patch_req_ready) begin
+      patch_req_valid <= 1'b0;
+    end
+  end
+
+  // Register the request fields
+  clock_gate u_port_gate (
+    .clk,
+    .enable     (raise),
+    .test_enable,
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       patch_req_data <= '0;
       issue_frac <= '0;
       issue_first <= 1'b0;
-    end else if (raise) begin
-      patch_req_valid <= 1'b1;
+    end else begin
       patch_req_data <= {side, b_y, b_x, a_y, a_x};
       issue_frac <= {far_y[1:0], far_x[1:0], a_fy, a_fx};
       issue_first <= first;
-    end else if (patch_req_ready) begin
-      patch_req_valid <= 1'b0;
     end
   end
 

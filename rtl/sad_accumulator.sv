@@ -38,6 +38,7 @@ module sad_accumulator (
   logic        v4_last;
   logic [10:0] v4_row_sum;
   logic [13:0] v5_sad;
+  logic        sad_clk;
 
   // Follow the read rows through the lanes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,10 +102,17 @@ module sad_accumulator (
   // and the accumulator starts from zero.
   assign sad = v5_sad + {3'b000, v4_row_sum};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sad_gate (
+    .clk,
+    .enable     (v4_valid),
+    .test_enable,
+    .gated_clk  (sad_clk)
+  );
+
+  always_ff @(posedge sad_clk or negedge rst_n) begin
     if (!rst_n) begin
       v5_sad <= '0;
-    end else if (v4_valid) begin
+    end else begin
       v5_sad <= v4_first ? 14'd0 : sad;
     end
   end

@@ -30,26 +30,55 @@ module vector_output (
   logic [7:0]  send_limit;
   logic [31:0] word_buffer [4];
   logic        sending;
+  logic        counting;
+  logic        load_word;
+
+  logic        row_clk;
+  logic        position_clk;
+  logic        word_clk;
 
   assign sending = active && position >= FIRST_SEND && position <= LAST_SEND;
+  assign counting = out_start || active;
+  assign load_word = active && position[1:0] == 2'd3 && position <= LAST_LOAD;
 
   // Count positions of the output row
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_position_gate (
+    .clk,
+    .enable     (counting),
+    .test_enable,
+    .gated_clk  (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       position <= '0;
-      base <= '0;
-      send_limit <= '0;
     end else if (out_start) begin
       active <= 1'b1;
       position <= '0;
-      base <= out_base;
-      send_limit <= out_columns + FIRST_SEND;
-    end else if (active) begin
+    end else begin
       position <= position + 8'd1;
       if (position == LAST_SEND) begin
         active <= 1'b0;
       end
+    end
+  end
+
+  // Take the row base and length at the start
+  clock_gate u_row_gate (
+    .clk,
+    .enable     (out_start),
+    .test_enable,
+    .gated_clk  (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+      send_limit <= '0;
+    end else begin
+      base <= out_base;
+      send_limit <= out_columns + FIRST_SEND;
     end
   end
 
@@ -65,12 +94,19 @@ module vector_output (
   end
 
   // Hold the word until its four columns have left
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_word_gate (
+    .clk,
+    .enable     (load_word),
+    .test_enable,
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int bank = 0; bank < 4; bank++) begin
         word_buffer[bank] <= '0;
       end
-    end else if (active && position[1:0] == 2'd3 && position <= LAST_LOAD) begin
+    end else begin
       for (int bank = 0; bank < 4; bank++) begin
         word_buffer[bank] <= bank_data[32*bank +: 32];
       end
