@@ -12,6 +12,7 @@ import tomllib
 CHECKS = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, CHECKS)
 from check_support import Check, guarded, run_tool, tail  # noqa: E402
+import clock_gates  # noqa: E402
 
 ROOT = os.path.dirname(CHECKS)
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -19,6 +20,7 @@ TOOLS = ['yosys', 'sby', 'yosys-abc', 'yosys-smtbmc', 'yices-smt2']
 DEFAULT_ENGINE = 'abc scorr; pdr'
 FLOP_TYPES = {'$dff', '$adff', '$aldff', '$dffe', '$adffe', '$aldffe', '$sdff', '$sdffe', '$sdffce', '$dffsr', '$dffsre'}
 INTERFACE_DOC = os.path.join(ROOT, 'doc', 'interface.rst')
+GATE_STUB = os.path.join(HERE, 'sg13g2_slgcp_1.sv')
 
 
 def module_names(path):
@@ -31,10 +33,15 @@ def design_files():
         return [os.path.join(ROOT, path) for path in json.load(handle)['files']]
 
 
+def gate_files():
+    """The clock gate wrapper and a black box for its cell"""
+    return [path for path in design_files() if 'clock_gate' in module_names(path)] + [GATE_STUB]
+
+
 def rtl_files(check, name, modules, ports_only, work):
     """Files that hold the modules, with port-only copies of the ones named in ports_only"""
-    chosen = []
-    found = set()
+    chosen = gate_files()
+    found = {'clock_gate'}
     for path in design_files():
         names = module_names(path)
         if names & set(ports_only):
@@ -111,6 +118,15 @@ def conditions(table, entry):
     return monitors, assumptions, lines
 
 
+def scan_off(inputs):
+    """Tie test_enable low instead of leaving it a free input"""
+    if inputs.pop('test_enable', None) is None:
+        return []
+    return ["  // Tie test_enable low, as scan_en is 0 in the functional mode",
+            "  logic test_enable;",
+            "  assign test_enable = 1'b0;"]
+
+
 def reset_lines():
     return ["  // Hold reset in the first cycle",
             "  logic first = 1'b1;",
@@ -130,13 +146,14 @@ def lemma_wrapper(check, table, entry, ports):
     driven, inputs = net_plan(modules, ports)
     monitors, assumptions, monitor_lines = conditions(table, entry)
     check_monitor_nets(check, table, entry['name'], monitors, set(driven) | set(inputs))
+    scan = scan_off(inputs)
 
     lines = ["module lemma ("]
     lines.append(",\n".join(f"  {declaration('input', width, port)}" for port, width in inputs.items()))
     lines.append(");")
     for port, width in driven.items():
         lines.append(f"  {declaration(None, width, port)};")
-    lines += reset_lines() + monitor_lines
+    lines += scan + reset_lines() + monitor_lines
     for module in modules:
         connections = ", ".join(f".{port}({port})" for port in ports[module])
         lines.append(f"  {module} u_{module} ({connections});")
@@ -159,6 +176,7 @@ def miter_wrapper(check, table, entry, ports, merged):
     outputs = [(port, width) for port, (direction, width) in target.items() if direction == 'output']
     monitors, assumptions, monitor_lines = conditions(table, entry)
     check_monitor_nets(check, table, entry['name'], monitors, set(driven) | set(inputs))
+    scan = scan_off(inputs)
 
     lines = ["module miter ("]
     lines.append(",\n".join(f"  {declaration('input', width, port)}" for port, width in inputs.items()))
@@ -168,7 +186,7 @@ def miter_wrapper(check, table, entry, ports, merged):
     for port, width in outputs:
         lines.append(f"  {declaration(None, width, 'gold_' + port)};")
         lines.append(f"  {declaration(None, width, 'mutant_' + port)};")
-    lines += reset_lines() + monitor_lines
+    lines += scan + reset_lines() + monitor_lines
     for text, _ in assumptions:
         lines.append(f"  always_comb if (!first) assume ({text});")
     for condition in entry.get('assume', []):
@@ -188,10 +206,11 @@ def miter_wrapper(check, table, entry, ports, merged):
         lines.append(f"  always_comb assert (gold_{port} == mutant_{port});")
 
     # Compare each merged register with its twin one cycle after both load
-    for base, width in merged:
-        lines.append(f"  {declaration(None, width, 'own_' + base)};")
-        lines.append(f"  {declaration(None, width, 'twin_' + base)};")
-        lines.append(f"  always_comb if (!first) assert (own_{base} == twin_{base});")
+    for _, group in merged:
+        name = group['identifier']
+        lines.append(f"  {declaration(None, group['width'], 'own_' + name)};")
+        lines.append(f"  {declaration(None, group['width'], 'twin_' + name)};")
+        lines.append(f"  always_comb if (!first) assert (own_{name} == twin_{name});")
     for text in entry.get('invariant', []):
         lines.append(f"  always_comb if (!first) assert ({text});")
     for text in entry.get('cover', []):
@@ -218,7 +237,7 @@ def registers(check, entry, work, path):
     """Flip-flop groups of the module, each with its driver cells and bit offsets"""
     json_path = os.path.join(work, 'registers.json')
     log = os.path.join(work, 'registers.log')
-    script = f"read_slang {path} --top {entry['module']}; proc; opt_clean; write_json {json_path}"
+    script = f"read_slang {' '.join(gate_files())} {path} --top {entry['module']}; proc; opt_clean; write_json {json_path}"
     if run_tool(check, ['yosys', '-q', '-p', script], log, 300) != 0:
         check.stop(f"{entry['name']}: yosys could not list the registers: {' / '.join(tail(log, 5))}")
     with open(json_path) as handle:
@@ -227,8 +246,8 @@ def registers(check, entry, work, path):
     for cell, value in module['cells'].items():
         if value['type'] not in FLOP_TYPES:
             continue
-        match = re.fullmatch(r"\$driver\$(\w+)(\[\d+\])?", cell)
-        if not match:
+        match = re.fullmatch(r"\$driver\$(.+?)(\[\d+\])?", cell)
+        if not match or match.group(1) not in module['netnames']:
             check.stop(f"{entry['name']}: flip-flop {cell} has no register name to merge by")
         base = match.group(1)
         bits = module['netnames'][base]['bits']
@@ -236,7 +255,14 @@ def registers(check, entry, work, path):
         low = bits.index(q[0])
         if bits[low:low + len(q)] != q:
             check.stop(f"{entry['name']}: flip-flop {cell} does not drive one slice of {base}")
-        groups.setdefault(base, {'width': len(bits), 'cells': []})['cells'].append((cell, low, len(q)))
+        group = groups.setdefault(base, {'width': len(bits), 'cells': [], 'identifier': re.sub(r"\W+", "_", base).strip("_")})
+        group['cells'].append((cell, low, len(q)))
+
+    # Name registers of generate blocks (entry[0].vector) by plain identifiers in the miter
+    identifiers = [group['identifier'] for group in groups.values()]
+    clashes = sorted(set(name for name in identifiers if identifiers.count(name) > 1))
+    if clashes:
+        check.stop(f"{entry['name']}: registers share the miter names {', '.join(clashes)}")
     return groups
 
 
@@ -244,21 +270,50 @@ def registers(check, entry, work, path):
 # loads its own into own_ nets. Because every own_ net is asserted equal to its
 # twin, a proof of the merged miter holds for the full one, by induction over
 # the cycles, while the solver sees one copy of the data path.
-def merge_script(merged, groups):
+def merge_script(merged):
     """Let the mutant copy read the gold registers and load its own into own_ nets"""
     lines = ["cd miter"]
-    for base, _ in merged:
-        lines.append(f"connect -nomap -unset own_{base}")
-    for base, _ in merged:
-        for cell, low, width in groups[base]['cells']:
-            lines.append(f"connect -nomap -port $driver$mutant.{cell[len('$driver$'):]} Q own_{base}[{low + width - 1}:{low}]")
-        lines.append(f"connect -nomap -set twin_{base} gold.{base}")
+    for _, group in merged:
+        lines.append(f"connect -nomap -unset own_{group['identifier']}")
+    for base, group in merged:
+        name = group['identifier']
+        for cell, low, width in group['cells']:
+            lines.append(f"connect -nomap -port $driver$mutant.{cell[len('$driver$'):]} Q own_{name}[{low + width - 1}:{low}]")
+        lines.append(f"connect -nomap -set twin_{name} gold.{base}")
         lines.append(f"connect -nomap -set mutant.{base} gold.{base}")
     lines.append("cd ..")
     return lines
 
 
-def run_sby(check, args, name, work, mode, engine, depth, sources, top, script_before, script_after):
+def prepare(check, name, work, sources, top, script_before):
+    """Flatten the wrapper and turn its gated registers into enable registers"""
+    script_path = os.path.join(work, 'prepare.ys')
+    gated_path = os.path.join(work, 'gated.json')
+    with open(script_path, 'w') as handle:
+        handle.write(f"read_slang {' '.join(sources)} --top {top}\n")
+        handle.write("\n".join(script_before + [f"prep -top {top}", "flatten", f"write_json {gated_path}"]) + "\n")
+    log = os.path.join(work, 'prepare.log')
+    if run_tool(check, ['yosys', '-q', '-s', script_path], log, 300) != 0:
+        check.stop(f"{name}: yosys could not read the wrapper: {' / '.join(tail(log, 5))}")
+    with open(gated_path) as handle:
+        design = json.load(handle)
+
+    # Rewrite the gates, and fail on one that drives anything but register clocks
+    module = design['modules'][top]
+    try:
+        gates, loads = clock_gates.rewrite(module)
+    except clock_gates.GateError as error:
+        check.stop(f"{name}: {error}")
+    used = {top} | {cell['type'] for cell in module['cells'].values()}
+    design['modules'] = {key: value for key, value in design['modules'].items() if key in used}
+    design_path = os.path.join(work, 'design.json')
+    with open(design_path, 'w') as handle:
+        json.dump(design, handle)
+    check.say(f"{name}: {loads} registers behind {gates} clock gates read as enable registers on clk")
+    return design_path
+
+
+def run_sby(check, args, work, mode, engine, depth, design_path, top, script_after):
     sby_path = os.path.join(work, f"{mode}.sby")
     with open(sby_path, 'w') as handle:
         handle.write(f"[options]\nmode {mode}\n")
@@ -267,9 +322,9 @@ def run_sby(check, args, name, work, mode, engine, depth, sources, top, script_b
         handle.write(f"timeout {args.timeout}\n\n")
         handle.write(f"[engines]\n{engine}\n\n")
         handle.write("[script]\n")
-        handle.write(f"read_slang {' '.join(os.path.basename(path) for path in sources)} --top {top}\n")
-        handle.write("\n".join(script_before + [f"prep -top {top}", "flatten"] + script_after) + "\n\n")
-        handle.write("[files]\n" + "\n".join(sources) + "\n")
+        handle.write(f"read_json {os.path.basename(design_path)}\n")
+        handle.write("\n".join([f"hierarchy -top {top}"] + script_after) + "\n\n")
+        handle.write(f"[files]\n{design_path}\n")
     log = os.path.join(work, f"{mode}.log")
     run_tool(check, ['sby', '-f', '-d', os.path.join(work, mode), sby_path], log, args.timeout + 120)
     status_path = os.path.join(work, mode, 'status')
@@ -305,12 +360,12 @@ def prove_lemma(check, args, table, entry, proved):
     text, assumptions = lemma_wrapper(check, table, entry, ports)
     with open(wrapper_path, 'w') as handle:
         handle.write(text)
-    sources = files + [wrapper_path]
+    design_path = prepare(check, name, work, files + [wrapper_path], 'lemma', [])
 
     # Read the stub outputs as free values in every cycle
     undriven = ["setundef -undriven -anyseq"] if entry.get('ports_only') else []
-    status, log = run_sby(check, args, name, work, 'prove', entry.get('engine', DEFAULT_ENGINE), entry.get('depth'),
-                          sources, 'lemma', [], undriven + FINISH_SCRIPT)
+    status, log = run_sby(check, args, work, 'prove', entry.get('engine', DEFAULT_ENGINE), entry.get('depth'),
+                          design_path, 'lemma', undriven + FINISH_SCRIPT)
     if status != 'PASS':
         check.fail(f"lemma {name}: not proved ({status}), see {log}")
         for line in tail(log, 6):
@@ -319,8 +374,8 @@ def prove_lemma(check, args, table, entry, proved):
 
     # Reach each cover point to show that the assumptions leave room
     if entry.get('cover'):
-        status, log = run_sby(check, args, name, work, 'cover', 'smtbmc yices', entry.get('cover_depth', 20),
-                              sources, 'lemma', [], undriven + FINISH_SCRIPT)
+        status, log = run_sby(check, args, work, 'cover', 'smtbmc yices', entry.get('cover_depth', 20),
+                              design_path, 'lemma', undriven + FINISH_SCRIPT)
         if not check.require(status == 'PASS', f"lemma {name}: a cover point is not reached ({status}), see {log}"):
             return
         check.say(f"lemma {name}: {len(entry['cover'])} cover points reached")
@@ -361,17 +416,16 @@ def prove_mutant(check, args, table, entry, proved):
         unknown = set(entry['separate']) - set(groups)
         if unknown:
             check.stop(f"{name}: no register {', '.join(sorted(unknown))} in {entry['module']}")
-        merged = [(base, groups[base]['width']) for base in sorted(groups) if base not in entry['separate']]
-        before = ["hierarchy -top miter", "proc", "flatten"] + merge_script(merged, groups)
+        merged = [(base, groups[base]) for base in sorted(groups) if base not in entry['separate']]
+        before = ["hierarchy -top miter", "proc", "flatten"] + merge_script(merged)
         check.say(f"{name}: {len(merged)} registers merged, kept apart: {', '.join(entry['separate']) or 'none'}")
     miter_path = os.path.join(work, 'miter.sv')
     text, assumptions = miter_wrapper(check, table, entry, ports, merged)
     with open(miter_path, 'w') as handle:
         handle.write(text)
-    sources = files + [mutant_path, miter_path]
+    design_path = prepare(check, name, work, files + [mutant_path, miter_path], 'miter', before)
     mode = entry.get('mode', 'prove')
-    status, log = run_sby(check, args, name, work, mode, engine, entry.get('depth'),
-                          sources, 'miter', before, FINISH_SCRIPT)
+    status, log = run_sby(check, args, work, mode, engine, entry.get('depth'), design_path, 'miter', FINISH_SCRIPT)
 
     # Read the verdict; a bounded run can only show a difference
     if status == 'PASS' and mode == 'bmc':
@@ -399,8 +453,8 @@ def prove_mutant(check, args, table, entry, proved):
 
     # Reach each cover point to show that the proof's assumptions leave room
     if entry.get('cover') and result == 'equivalent':
-        status, log = run_sby(check, args, name, work, 'cover', 'smtbmc yices', entry.get('cover_depth', 20),
-                              sources, 'miter', before, FINISH_SCRIPT)
+        status, log = run_sby(check, args, work, 'cover', 'smtbmc yices', entry.get('cover_depth', 20),
+                              design_path, 'miter', FINISH_SCRIPT)
         if check.require(status == 'PASS', f"{name}: a cover point is not reached ({status}), see {log}"):
             check.say(f"{name}: {len(entry['cover'])} cover points reached")
 
