@@ -33,12 +33,18 @@ module patch_buffer (
   logic [3:0]                 queue_write;
   logic [3:0]                 queue_read;
   logic [ENTRY_BITS-1:0]      queue_head;
+  logic                       queue_clk;
+  logic                       advance;
+  logic                       advance_clk;
 
   logic                       fill_slot;
   logic [1:0]                 slot_write;
   logic [1:0]                 slot_complete;
   logic [1:0]                 slot_reading;
+  logic [1:0]                 slot_access;
   logic [1:0][3:0]            slot_row;
+  logic [1:0][8:0]            row_load;
+  logic [1:0][8:0]            row_clk;
 
   logic [1:0][8:0][7:0]       ninth_a;
   logic [1:0][8:0][7:0]       ninth_b;
@@ -79,14 +85,45 @@ module patch_buffer (
   // Keep candidates in issue order
   // At most 16 candidates are outstanding and an entry leaves before its
   // verdict, so the queue never overflows and needs no count.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_queue_gate (
+    .clk,
+    .enable     (request_valid),
+    .test_enable,
+    .gated_clk  (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '0;
       queue_write <= '0;
-    end else if (request_valid) begin
-      queue[queue_write] <= request_entry;
+    end else begin
       queue_write <= queue_write + 4'd1;
     end
+  end
+
+  // Clock each queue entry on its own write
+  for (genvar index = 0; index < 16; index++) begin : queue_entries
+    logic                  load;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry;
+
+    assign load = request_valid && queue_write == 4'(index);
+
+    clock_gate u_entry_gate (
+      .clk,
+      .enable     (load),
+      .test_enable,
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= request_entry;
+      end
+    end
+
+    assign queue[index] = entry;
   end
 
   assign queue_head = queue[queue_read];
@@ -96,14 +133,25 @@ module patch_buffer (
     for (int s = 0; s < 2; s++) begin
       slot_write[s] = response_valid && (fill_slot == 1'(s));
       slot_complete[s] = slot_write[s] && (slot_row[s] == 4'd8);
+      slot_access[s] = slot_write[s] || slot_reading[s];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Advance to the next slot and candidate
+  assign advance = |slot_complete;
+
+  clock_gate u_advance_gate (
+    .clk,
+    .enable     (advance),
+    .test_enable,
+    .gated_clk  (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_slot <= 1'b0;
       queue_read <= '0;
-    end else if (|slot_complete) begin
+    end else begin
       fill_slot <= !fill_slot;
       queue_read <= queue_read + 4'd1;
     end
@@ -114,51 +162,77 @@ module patch_buffer (
   // next row for that slot belongs to the candidate after next and follows
   // the nine rows of the other slot, so it arrives ten or more cycles after
   // the ninth row and no write ever meets a read on one macro.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_reading <= '0;
-      slot_row <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (slot_write[s] || slot_reading[s]) begin
-          if (slot_row[s] == 4'd8) begin
-            slot_row[s] <= 4'd0;
-            slot_reading[s] <= slot_write[s];
-          end else begin
-            slot_row[s] <= slot_row[s] + 4'd1;
-          end
-        end
-      end
-    end
-  end
+  for (genvar s = 0; s < 2; s++) begin : sequencer
+    logic       access_clk;
+    logic       reading;
+    logic [3:0] row_count;
 
-  // Load the slot's candidate with its ninth row
-  // The slot registers hold until the slot's next ninth row, at least 18
-  // cycles later, which covers the read and the verify pipeline.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_frac <= '0;
-      slot_first <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (slot_complete[s]) begin
-          {slot_first[s], slot_frac[s]} <= queue_head;
-        end
+    clock_gate u_access_gate (
+      .clk,
+      .enable     (slot_access[s]),
+      .test_enable,
+      .gated_clk  (access_clk)
+    );
+
+    always_ff @(posedge access_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reading <= 1'b0;
+        row_count <= '0;
+      end else if (row_count == 4'd8) begin
+        row_count <= 4'd0;
+        reading <= slot_write[s];
+      end else begin
+        row_count <= row_count + 4'd1;
       end
     end
+
+    assign slot_reading[s] = reading;
+    assign slot_row[s] = row_count;
   end
 
   // Hold the ninth pel of each row
   for (genvar s = 0; s < 2; s++) begin : ninth
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [ENTRY_BITS-1:0] candidate;
+
+    for (genvar row = 0; row < 9; row++) begin : rows
+      logic [7:0] pel_a;
+      logic [7:0] pel_b;
+
+      assign row_load[s][row] = slot_write[s] && slot_row[s] == 4'(row);
+
+      clock_gate u_row_gate (
+        .clk,
+        .enable     (row_load[s][row]),
+        .test_enable,
+        .gated_clk  (row_clk[s][row])
+      );
+
+      always_ff @(posedge row_clk[s][row] or negedge rst_n) begin
+        if (!rst_n) begin
+          pel_a <= '0;
+          pel_b <= '0;
+        end else begin
+          pel_a <= response_data[71:64];
+          pel_b <= response_data[143:136];
+        end
+      end
+
+      assign ninth_a[s][row] = pel_a;
+      assign ninth_b[s][row] = pel_b;
+    end
+
+    // Load the slot's candidate with its ninth row
+    // The slot registers hold until the slot's next ninth row, at least 18
+    // cycles later, which covers the read and the verify pipeline.
+    always_ff @(posedge row_clk[s][8] or negedge rst_n) begin
       if (!rst_n) begin
-        ninth_a[s] <= '0;
-        ninth_b[s] <= '0;
-      end else if (slot_write[s]) begin
-        ninth_a[s][slot_row[s]] <= response_data[71:64];
-        ninth_b[s][slot_row[s]] <= response_data[143:136];
+        candidate <= '0;
+      end else begin
+        candidate <= queue_head;
       end
     end
+
+    assign {slot_first[s], slot_frac[s]} = candidate;
   end
 
   // Patch memories, frame a and frame b of each slot
@@ -166,7 +240,7 @@ module patch_buffer (
     buffer_ram buffer_a (
       .clk        (clk),
       .rst_n      (rst_n),
-      .enable     (slot_write[s] || slot_reading[s]),
+      .enable     (slot_access[s]),
       .write      (slot_write[s]),
       .read       (slot_reading[s]),
       .address    ({5'd0, slot_row[s]}),
@@ -177,7 +251,7 @@ module patch_buffer (
     buffer_ram buffer_b (
       .clk        (clk),
       .rst_n      (rst_n),
-      .enable     (slot_write[s] || slot_reading[s]),
+      .enable     (slot_access[s]),
       .write      (slot_write[s]),
       .read       (slot_reading[s]),
       .address    ({5'd0, slot_row[s]}),
@@ -190,13 +264,26 @@ module patch_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= '0;
-      read_index <= '0;
     end else begin
       read_pending <= slot_reading;
-      for (int s = 0; s < 2; s++) begin
-        if (slot_reading[s]) begin
-          read_index[s] <= slot_row[s];
-        end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : read_rows
+    logic read_clk;
+
+    clock_gate u_read_gate (
+      .clk,
+      .enable     (slot_reading[s]),
+      .test_enable,
+      .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_index[s] <= '0;
+      end else begin
+        read_index[s] <= slot_row[s];
       end
     end
   end

@@ -47,6 +47,8 @@ module vector_window (
   logic        row_room;
   logic [7:0]  column_count;
   logic [8:0]  row_address;
+  logic        row_load;
+  logic        row_clk;
 
   logic [1:0]  entry_bank;
   logic [8:0]  entry_address;
@@ -97,22 +99,29 @@ module vector_window (
 
   // Count the entries of the current row
   // row_room says that the open row can still take an entry, column 170 at most.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign row_load = row_start || entry_keep;
+
+  clock_gate u_row_gate (
+    .clk,
+    .enable     (row_load),
+    .test_enable,
+    .gated_clk  (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_open <= 1'b0;
       row_room <= 1'b0;
       column_count <= '0;
       row_address <= '0;
       input_labelled <= '0;
-      input_long <= 1'b0;
     end else if (row_start) begin
       row_open <= 1'b1;
       row_room <= 1'b1;
       column_count <= {7'd0, port_valid};
       row_address <= input_base_next;
       input_labelled <= {7'd0, port_valid && entry_labelled};
-      input_long <= 1'b0;
-    end else if (entry_keep) begin
+    end else begin
       column_count <= column_count + 8'd1;
       row_room <= column_count != ROW_COLUMNS - 8'd1;
       if (column_count[1:0] == 2'd3) begin
@@ -121,6 +130,15 @@ module vector_window (
       if (entry_labelled) begin
         input_labelled <= input_labelled + 8'd1;
       end
+    end
+  end
+
+  // Flag a row with more entries than columns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_long <= 1'b0;
+    end else if (row_start) begin
+      input_long <= 1'b0;
     end else if (entry_long) begin
       input_long <= 1'b1;
     end
@@ -143,11 +161,6 @@ module vector_window (
       write_index <= '0;
       read_index <= '0;
       buffer_count <= '0;
-      for (int index = 0; index < DEPTH; index++) begin
-        buffer_bank[index] <= '0;
-        buffer_address[index] <= '0;
-        buffer_data[index] <= '0;
-      end
     end else begin
       buffer_count <= count_next;
       if (row_start) begin
@@ -157,17 +170,46 @@ module vector_window (
         buffer_valid[read_index] <= 1'b0;
         read_index <= ring_next(read_index);
       end
-      if (!buffer_valid[write_index]) begin
-        buffer_bank[write_index] <= entry_bank;
-        buffer_address[write_index] <= entry_address;
-        buffer_data[write_index] <= port_data;
-      end
       if (entry_keep) begin
         buffer_valid[write_index] <= 1'b1;
         buffer_earlier[write_index] <= 1'b0;
         write_index <= ring_next(write_index);
       end
     end
+  end
+
+  // Clock each free entry on the port
+  for (genvar index = 0; index < DEPTH; index++) begin : entries
+    logic        load;
+    logic        entry_clk;
+    logic [1:0]  bank;
+    logic [8:0]  address;
+    logic [31:0] data;
+
+    assign load = !buffer_valid[index] && write_index == 2'(index);
+
+    clock_gate u_entry_gate (
+      .clk,
+      .enable     (load),
+      .test_enable,
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank <= '0;
+        address <= '0;
+        data <= '0;
+      end else begin
+        bank <= entry_bank;
+        address <= entry_address;
+        data <= port_data;
+      end
+    end
+
+    assign buffer_bank[index] = bank;
+    assign buffer_address[index] = address;
+    assign buffer_data[index] = data;
   end
 
   assign count_next = buffer_count + {1'b0, entry_keep} - {1'b0, input_grant};
