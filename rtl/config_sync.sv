@@ -52,6 +52,7 @@ module config_sync (
   logic                 cfg_ack_ring;
   logic                 cfg_req_core;
   logic                 cfg_capture;
+  logic                 cfg_load_clk;
 
   // Synchronize the acknowledge into ring_clk
   bit_sync u_cfg_ack_sync (
@@ -81,11 +82,16 @@ module config_sync (
   // Load the transfer register while idle
   // It has no reset, so that a ring reset cannot change a set that the core is capturing,
   // and its load strobe is a register, which stays low during ring reset.
-  always_ff @(posedge ring_clk) begin
-    if (cfg_load) begin
-      cfg_transfer <= {ring_cfg_enable, ring_cfg_threshold, ring_cfg_distance,
-                       ring_cfg_steps, ring_cfg_frame_gap, ring_cfg_budget};
-    end
+  clock_gate u_cfg_load_gate (
+    .clk        (ring_clk),
+    .enable     (cfg_load),
+    .test_enable,
+    .gated_clk  (cfg_load_clk)
+  );
+
+  always_ff @(posedge cfg_load_clk) begin
+    cfg_transfer <= {ring_cfg_enable, ring_cfg_threshold, ring_cfg_distance,
+                     ring_cfg_steps, ring_cfg_frame_gap, ring_cfg_budget};
   end
 
   // Synchronize the request into core_clk
@@ -106,6 +112,8 @@ module config_sync (
   end
 
   // Capture the set on the rising request
+  // Keep the set on core_clk, because the bench starts with core_rst_n already low
+  // and a gated register would take its nonzero reset value only on an edge.
   assign cfg_capture = cfg_req_core && !cfg_ack;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -132,6 +140,10 @@ module config_sync (
   logic                    status_ack_core;
   logic                    status_req_ring;
   logic                    status_capture;
+  logic                    holdoff_count;
+  logic                    holdoff_clk;
+  logic                    status_load_clk;
+  logic                    status_capture_clk;
 
   // Synchronize the acknowledge into core_clk
   bit_sync u_status_ack_sync (
@@ -144,10 +156,19 @@ module config_sync (
   // Hold off after core reset
   // A request cut short by core reset can still be captured on the ring side up to
   // three ring cycles later, so the transfer register must not change for 32 core cycles.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  assign holdoff_count = !status_holdoff[5];
+
+  clock_gate u_holdoff_gate (
+    .clk        (core_clk),
+    .enable     (holdoff_count),
+    .test_enable,
+    .gated_clk  (holdoff_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_holdoff <= 6'd0;
-    end else if (!status_holdoff[5]) begin
+    end else begin
       status_holdoff <= status_holdoff + 6'd1;
     end
   end
@@ -171,11 +192,16 @@ module config_sync (
 
   // Load the transfer register while idle
   // It has no reset, so that a core reset cannot change a set that the ring side is capturing.
-  always_ff @(posedge core_clk) begin
-    if (status_load) begin
-      status_transfer <= {st_row_candidates, st_row_fallbacks, st_row_overruns,
-                          st_short_rows, st_long_rows, st_row_time};
-    end
+  clock_gate u_status_load_gate (
+    .clk        (core_clk),
+    .enable     (status_load),
+    .test_enable,
+    .gated_clk  (status_load_clk)
+  );
+
+  always_ff @(posedge status_load_clk) begin
+    status_transfer <= {st_row_candidates, st_row_fallbacks, st_row_overruns,
+                        st_short_rows, st_long_rows, st_row_time};
   end
 
   // Synchronize the request into ring_clk
@@ -198,7 +224,14 @@ module config_sync (
   // Capture the set on the rising request
   assign status_capture = status_req_ring && !status_ack;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  clock_gate u_status_capture_gate (
+    .clk        (ring_clk),
+    .enable     (status_capture),
+    .test_enable,
+    .gated_clk  (status_capture_clk)
+  );
+
+  always_ff @(posedge status_capture_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_st_row_candidates <= 11'd0;
       ring_st_row_fallbacks <= 8'd0;
@@ -206,7 +239,7 @@ module config_sync (
       ring_st_short_rows <= 16'd0;
       ring_st_long_rows <= 16'd0;
       ring_st_row_time <= 16'd0;
-    end else if (status_capture) begin
+    end else begin
       {ring_st_row_candidates, ring_st_row_fallbacks, ring_st_row_overruns,
        ring_st_short_rows, ring_st_long_rows, ring_st_row_time} <= status_transfer;
     end

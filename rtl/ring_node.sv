@@ -43,6 +43,10 @@ module ring_node (
   logic [19:0] write_value;
   logic        write_strobe;
   logic        replace;
+  logic        command_byte;
+  logic        index_clk;
+  logic        load_payload;
+  logic        payload_clk;
 
   // Register the incoming byte
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,29 +107,53 @@ module ring_node (
   end
 
   // Decode the command byte
+  assign command_byte = in_valid && position == 3'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       writing <= 1'b0;
-      index <= 4'd0;
     end else if (!in_valid) begin
       reading <= 1'b0;
       writing <= 1'b0;
     end else if (position == 3'd1) begin
       reading <= address_hit && !in_data[7];
       writing <= address_hit && in_data[7];
+    end
+  end
+
+  clock_gate u_index_gate (
+    .clk,
+    .enable     (command_byte),
+    .test_enable,
+    .gated_clk  (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= 4'd0;
+    end else begin
       index <= in_data[3:0];
     end
   end
 
   // Snapshot the read value, then shift bytes through, least significant first
   // The snapshot keeps a status update from mixing two sets into one read.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign load_payload = in_valid && ((position == 3'd1 && address_hit) || reading || writing);
+
+  clock_gate u_payload_gate (
+    .clk,
+    .enable     (load_payload),
+    .test_enable,
+    .gated_clk  (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk or negedge rst_n) begin
     if (!rst_n) begin
       payload <= 32'h0000_0000;
-    end else if (in_valid && position == 3'd1 && address_hit) begin
+    end else if (position == 3'd1 && address_hit) begin
       payload <= read_value;
-    end else if (in_valid && (reading || writing)) begin
+    end else begin
       payload <= {in_data, payload[31:8]};
     end
   end
@@ -149,6 +177,8 @@ module ring_node (
   assign write_value = payload[27:8];
   assign write_strobe = writing && in_valid && position == 3'd5;
 
+  // Keep the configuration registers on clk, because the bench starts with rst_n
+  // already low and a gated register would take its nonzero reset value only on an edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_cfg_enable <= 1'b1;

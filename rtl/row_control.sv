@@ -83,6 +83,15 @@ module row_control (
   logic [3:0]       setup_slot;
   logic             start_waiting;
 
+  logic             gap_advance;
+  logic             gap_clk;
+  logic             row_clk;
+  logic             count_short;
+  logic             count_long;
+  logic             short_clk;
+  logic             long_clk;
+  logic             proc_clk;
+
   // Capture the row start pin
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,12 +103,21 @@ module row_control (
 
   // Count cycles between row starts
   // In the row_start cycle the count equals the pin-to-pin spacing of the two row starts.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign gap_advance = row_start || gap_count != '1;
+
+  clock_gate u_gap_gate (
+    .clk,
+    .enable     (gap_advance),
+    .test_enable,
+    .gated_clk  (gap_clk)
+  );
+
+  always_ff @(posedge gap_clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_count <= '0;
     end else if (row_start) begin
       gap_count <= 20'd1;
-    end else if (gap_count != '1) begin
+    end else begin
       gap_count <= gap_count + 20'd1;
     end
   end
@@ -110,40 +128,93 @@ module row_control (
   assign new_row = frame_start ? 7'd0 : (row_number == '1 ? row_number : row_number + 7'd1);
   assign input_base_next = slot_base(next_slot);
 
-  // Advance frame, row number and slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Advance frame and row number
+  clock_gate u_row_gate (
+    .clk,
+    .enable     (row_start),
+    .test_enable,
+    .gated_clk  (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
       row_number <= '0;
       any_row <= 1'b0;
-      input_slot <= 4'd9;
-    end else if (row_start) begin
+    end else begin
       in_frame <= new_framed;
       row_number <= new_row;
       any_row <= 1'b1;
+    end
+  end
+
+  // Advance the slot
+  // Registers with a nonzero reset value stay on clk, because the bench starts with
+  // rst_n already low and a gated register would take its reset value only on an edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_slot <= 4'd9;
+    end else if (row_start) begin
       input_slot <= next_slot;
     end
   end
 
   // Tag the new slot and close the finished row
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_started <= '0;
-      tag_framed <= '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        tag_row[slot] <= '0;
-        columns[slot] <= '0;
-        labelled[slot] <= '0;
-      end
-    end else if (row_start) begin
-      tag_started[next_slot] <= 1'b1;
-      tag_framed[next_slot] <= new_framed;
-      tag_row[next_slot] <= new_row;
-      if (any_row) begin
-        columns[input_slot] <= input_columns;
-        labelled[input_slot] <= input_labelled;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : entry
+    logic       load_tag;
+    logic       load_columns;
+    logic       tag_clk;
+    logic       columns_clk;
+    logic       entry_started;
+    logic       entry_framed;
+    logic [6:0] entry_row;
+    logic [7:0] entry_columns;
+    logic [7:0] entry_labelled;
+
+    assign load_tag = row_start && next_slot == 4'(slot);
+    assign load_columns = row_start && any_row && input_slot == 4'(slot);
+
+    clock_gate u_tag_gate (
+      .clk,
+      .enable     (load_tag),
+      .test_enable,
+      .gated_clk  (tag_clk)
+    );
+
+    clock_gate u_columns_gate (
+      .clk,
+      .enable     (load_columns),
+      .test_enable,
+      .gated_clk  (columns_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_started <= 1'b0;
+        entry_framed <= 1'b0;
+        entry_row <= '0;
+      end else begin
+        entry_started <= 1'b1;
+        entry_framed <= new_framed;
+        entry_row <= new_row;
       end
     end
+
+    always_ff @(posedge columns_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_columns <= '0;
+        entry_labelled <= '0;
+      end else begin
+        entry_columns <= input_columns;
+        entry_labelled <= input_labelled;
+      end
+    end
+
+    assign tag_started[slot] = entry_started;
+    assign tag_framed[slot] = entry_framed;
+    assign tag_row[slot] = entry_row;
+    assign columns[slot] = entry_columns;
+    assign labelled[slot] = entry_labelled;
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_column_bus
@@ -151,17 +222,36 @@ module row_control (
   end
 
   // Count short and long rows
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_short = row_start && any_row && input_columns < ROW_COLUMNS && st_short_rows != '1;
+  assign count_long = row_start && any_row && input_long && st_long_rows != '1;
+
+  clock_gate u_short_gate (
+    .clk,
+    .enable     (count_short),
+    .test_enable,
+    .gated_clk  (short_clk)
+  );
+
+  clock_gate u_long_gate (
+    .clk,
+    .enable     (count_long),
+    .test_enable,
+    .gated_clk  (long_clk)
+  );
+
+  always_ff @(posedge short_clk or negedge rst_n) begin
     if (!rst_n) begin
       st_short_rows <= '0;
+    end else begin
+      st_short_rows <= st_short_rows + 16'd1;
+    end
+  end
+
+  always_ff @(posedge long_clk or negedge rst_n) begin
+    if (!rst_n) begin
       st_long_rows <= '0;
-    end else if (row_start && any_row) begin
-      if (input_columns < ROW_COLUMNS && st_short_rows != '1) begin
-        st_short_rows <= st_short_rows + 16'd1;
-      end
-      if (input_long && st_long_rows != '1) begin
-        st_long_rows <= st_long_rows + 16'd1;
-      end
+    end else begin
+      st_long_rows <= st_long_rows + 16'd1;
     end
   end
 
@@ -199,12 +289,16 @@ module row_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_pending <= 1'b0;
-      setup_slot <= '0;
     end else begin
       setup_pending <= row_start;
-      if (row_start) begin
-        setup_slot <= slot_add(next_slot, 4'd6);
-      end
+    end
+  end
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_slot <= '0;
+    end else begin
+      setup_slot <= slot_add(next_slot, 4'd6);
     end
   end
 
@@ -250,7 +344,14 @@ module row_control (
   end
 
   // Publish the processing row once the old row's input entries are written
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_proc_gate (
+    .clk,
+    .enable     (setup_pending),
+    .test_enable,
+    .gated_clk  (proc_clk)
+  );
+
+  always_ff @(posedge proc_clk or negedge rst_n) begin
     if (!rst_n) begin
       proc_active <= 1'b0;
       proc_slot <= '0;
@@ -259,18 +360,24 @@ module row_control (
       proc_up <= '0;
       proc_down <= '0;
       proc_labelled <= '0;
+    end else begin
+      proc_active <= setup_active;
+      proc_slot <= setup_slot;
+      proc_base <= slot_base(setup_slot);
+      proc_row <= setup_row;
+      proc_up <= setup_up;
+      proc_down <= setup_down;
+      proc_labelled <= labelled[setup_slot];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_waiting <= 1'b0;
       proc_start <= 1'b0;
     end else begin
       proc_start <= start_waiting && input_settled;
       if (setup_pending) begin
-        proc_active <= setup_active;
-        proc_slot <= setup_slot;
-        proc_base <= slot_base(setup_slot);
-        proc_row <= setup_row;
-        proc_up <= setup_up;
-        proc_down <= setup_down;
-        proc_labelled <= labelled[setup_slot];
         start_waiting <= 1'b1;
       end else if (input_settled) begin
         start_waiting <= 1'b0;
