@@ -112,8 +112,9 @@ module config_sync (
   end
 
   // Capture the set on the rising request
-  // Keep the set on core_clk, because the bench starts with core_rst_n already low
-  // and a gated register would take its nonzero reset value only on an edge.
+  // Keep the set on core_clk, since its reset value is nonzero. Two-state
+  // simulation starts the synchronized reset low without an edge, so a gated
+  // register would not take its reset value until its gate opened.
   assign cfg_capture = cfg_req_core && !cfg_ack;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

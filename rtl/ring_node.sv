@@ -177,8 +177,9 @@ module ring_node (
   assign write_value = payload[27:8];
   assign write_strobe = writing && in_valid && position == 3'd5;
 
-  // Keep the configuration registers on clk, because the bench starts with rst_n
-  // already low and a gated register would take its nonzero reset value only on an edge.
+  // Keep the configuration registers on clk, since their reset values are
+  // nonzero. Two-state simulation starts the synchronized reset low without an
+  // edge, so a gated register would not take its reset value until its gate opened.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_cfg_enable <= 1'b1;

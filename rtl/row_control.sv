@@ -149,8 +149,9 @@ module row_control (
   end
 
   // Advance the slot
-  // Registers with a nonzero reset value stay on clk, because the bench starts with
-  // rst_n already low and a gated register would take its reset value only on an edge.
+  // Keep registers with a nonzero reset value on clk. Two-state simulation
+  // starts the synchronized reset low without an edge, so a gated register
+  // would not take its reset value until its gate opened.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_slot <= 4'd9;
