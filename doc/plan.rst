@@ -285,30 +285,32 @@ The block has full scan with sg13g2_sdfrbpq_1 flip-flops in eight chains.
 Chains 0 to 6 hold core_clk flops and chain 7 the ring_clk flops; no chain crosses a clock domain and none ends on a synchronizer's first stage.
 The flow swaps the flops after the floorplan and stitches the chains by location after global placement.
 Each scan_in and scan_out pin gets a buffer of its own when the chains are stitched, since the ports were buffered before the chains reached them.
-Clock gates use sg13g2_slgcp_1 with scan_en on the test enable; synthesis infers them from the registers' enables, and the RTL instantiates none.
+Clock gates use sg13g2_slgcp_1 behind the clock_gate wrapper, with scan_en on the test enable.
+The RTL instantiates every gate, and synthesis infers none.
+Each register group that shares a load enable and has at least four registers gets a gate whose enable is that load condition, and smaller groups keep their enable multiplexers.
+Per-entry arrays (queue entries, ninth-pel rows, collected candidates) have one gate for each entry.
 
-Synthesis gates the clock of each register group that shares an enable and has at least four registers, and smaller groups keep their enable multiplexers.
-The table counts the registers whose clock pin is driven through an sg13g2_slgcp_1 cell in the synthesized netlist of the rebuild from commit f110c77 (``make clock-gates``, build/flow/reports/.../clock_gates.txt).
+The table counts the registers whose clock pin is driven through an sg13g2_slgcp_1 cell in the synthesized netlist of commit cb36c72 (``make clock-gates``, build/flow/reports/.../clock_gates.txt).
 
-============================  ======  =========  =====  ======
-Unit                          Copies  Registers  Gated  Share
-============================  ======  =========  =====  ======
-verify_lane                       16      1,024      0    0.0%
-candidate_queue                    1        932    932  100.0%
-patch_buffer                       1        929    475   51.1%
-block_search                       1        802    452   56.4%
-row_control                        1        414    394   95.2%
-vector_window                      1        332    156   47.0%
-config_sync                        1        300    283   94.3%
-fill_decision                      1        257    164   63.8%
-patch_request                      1        201    197   98.0%
-vector_output                      1        196    152   77.6%
-sad_accumulator                    2        146     28   19.2%
-ring_node                          1        125     99   79.2%
-verdict_stage                      1         25     23   92.0%
-reset synchronizers                2          4      0    0.0%
-Total                                     5,687  3,355   59.0%
-============================  ======  =========  =====  ======
+============================  ======  =========  =====  ======  =====
+Unit                          Copies  Registers  Gated  Share   Gates
+============================  ======  =========  =====  ======  =====
+verify_lane                       16      1,024      0    0.0%      0
+candidate_queue                    1        932    932  100.0%     38
+patch_buffer                       1        929    477   51.3%     40
+block_search                       1        803    453   56.4%     23
+row_control                        1        415    347   83.6%     25
+vector_window                      1        332    156   47.0%      4
+config_sync                        1        300    220   73.3%      4
+fill_decision                      1        257    164   63.8%      5
+patch_request                      1        201    197   98.0%      4
+vector_output                      1        196    153   78.1%      3
+sad_accumulator                    2        146     28   19.2%      2
+ring_node                          1        125     36   28.8%      2
+verdict_stage                      1         25     24   96.0%      1
+reset synchronizers                2          4      0    0.0%      0
+Total                                     5,689  3,187   56.0%    151
+============================  ======  =========  =====  ======  =====
 
 The verify pipeline is loaded every cycle.
 verify_lane has no valid input, so none of its registers has an enable, and sad_accumulator gates only the block total v5_sad, which loads on v4_valid.
@@ -317,7 +319,11 @@ vector_window and patch_buffer load their SRAM read registers (128 and 256) ever
 A registered read strobe could gate them, since a gate adds no logic in front of the data pin.
 Their port registers for vec_in_data (32) and patch_rsp_data (144) are also loaded every cycle, although the handshake marks the cycles that count.
 block_search passes each bank read through four stages (305 registers) that carry their validity in a type field rather than an enable, and it loads its push register (33) every cycle on purpose, because the candidate decision arrives late and a gate enable would have to meet the same setup time.
-fill_decision loads its verdict register (62) every cycle and adds a possibly zero increment to its three row counters (27), so synthesis finds no enable there.
+fill_decision loads its verdict register (62) every cycle and adds a possibly zero increment to its three row counters (27), so it has no enable there.
+
+Registers with a nonzero reset value stay on the free-running clock with their enables: the configuration registers of ring_node (63), the core-side configuration set of config_sync (64) and the row configuration and input slot of row_control (48).
+Two-state simulation starts a synchronized reset low without an edge, so a register behind a closed gate would not take its reset value until the gate opened, and every bench run failed with the ring_node configuration registers gated.
+The asynchronous reset needs no clock, so in silicon these registers would reset correctly behind a gate.
 The other ungated registers are state registers, flags and small counters whose enable groups stay under four registers, and the two reset synchronizers, which must run freely.
 These reasons come from reading the RTL; none of the enables suggested here was synthesized or simulated.
 
