@@ -568,6 +568,43 @@ def horizontal_groups(rng, row, first_column, groups, distance=8):
     return row
 
 
+def repeated_groups(rng, row, first_column, groups, distance=8):
+    # Groups laid out as in horizontal_groups, whose unlabelled blocks repeat
+    # vectors that the search has already collected. The first group reads
+    # A B A B B' C B D from the left, where B has bit 2 of vy set and B' is B
+    # with that bit clear, so that both of its searches collect B second, meet
+    # it again later and meet B' as a new vector. The other groups repeat
+    # earlier vectors at random.
+    for group in range(groups):
+        base = first_column + 10 * group
+        left = searching(rng, 1, 0)
+        right = searching(rng, -1, 0)
+        row[base] = left
+        row[base + 9] = right
+        seen = [left.vector, right.vector]
+        if group == 0:
+            first = far_from(rng, seen, distance)
+            middle = far_from(rng, seen + [first], distance + 4)
+            repeated = (middle[0], middle[1] | 4)
+            cleared = (middle[0], middle[1] & ~4)
+            third = far_from(rng, seen + [first, middle], distance + 4)
+            last = far_from(rng, seen + [first, middle, third], distance + 4)
+            sequence = [first, repeated, first, repeated, cleared, third, repeated, last]
+        else:
+            sequence = []
+            distinct = []
+            for _ in range(8):
+                if distinct and rng.random() < 0.4:
+                    sequence.append(rng.choice(distinct))
+                else:
+                    vector = far_from(rng, seen + distinct, distance)
+                    distinct.append(vector)
+                    sequence.append(vector)
+        for offset, vector in enumerate(sequence, start=1):
+            row[base + offset] = unlabelled(rng, vector)
+    return row
+
+
 def distinct_columns(rng, rows, distance_from=(), distance=8):
     # Make every column's vectors differ down the given rows
     for column in range(COLUMNS):
@@ -688,9 +725,16 @@ def edges():
         row[column + 4] = searching(rng, 0, -1)
     rows[95] = row
 
+    # Repeated vectors along the searches of row 30 come from their own
+    # random source, which leaves the other rows as they were
     start_frame(case, rng, rows.get(0))
     for number in range(1, 96):
-        case.row(rows.get(number) or background(rng))
+        row = rows.get(number) or background(rng)
+        if number == 30:
+            repeated_groups(random.Random(30), row, 20, 6)
+        case.row(row)
+        if number == 34:
+            case.read_status(model.STATUS_ROW)
 
     # Second frame: fewer steps, wider distance, other threshold, ENABLE 0 for
     # a stretch. The new set applies from the row start that begins row 0's

@@ -460,6 +460,26 @@ def test_nearest_on_left_layout():
         assert model.fallback_column(row, column, (0, 0), 8) == column - distance
 
 
+def test_repeated_groups_layout():
+    row = gen_cases.repeated_groups(random.Random(30), gen_cases.background(random.Random(4)), 20, 6)
+    window = row_window(row)
+
+    # Both searches of the first group collect B second, with bit 2 of vy set
+    forward = [candidate.vector for candidate in model.search(row[20], 20, 10, window, Config())]
+    backward = [candidate.vector for candidate in model.search(row[29], 29, 10, window, Config())]
+    first, repeated, cleared, third, last = (row[column].vector for column in (21, 22, 25, 26, 28))
+    assert repeated[1] & 4 and cleared == (repeated[0], repeated[1] & ~4)
+    assert forward == [first, repeated, cleared, third, last]
+    assert backward == [last, repeated, third, cleared, first]
+
+    # Every group meets a vector that it has already collected
+    for base in range(20, 80, 10):
+        for column in (base, base + 9):
+            visited = [row[other].vector for other in range(base + 1, base + 9)]
+            found = model.search(row[column], column, 10, window, Config())
+            assert len(found) == len(set(visited)) < len(visited)
+
+
 def test_overrun_case_layout():
     case = gen_cases.overrun()
     reads = [(kind, value) for _, kind, index, value in case.events if index == model.STATUS_TIME]
