@@ -404,11 +404,11 @@ Verification
 The reference model (model/occlusion_filler_model.py) implements this specification without the RTL's structure: it verifies with the two-dimensional interpolation formula and knows no cycle timing.
 The case generator (tests/gen_cases.py) runs it on twelve scenarios and writes stimulus and expected results to tests/cases/, and the testbench (tb/) drives the block from those files and checks every output entry, every patch request, the output window timing, the port behaviour in reset and the status registers read over the ring.
 
-==============  ================================================================================
+==============  ===========================================================================================================================================
 Run             What it shows
-==============  ================================================================================
+==============  ===========================================================================================================================================
 workload        Sustained verification: rows of eight-candidate blocks; cycles per candidate and per block
-edges           Picture edges, zero and largest vectors, all directions, STEPS 1 and 8, configuration changes
+edges           Picture edges, zero and largest vectors, all directions, STEPS 1 and 8, configuration changes, searches that meet vectors already collected
 frame_boundary  Covering bands in rows 90 to 95 across frame boundaries (R1, S1)
 overrun         Row periods shorter than processing, with requests in flight (R2, S2)
 core_reset      Core reset alone in mid-frame with 16 requests outstanding (R3, R7, R4)
@@ -419,6 +419,6 @@ worst_row       The worst-case row, with STATUS_TIME held to the bound (R10)
 budget          BUDGET lowered so that it runs out in mid-row
 row_stall       Row starts while the input waits, and rows with gaps in valid (S4)
 random_mix      Two random frames with short and long rows and gaps
-==============  ================================================================================
+==============  ===========================================================================================================================================
 
 The project's own checks cover what sign-off does not measure: a four-state Icarus run of the RTL (no unknown control output after reset), a scan shift through every chain of the stitched netlist, the verify latency counted on the netlist, the stage balance at the slow corner, and the fan-out of the verify registers.

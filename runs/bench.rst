@@ -26,5 +26,43 @@ A new ring event sends frames to other node addresses, which killed a mutant dra
 Three survivors were left and are listed in the README: two only stop the row scan from leaving a state that drives nothing different from idle, and one reloads a status count in a cycle where no verdict can arrive.
 Their reasoning rests on assertion runs of a scratch copy of the RTL through all twelve cases, not on a proof.
 
-Clock gates written into the RTL through a wrapper raced their data in zero-delay simulation: the flops behind a gate sampled the next cycle's values, and every bench run failed.
-The RTL therefore instantiates no clock gate; synthesis infers them (161 sg13g2_slgcp_1 cells), and gate-level simulation of the synthesized netlist passed all twelve runs.
+Clock gates written into the RTL through a wrapper first raced their data in zero-delay simulation: the flops behind a gate sampled the next cycle's values, and every bench run failed.
+The RTL then instantiated no clock gate and synthesis inferred them (161 sg13g2_slgcp_1 cells), and gate-level simulation of the synthesized netlist passed all twelve runs.
+
+Clock gates in the RTL
+----------------------
+
+Every clock gate is now written in the RTL through the clock_gate wrapper (151 gates), and synthesis infers none.
+With Verilator 5.046 under sign-off 1.6d, a register behind the wrapper loads in the same time step as the registers on the free-running clock, and a small test of a gated register beside an enabled one showed no race.
+The bench then failed only where a gated register has a nonzero reset value: two-state simulation starts the synchronized reset low without an edge, so such a register kept zero until its gate opened (ring_cfg_budget read 0 instead of 1100).
+Those registers stay on the free-running clock with their enables (doc/plan.rst, "Scan and clock gating").
+
+The new RTL moved sign-off's mutant draw, since the draw comes from each expression's text.
+``signoff run --only coverage,mutants`` at commit cb36c72 gave:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 60 s
+   PASS  mutants      2 of 2 items passed, 353 s
+         note: survivor 1 (all): rtl/candidate_queue.sv:166: u_candidate_queue.entry[9].entry_vector is never reset
+         note: survivor 18 (all): rtl/block_search.sv:377: bit 0 of a constant inverted in 'state == SCAN', in the logic of u_block_search.scan_empty_end
+         note: survivor 25 (all): rtl/block_search.sv:783: u_block_search.entry[1].vector[2] stuck at 0 (Yosys's $aldff, pin Q, bit 2 of 22)
+         note: survivor 102 (control): rtl/block_search.sv:377: 'state == SCAN && data_type == READ_SCAN && data_labelled == 4'd0' stuck at 0 in ...
+
+That is 27 of 30 mutants caught over all modules and 19 of 20 in control logic.
+Mutants 18 and 102 are the two scan-state mutants of the earlier draw (17 and 102), which ``make mutant-proofs`` proves equal to the design.
+The status reload that the earlier draw left as mutant 95 is not drawn now.
+
+Mutant 25 drops a repeated candidate wrongly when bit 2 of the second collected vector is set.
+The edges case now fills row 30 of its first frame with searches that meet vectors already collected, among them a vector that differs from the second collected one only in bit 2 of its vertical part, so that the candidate rule of the interface (a step's vector must differ from every candidate already collected for the block) decides the patch requests and the STATUS_ROW candidate count.
+The mutant then fails the edges run (patch request 148 onward, STATUS_ROW 0x000a003b for 0x000a003a), and the run with the other survivors gave:
+
+.. code-block:: text
+
+   PASS  coverage     lines 99.85%, branches 98.99%
+   PASS  mutants      28 of 30 (all), 19 of 20 (control)
+
+Mutant 1 leaves one queue entry's vector out of the core reset.
+After a reset every pointer of the queue is zero and the tail moves only by a push, which writes the entry, and a patch request or a verdict reads only entries pushed since the reset, so the kept value cannot reach an output.
+A k-induction proof of candidate_queue alone, outside the repository and with five rules of its neighbours assumed rather than proved (requests taken only while one is available, verdicts only while a request is outstanding, pushes only with room, and no commit beside a drop or a push), found its outputs equal in 8 s; without the verdict rule a bounded check found the difference at step 10.
+Those rules are not proved, so mutant 1 stays open.
