@@ -7,7 +7,7 @@ You place it from its LEF abstract, time it at chip level from its Liberty views
 The behaviour at the ports is specified in the interface description (doc/interface.rst), and the structure behind it in the plan (doc/plan.rst).
 
 The pin map in this guide is that of the present floorplan (flow/scripts/pins.tcl).
-The measured figures come from run route-15 and its sign-off run signoff-13 (runs/route-15.rst), a rebuild from an empty build folder at commit 363d030 that gave the same block as route-14, the block of release 1.1, with every figure that sign-off records unchanged.
+The measured figures come from run route-16 (runs/route-16.rst), the block with the RTL's own clock gates built from an empty build folder at commit cb36c72, and its sign-off runs signoff-15 and signoff-16.
 
 Outline
 -------
@@ -459,8 +459,8 @@ The stripes of the two nets alternate, 15 um apart.
 
 The VDD stripes run from y = 11.12 to 1,190.92 um and the VSS stripes from y = 10.71 to 1,191.33 um (to 1,190.92 um over the patch buffers).
 Feed every stripe from your TopMetal2 grid, with TopVia2 arrays spread along its length.
-The block's static drop was measured with the stripes fed over their whole length, as 0.22% (2.65 mV) with the workload's activity at the typical corner, at 45.7 mW or about 38 mA (signoff-13).
-The chip's drop and the block's drop share the limit of 3%, so your grid may drop at most 2.78% (33.4 mV at 1.2 V) from the supply to the stripes.
+The block's static drop was measured with the stripes fed over their whole length, as 0.17% (2.05 mV) with the workload's activity at the typical corner, at 45.1 mW or about 38 mA (signoff-15).
+The chip's drop and the block's drop share the limit of 3%, so your grid may drop at most 2.83% (33.9 mV at 1.2 V) from the supply to the stripes.
 A grid that feeds the stripes at fewer points than their whole length raises the block's own share above the measured figure.
 
 TopMetal2 and TopVia2 are left to the chip, and the block has no pin or obstruction on them.
@@ -488,39 +488,39 @@ The port budgets count from the insertion delay, so give each clock pin the inse
      - Run
    * - core_clk
      - slow
-     - 2.562
-     - 0.631
-     - route-15
+     - 2.306
+     - 0.468
+     - route-16
    * - core_clk
      - typical
-     - 1.637
-     - 0.388
-     - route-15
+     - 1.475
+     - 0.305
+     - route-16
    * - core_clk
      - fast
-     - 1.131
-     - 0.263
-     - route-15
+     - 1.017
+     - 0.205
+     - route-16
    * - ring_clk
      - slow
-     - 1.154
-     - 0.107
-     - route-15
+     - 1.084
+     - 0.110
+     - route-16
    * - ring_clk
      - typical
-     - 0.737
-     - 0.070
-     - route-15
+     - 0.690
+     - 0.074
+     - route-16
    * - ring_clk
      - fast
-     - 0.496
-     - 0.054
-     - route-15
+     - 0.466
+     - 0.043
+     - route-16
 
-The figures come from the views of route-15 (build/views/reports/clocks_CORNER.rpt, written by `make views`), with each corner in a session of its own; sign-off's clocks check read the same mean arrivals.
-At the slow corner in signoff-13 the registers on port paths lay within 0.391 ns of the mean arrival.
+The figures come from the views of route-16 (build/views/reports/clocks_CORNER.rpt, written by `make views`), with each corner in a session of its own; sign-off's clocks check read the same mean arrivals.
+At the slow corner in signoff-15 the registers on port paths lay within 0.295 ns of the mean arrival.
 
-The clock pins are timed with sg13g2_buf_4 driving them, and the clock-pin slew inside the block reached 103.8 ps at the typical corner in signoff-13, against 150 ps.
+The clock pins are timed with sg13g2_buf_4 driving them, and the clock-pin slew inside the block reached 82.5 ps at the typical corner in signoff-15, against 150 ps.
 Drive each clock pin at least as strongly, so that its slew at the pin is no worse.
 
 Resets
@@ -570,7 +570,7 @@ Chain  Clock     Flops  Scan input   Scan output
 7      ring_clk  274    scan_in[7]   scan_out[7]
 =====  ========  =====  ===========  ============
 
-The lengths are those of route-15 (776 flops in chains 0, 1, 3 and 5, 775 in chains 2, 4 and 6), and the chains are stitched again by location on every build.
+The lengths are those of route-16 (776 flops in chains 0 to 5, 775 in chain 6), and the chains are stitched again by location on every build.
 Scan test sets scan_mode high, which bypasses the reset synchronizers, and scan_mode changes only while both clocks are stopped.
 scan_en selects shift and drives the test enable of every clock gate.
 Shift runs at 25 MHz (40 ns) on both clocks together.
@@ -591,7 +591,7 @@ Fill and density
 ----------------
 
 The block carries no metal or active fill, because the kit's filler fills only inside the chip's seal ring.
-Your fill run therefore fills the block's area too, and that fill is not in the block's extraction or its Liberty views, so its effect on the block's timing is not known (the thinnest margin is hold at the fast corner, +0.048 ns).
+Your fill run therefore fills the block's area too, and that fill is not in the block's extraction or its Liberty views, so its effect on the block's timing is not known (the thinnest margin is hold at the fast corner, +0.051 ns on route-16).
 The kit's density rules, run alone on the block, find it below the global minimum of 35% on Activ and on Metal1 to Metal5, and below 25% on TopMetal1 (runs/density-1.rst).
 With a seal ring drawn around a copy of the block, one pass of the kit's filler left it below those minima, as the table shows, and left 1 to 15 windows of 800 x 800 um below 25% on each metal layer.
 
@@ -613,8 +613,8 @@ Plan the chip's fill with this in mind: the global figures are judged over the w
 What sign-off covered
 ---------------------
 
-The block was checked alone by the project's sign-off on route-15 (signoff-13 with --record, SIGNOFF PASS): function, logic equivalence, the crossings, placement, the grid, antennas, routing, IR drop, power, setup and hold in both modes at the slow, typical and fast corners, slew, capacitance and fanout, the clocks, the constraints, DRC and LVS all passed, and signoff-13 wrote the same record as route-14's signoff-11.
-The project's own checks passed on the same block: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 77.8%, the verify fan-out of 15 loads at most, and the abstract check (runs/route-15.rst).
+The block was checked alone by the project's sign-off on route-16 (signoff-15 and signoff-16, SIGNOFF PASS): function, logic equivalence, the crossings, placement, the grid, antennas, routing, IR drop, power, setup and hold in both modes at the slow, typical and fast corners, slew, capacitance and fanout, the clocks, the constraints, DRC and LVS all passed.
+The project's own checks passed on the same block: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 77.1%, the verify fan-out of 15 loads at most, and the abstract check (runs/route-16.rst).
 
 =========================================  ==============================================================
 Left out                                   Reason

@@ -432,3 +432,21 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 16
      -
      - drc-full-1.rst
+   * - route-16
+     - make signoff SIGNOFF_ARGS=--record at cb36c72 from an empty build folder, with every clock gate written in the RTL through the clock_gate wrapper: eco stage clean after two rounds, signoff-15 SIGNOFF PASS (29 passed); own checks pass, stage balance 77.1%
+     - +0.243
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 752,259
+     - route-16.rst
+   * - signoff-16
+     - route-16, make signoff SIGNOFF_ARGS=--record at 256e21c (the edges case's repeated vectors) in route-16's build folder, every stage reused: SIGNOFF PASS, 29 passed, runs/signoff.csv renewed; mutants 28 of 30 and 19 of 20; own checks pass
+     - +0.243
+     - 0
+     - +0.051
+     -
+     - 0
+     - 752,259
+     - route-16.rst

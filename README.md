@@ -6,55 +6,55 @@ It is a flat IHP SG13G2 block at 120 MHz with about 30,000 cells and eight SRAM 
 
 ![Routed block](runs/layout.png)
 
-The picture shows the routed block of run route-14 (runs/layout.png, rendered from the GDS by flow/scripts/save_layout_picture.py with the kit's layer colours): the four window banks in two columns in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band; the vertical stripes are the TopMetal1 supply pins. Route-15, the block of release 1.2, is the same block rebuilt on another machine.
+The picture shows the routed block of run route-16 (runs/layout.png, rendered from the GDS by flow/scripts/save_layout_picture.py with the kit's layer colours): the four window banks in two columns in the west, the four patch buffers along the north edge in two facing pairs with the verify lanes between them, and the control logic in the south band; the vertical stripes are the TopMetal1 supply pins.
 
 ## Status
 
-The block is **signed off**: release 1.2 passed `signoff run --release` (signoff-14, SIGNOFF PASS) on route-15 with every own check passing and signoff/pending empty (runs/route-15.rst). Route-15 is route-14, the block of release 1.1, built again from an empty build folder on a new machine, and gave the same figures.
-`make signoff` builds the full-size block from RTL to GDS (scan, inferred clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
+The block is **signed off**: route-16 passed `signoff run` (signoff-15 and signoff-16, SIGNOFF PASS) with every own check passing and signoff/pending empty (runs/route-16.rst).
+Route-16 is the first block whose clock gates are written in the RTL, through the clock_gate wrapper of sg13g2_slgcp_1 as the requirements ask; synthesis infers none.
+`make signoff` builds the full-size block from RTL to GDS (scan, the RTL's clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 
-Route-14 is one `make signoff SIGNOFF_ARGS=--record` call in a fresh clone of commit a732e6d with an empty build folder, at FLOW_THREADS=8 and SIGNOFF_THREADS=8.
-Every stage ran in that call, the eco stage was clean after two of its six rounds, and signoff-11 ended in SIGNOFF PASS and wrote the record (runs/signoff.csv, commit 11b2255).
-`make signoff SIGNOFF_ARGS=--release` at 11b2255 in the same build folder reused every stage and ended in SIGNOFF PASS as signoff-12, with the same figures.
-`signoff run` takes `--record` and `--release` only in runs of their own, so the release is two calls of `make signoff`, the second reusing every stage of the first.
-The own checks passed beside both: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 77.8% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
-The floorplan and global placement scripts destroy cells in name order, and the clean builds route-12 and route-13 in different clones wrote byte-identical databases from synthesis through detailed route and fill; route-14's databases were not compared with theirs.
-Route-15 repeated route-14's call on a new machine, in a fresh clone of 363d030 (no stage input changed since a732e6d), and signoff-13 passed and wrote the record unchanged, with the same eco rounds, balance table and chain lengths (runs/route-15.rst).
+Route-16 is one `make signoff SIGNOFF_ARGS=--record` call in a fresh clone of commit cb36c72 with an empty build folder, at FLOW_THREADS=8 and SIGNOFF_THREADS=8.
+Every stage ran in that call, the eco stage was clean after two of its six rounds, and signoff-15 ended in SIGNOFF PASS.
+At 256e21c, which adds a bench case and records, `make signoff SIGNOFF_ARGS=--record` in the same build folder reused every stage and ended in SIGNOFF PASS as signoff-16, which wrote the record (runs/signoff.csv).
+`signoff run` takes `--record` and `--release` only in runs of their own, so a release is two or more calls of `make signoff`, the later ones reusing every stage of the first.
+The own checks passed beside each: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 77.1% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
+The floorplan and global placement scripts destroy cells in name order, and the clean builds route-12 and route-13 in different clones wrote byte-identical databases from synthesis through detailed route and fill, and route-15 repeated route-14's figures on a new machine.
 The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay and places it at each endpoint's pin; without that step stage balance read 72.0% on route-12.
-Release 1.0 (route-10, runs/route-10.rst) was signed off before these changes, with stage balance at 75.2%.
+Release 1.2 (commit 77c70cb, route-15) and release 1.1 (commit 11b2255, route-14) are the block before the RTL clock gates, with synthesis inferring 161 gates, and release 1.0 (route-10, runs/route-10.rst) was signed off before the edge limit and the delay-cell step, with stage balance at 75.2%.
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
-The RTL was frozen at commit bd587c2. After freeze it changed once, in commit a04fdce, on the stage-balance reports of route-6 and balance-1: the verify split moved (runs/balance-2.rst). The figures below come from route-14 at commit a732e6d, the RTL of a04fdce with the constraints and flow of a732e6d (signoff-11 and signoff-12, runs/route-14.rst), except where a row names another run; route-15 at 363d030 and its runs signoff-13 and signoff-14 read the same figures.
+The RTL was frozen at commit bd587c2. After freeze it changed twice: in commit a04fdce, on the stage-balance reports of route-6 and balance-1, the verify split moved (runs/balance-2.rst); and in commits 7dd77f5 to cb36c72 every clock gate moved from synthesis into the RTL, without a change in function (runs/route-16.rst). The figures below come from route-16 at commit cb36c72 (signoff-15), with the function figures of signoff-16 at 256e21c, except where a row names another run.
 The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around a core of 2,354.88 x 1,179.36 um, which the 54% starting utilization gave at freeze.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | core_clk 120 MHz, ring_clk 25 MHz | met at 8.333 ns and 40 ns; worst setup slack +0.438 ns (func, slow corner) | signoff-11, signoff-12 |
-| Setup and hold, both clocks, every mode, with OCV | no negative slack | setup +0.438 ns (func, slow), +3.441 ns (shift, slow); hold +0.048 ns (fast), +0.196 ns (slow) in both modes | signoff-11, signoff-12 |
-| Clock slew at the clock pins | at most 150 ps at typical | 103.8 ps | signoff-12 |
-| Skew at the port registers | sign-off's bar with macros: 3% of the period or 500 ps from the mean | 0.391 ns; skew 0.631 ns, insertion 2.56 ns at the slow corner | signoff-12 |
-| Verify latency | at most 10 cycles, fixed | 6 cycles, fixed, for all 470 candidates of the bench | checks latency on route-14 |
-| Stage balance | every stage within 25% of the slowest | 77.8% (V1 3.775 ns against V2 4.850 ns) | checks balance on route-14 |
-| Verify fan-out after cloning | at most 32 loads, clones equivalent | 15 loads at most; equivalence passes | checks fanout on route-14; signoff-12 equiv |
-| Static IR drop | at most 3% per rail | 0.22% (2.65 mV), fed over the TopMetal1 pins (78 VDD, 79 VSS) | signoff-12 |
-| Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | signoff-12 bench |
-| Cells | about 30,000 (ceiling 60,000) | 28,718 logic cells, 37,209 with synthesis buffers, 39,256 placed | signoff-12 |
-| Starting utilization | 54% | 53.86% of the fixed 2,354.88 x 1,179.36 um core on the synthesized netlist (route-10), 54.28% after global placement (placed-check on route-7); 60.4% routed (signoff-12) | route-10; signoff-7 |
-| Coverage | 90% of lines and branches | 99.84% and 98.59% | signoff-12 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff-12 |
-| Global route | no overflow | 0 | route-14 |
-| Detailed route | no violation | 0 after detailed route and after the eco stage | route-14; signoff-12 routing |
-| DRC | clean | 0 markers (main rule set) | signoff-11, signoff-12 |
-| LVS | clean | clean | signoff-11, signoff-12 |
-| Power | (reported) | 45.7 mW at the typical corner with the workload's activity | signoff-12 |
+| Clock | core_clk 120 MHz, ring_clk 25 MHz | met at 8.333 ns and 40 ns; worst setup slack +0.243 ns (func, slow corner) | signoff-15, signoff-16 |
+| Setup and hold, both clocks, every mode, with OCV | no negative slack | setup +0.243 ns (func, slow), +3.390 ns (shift, slow); hold +0.051 ns (fast), +0.099 ns (typical), +0.170 ns (slow) in both modes | signoff-15, signoff-16 |
+| Clock slew at the clock pins | at most 150 ps at typical | 82.5 ps | signoff-15 |
+| Skew at the port registers | sign-off's bar with macros: 3% of the period or 500 ps from the mean | 0.295 ns; skew 0.468 ns, insertion 2.31 ns at the slow corner | signoff-15 |
+| Clock gating | throughout, gates behind wrappers | 151 gates, all through the clock_gate wrapper; 56.0% of the registers behind a gate | `make clock-gates` at cb36c72 |
+| Verify latency | at most 10 cycles, fixed | 6 cycles, fixed, for all 470 candidates of the bench | checks latency on route-16 |
+| Stage balance | every stage within 25% of the slowest | 77.1% (V1 3.974 ns against V5 5.155 ns) | checks balance on route-16 |
+| Verify fan-out after cloning | at most 32 loads, clones equivalent | 15 loads at most; equivalence passes | checks fanout on route-16; signoff-15 equiv |
+| Static IR drop | at most 3% per rail | 0.17% (2.05 mV), fed over the TopMetal1 pins (78 VDD, 79 VSS) | signoff-15 |
+| Throughput | 9 cycles a candidate, 72 a block | 9.00 and 72.00 | signoff-16 bench |
+| Cells | about 30,000 (ceiling 60,000) | 29,109 logic cells, 37,714 with synthesis buffers, 39,278 placed | signoff-15 |
+| Starting utilization | 54% | 54.03% of the fixed 2,354.88 x 1,179.36 um core on the synthesized netlist; 60.2% routed | route-16; signoff-15 |
+| Coverage | 90% of lines and branches | 99.85% and 98.99% | signoff-16 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff-16 |
+| Global route | no overflow | 0 | route-16 |
+| Detailed route | no violation | 0 after detailed route and after the eco stage | route-16; signoff-15 routing |
+| DRC | clean | 0 markers (main rule set) | signoff-15, signoff-16 |
+| LVS | clean | clean | signoff-15, signoff-16 |
+| Power | (reported) | 45.1 mW at the typical corner with the workload's activity | signoff-15 |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 77c70cb. Its RTL, constraints, flow, checks and sign-off configuration are those of release 1.1 (a732e6d), and it adds the record of route-15, the integration notes' figures from route-15 and the density record (runs/density-1.rst).
-Route-15 is one `make signoff SIGNOFF_ARGS=--record` call at 363d030 from an empty build folder (signoff-13, SIGNOFF PASS, runs/signoff.csv unchanged); `make signoff SIGNOFF_ARGS=--release` at 77c70cb in the same build folder reused every stage and ended in SIGNOFF PASS as signoff-14 (30 passed), with every own check passing (runs/route-15.rst).
-The commits after it add records and documents only (signoff-14 and drc-full-1).
-It replaces release 1.1 (commit 11b2255, route-14), whose block and figures are the same, and release 1.0 (commit 87976b2, route-10), whose stage balance was 75.2%.
+Release 1.3 is made from route-16 by `make signoff SIGNOFF_ARGS=--release` in route-16's build folder at the commit that brings the RTL clock gates into the main line, and runs/route-16.rst records that run.
+Its RTL writes every clock gate through the clock_gate wrapper, its bench adds searches that meet vectors already collected, and its mutant proofs read gated registers as enable registers; constraints, floorplan and flow settings are those of release 1.2, with synthesis no longer inferring gates.
+It replaces release 1.2 (commit 77c70cb, route-15), release 1.1 (commit 11b2255, route-14) and release 1.0 (commit 87976b2, route-10).
 The hand-off views (below) are built by `make views`; none is committed.
 The open items and weaknesses below stand for the release.
 
@@ -77,7 +77,7 @@ The integration notes (doc/integration.rst) give what the chip needs to place, f
 | `make layout-picture` | Renders the routed GDS to build/flow/layout.png (runs/layout.png is a copy) |
 | `make cases` | Regenerates the bench cases in tests/cases/ from the reference model |
 
-The flow's stages, in order: synthesis with clock gating and each lane's fraction registers kept; the fixed outline, macros, pins on fixed pitches, grid and scan flops; global placement with the verdict registers held between the two slots, then tie cells moved to their SRAM pins, register cloning and chain stitching; repair and legalization; clock tree with leaf buffers for far registers, a diode at every input port, and repair after it; global route with repair and antenna repair; detailed route (at most 20 iterations, two antenna rounds) and fill cells; the eco stage; then fill, the final report and the GDS.
+The flow's stages, in order: synthesis with the RTL's clock gates and each lane's fraction registers kept; the fixed outline, macros, pins on fixed pitches, grid and scan flops; global placement with the verdict registers held between the two slots, then tie cells moved to their SRAM pins, register cloning and chain stitching; repair and legalization; clock tree with leaf buffers for far registers, a diode at every input port, and repair after it; global route with repair and antenna repair; detailed route (at most 20 iterations, two antenna rounds) and fill cells; the eco stage; then fill, the final report and the GDS.
 The eco stage extracts the routed and filled block in an OpenROAD session of its own and prints its figures on one line, `eco round 0:`, with setup WNS and TNS, hold WNS at each corner, and the slew, capacitance, fan-out (antenna diodes aside, as sign-off counts) and router violation counts.
 While any slack is negative or any count is above zero, the next round repairs on that extraction's SPEF with the setup and hold margins (first, while every wire is still extracted, sizing up the driver of each slew or capacitance miss by one step and strengthening to sg13g2_buf_4 every weaker buffer on a path short of the setup margin, since repair_design and repair_timing time the nets of the cells they change without their wires and read such long-wire misses as mended when they were not), legalizes only new and changed cells, reroutes the touched nets and those that the last router report names, repairs antennas and fills, and its block is then extracted and printed as `eco round N:`.
 The first round runs even on a clean block, and before repairing it takes out the delay cells that hold repair put in after the clock tree and after global route, against estimated wires and the flow's wider margin at the SRAM clock pins, where the extracted block does not need them (flow/scripts/eco_recover.tcl): each delay cell in turn has its loads joined to its input net, or else, load by load, each load that does not need the delay, or else, on a path within 3 ns of the setup limit, it goes and each of the at most two register or macro pins that need its delay gets a delay cell of its own, so that the delay stays off the longer paths through its loads; a change stays only if hold through that net's driver keeps the 0.05 ns margin at both corners, setup through it (and at the endpoints that take a delay cell of their own) keeps 0.53 ns (0.5 ns for the wire that the estimate leaves out), and the net stays within the fanout limit of 8.
@@ -105,7 +105,7 @@ Utilization, clock skew and insertion delay at the port registers are measured b
 | reports/latency_*.log, balance.log, fanout.log | The verify latency, stage balance and fan-out checks, copied by `make handoff` |
 
 The integration notes (doc/integration.rst) describe the pin map, supplies, clocks, row timing, test and antennas, and `make abstract` holds the LEF and Liberty views to their pin map.
-Excerpts of route-15's hand-off reports are in runs/excerpts/handoff-route-15.txt (route-10's, of release 1.0, in handoff-route-10.txt).
+Excerpts of route-16's hand-off reports are in runs/excerpts/handoff-route-16.txt (route-15's in handoff-route-15.txt, route-10's in handoff-route-10.txt).
 
 ## Layout of the repository
 
@@ -124,7 +124,7 @@ Excerpts of route-15's hand-off reports are in runs/excerpts/handoff-route-15.tx
 
 ## Open items
 
-- Stage balance passes with little margin on the released block: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. It moves with the placement, and two sources of that were found: slow edges of weak cells on long wires (1.39 ns of route-10's V5 path in one sg13g2_nand3b_1 at a 1.44 ns slew) and hold delay cells on a path that a short path shares (0.68 ns of route-12's V5 path, 72.0%). Since release 1.0 the constraints limit every edge to 1.0 ns and the eco stage moves such delay cells to the endpoints that need them; route-13 then read 77.8% after its second eco round, with V2 the slowest stage through a buffer tree of one lane's rd_frac[2] (1.1 ns), which no step shortens. Both changes are in release 1.1, whose block route-14 also reads 77.8%, and there V1 (3.775 ns) stays within 0.14 ns of failing against V2.
+- Stage balance passes with little margin on the released block: 75.2% on route-10 (V2 3.887 ns against V5 5.169 ns), against 75%. It moves with the placement, and two sources of that were found: slow edges of weak cells on long wires (1.39 ns of route-10's V5 path in one sg13g2_nand3b_1 at a 1.44 ns slew) and hold delay cells on a path that a short path shares (0.68 ns of route-12's V5 path, 72.0%). Since release 1.0 the constraints limit every edge to 1.0 ns and the eco stage moves such delay cells to the endpoints that need them; route-13 then read 77.8% after its second eco round, with V2 the slowest stage through a buffer tree of one lane's rd_frac[2] (1.1 ns), which no step shortens. Both changes are in release 1.1, whose block route-14 also reads 77.8%, and there V1 (3.775 ns) stays within 0.14 ns of failing against V2. Route-16, with the RTL's clock gates, reads 77.1%, with V5 (5.155 ns, the best-so-far compare into best_sad) the slowest stage and V1 (3.974 ns) within 0.11 ns of failing.
 - Release 1.0 was not made as one uninterrupted `make signoff` from an empty build folder: the stages up to detailed route ran at 262b39b, the eco stage and everything after it again at 81b0a25 in the same build folder, and the release bars at f70e5c8 (runs/route-10.rst). `make signoff` of route-7 was also restarted once at the eco stage after a fix, and route-8's twice. Since two builds of one commit place different blocks (next item), a fresh build would give other figures than the record in runs/signoff.csv, and `signoff run --release` on it would hold them to that record; that was not tried. Release 1.1 was made as one such call (route-14) and a second call with --release that reused every stage (runs/route-14.rst).
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
 - Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so route-7 to route-10 placed, routed and repaired four different blocks from the same inputs. Since release 1.0 both scripts destroy in name order, and two clean builds in different clones (route-12 at af33a21 and route-13 at d37d3da, whose stage inputs agree up to the eco stage) wrote byte-identical databases from synthesis through detailed route and fill. Route-15 ran route-14's stage inputs again on a new machine, the eco stage and the stages after it included, and printed the same eco rounds and wrote the same sign-off record; the two blocks' databases were not compared byte for byte, since route-14's were on the replaced machine.
@@ -139,9 +139,9 @@ Excerpts of route-15's hand-off reports are in runs/excerpts/handoff-route-15.tx
 - The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-15's GDS (runs/density-1.rst) finds Activ at 29.7% and Metal1 to Metal5 at 9.3% to 27.9% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. OpenROAD's density_fill with the flow platform's rules, run on a copy of the final database, would add 0.1% to 18.4% of the die per metal layer and leave each below its minimum too (an estimate from the fill's area, not run through the deck), so the flow's fill stage stays off (doc/integration.rst, "Fill and density").
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
-- Three mutants survive sign-off's draw. Mutants 17 and 102 (rtl/block_search.sv, line 376) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 17 without the third lemma, and mutant 97, which the bench kills. Mutant 95 (rtl/fill_decision.sv, line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing, and stays open. It is equal to the design only if no verdict is taken after a row's processing has ended, which holds only if the search finds no more labelled blocks in the row than the input counted, since the search does not stop when fill_decision ends the row. A lemma on the patch path or the response order therefore cannot close it alone, and the count needs a model of the window banks' label bits. In a scratch folder outside the check, a lemma for the patch path (no verdict without a request, under the rule that responses arrive in request order) was proved by k-induction, lemmas relating the stored labels to the row counts were undecided or refuted within 600 s each, and the bookkeeping half was written as a k-induction of depth 3 with yices over the count, whose base case passes and whose induction still fails on states that the invariants of the row-start lemma would exclude. Lemmas for the write-back addresses, the SRAM model and the label count were not attempted. A search for a legal input sequence that kills it found none. A Verilator co-simulation of the design and the mutant side by side, outside the repository, compared every output and the STATUS_ROW candidate count in every cycle over 2,140 randomized legal runs (3.8 billion core cycles, 2.72 million row starts, 1.14 million rows overrunning into the next, 5.19 million verdicts taken, 105,000 core and 235,000 ring resets in mid-traffic, row spacing from 384 cycles, rows of 0 to 260 entries, labelled density from 0 to 100%, patch latency up to 2,000 cycles, and random configuration writes); the harness caught the same stuck condition placed on st_row_time. Bounded model checks of the candidate queue, patch path, accumulators, verdict stage and both copies of fill_decision, with the row schedule and the search reduced to their interface contract, found no difference to depth 60 (yices and abc bmc3) with at most three candidates a block; with eight, yices was undecided at step 66 after 60 minutes, and abc pdr was undecided at 60 minutes in both settings. These runs rest on the same assumed search contract and are no proof, and the full design from reset, whose first processed row comes at least 1,536 cycles after reset, was not model-checked. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
+- Three mutants survive sign-off's draw on the RTL with clock gates (signoff-16). Mutants 18 and 102 (rtl/block_search.sv, line 377; 17 and 102 at line 376 in the earlier draw) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 18 without the third lemma, and mutant 97 of the earlier draw, which the bench killed. The proofs read each register behind a clock gate as an enable register on clk with the gate's enable, tie every test enable low (the functional mode), and stop on any other use of a gate output or any other clock. Mutant 1 (rtl/candidate_queue.sv, line 166) leaves one queue entry's vector out of the core reset. After a reset every queue pointer is zero and the tail moves only by a push, which writes the entry, and a patch request or a verdict reads only entries pushed since the reset, so the kept value cannot reach an output; a k-induction proof of candidate_queue alone, outside the repository, found its outputs equal with five rules of its neighbours assumed (requests taken only while one is available, verdicts only while a request is outstanding, pushes only with room, no commit beside a drop or a push), and those rules are not proved, so mutant 1 stays open (runs/bench.rst). Mutant 95 of the earlier draw (rtl/fill_decision.sv, then line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing. The RTL with clock gates no longer draws it, since the status registers now share one gate, and `make mutant-proofs` holds the same change restated on that gate (status_reload), which stays open. It is equal to the design only if no verdict is taken after a row's processing has ended, which holds only if the search finds no more labelled blocks in the row than the input counted, since the search does not stop when fill_decision ends the row. A lemma on the patch path or the response order therefore cannot close it alone, and the count needs a model of the window banks' label bits. In a scratch folder outside the check, a lemma for the patch path (no verdict without a request, under the rule that responses arrive in request order) was proved by k-induction, lemmas relating the stored labels to the row counts were undecided or refuted within 600 s each, and the bookkeeping half was written as a k-induction of depth 3 with yices over the count, whose base case passes and whose induction still fails on states that the invariants of the row-start lemma would exclude. Lemmas for the write-back addresses, the SRAM model and the label count were not attempted. On the RTL before the clock gates, a search for a legal input sequence that kills it found none, and a Verilator co-simulation of the design and the mutant side by side, outside the repository, compared every output and the STATUS_ROW candidate count in every cycle over 2,140 randomized legal runs (3.8 billion core cycles, 2.72 million row starts, 1.14 million rows overrunning into the next, 5.19 million verdicts taken, 105,000 core and 235,000 ring resets in mid-traffic, row spacing from 384 cycles, rows of 0 to 260 entries, labelled density from 0 to 100%, patch latency up to 2,000 cycles, and random configuration writes); the harness caught the same stuck condition placed on st_row_time. Bounded model checks of the candidate queue, patch path, accumulators, verdict stage and both copies of fill_decision, with the row schedule and the search reduced to their interface contract, found no difference to depth 60 (yices and abc bmc3) with at most three candidates a block; with eight, yices was undecided at step 66 after 60 minutes, and abc pdr was undecided at 60 minutes in both settings. These runs rest on the same assumed search contract and are no proof, and the full design from reset, whose first processed row comes at least 1,536 cycles after reset, was not model-checked. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
 - The interface does not say in which cycle `vec_in_ready` must first be high after a core reset (the RTL raises it in the third cycle after the pin), nor what a `vec_in_row_start` pulse in the first two cycles after the release does (the RTL drops it). The bench reports the first transfer's cycle and does not assert one.
-- The RTL instantiates no clock gate, though the requirements ask for clock gates behind a wrapper: gates written through a wrapper raced their data in zero-delay simulation, so synthesis infers them (runs/bench.rst). 59% of the registers are behind a gate; the verify pipeline, loaded every cycle, has none (doc/plan.rst, "Scan and clock gating").
+- Registers with a nonzero reset value (the configuration registers of ring_node, config_sync and row_control, 175 in all) stay on the free-running clock with their enables, because two-state simulation starts the synchronized reset low without an edge and a gated register then missed its reset value in the bench. The RTL's gates cover 56.0% of the registers, against 59.0% when synthesis inferred them; the verify pipeline, loaded every cycle, has none (doc/plan.rst, "Scan and clock gating").
 - The worst-case row time of 10,650 cycles is a bound from the reference model with per-block costs measured in RTL simulation; the longest row measured was 10,057 cycles.
 - The flow's stage stamps hash the project's files that each stage lists, the tool versions and the command, but not the installed flow's own scripts or platform files, so a changed installation needs `make clean`.
 - Shift mode assumes that the tester pulses one clock at a time in capture, so it has no hold check between registers of different clocks (constraints/occlusion_filler.sdc, doc/plan.rst); the test program must keep to that.
