@@ -42,7 +42,7 @@ Findings on the plan
      - Verify split V1 to V4 leaves the compare stage at 39% of the interpolation stage, against the 75% balance rule.
      - high
      - Six cycles to the verdict in five stages split on measured delays; after the route-6 reports, the best-SAD compare moved from V4 to V5, the rounding constant from V2 to V1, each lane kept its own weights, and the verdict was held between the slots in placement.
-     - Stage-balance check on routed slow-corner timing; on route-7 it fails at 73.3% against 75%, with a hold delay cell on V5's worst path (runs/route-7.rst); on route-7's block after the eco stage's delay-cell recovery (trial recover-2, rerouted and extracted) it passes at 82.1% (runs/recover.rst); on route-10, the block of release 1.0, it passes at 75.2% (V2 3.887 ns against V5 5.169 ns) beside SIGNOFF PASS in signoff-7 and signoff-8 (runs/route-10.rst); on route-13, a clean build after the release with the 1.0 ns edge limit and the eco stage's move of shared hold delay cells to their endpoints, it passes at 77.8% beside SIGNOFF PASS in signoff-10 (runs/route-13.rst); on route-14, the block of release 1.1, it passes at 77.8% beside SIGNOFF PASS in signoff-11 and signoff-12 with --release (runs/route-14.rst); on route-15, the same block rebuilt for release 1.2, it reads 77.8% again beside SIGNOFF PASS in signoff-13 and signoff-14 with --release (runs/route-15.rst); on route-16, the block of release 1.3 with the RTL's clock gates, it passes at 77.1% (V1 3.974 ns against V5 5.155 ns) beside SIGNOFF PASS in signoff-15 and signoff-16 (runs/route-16.rst)
+     - Stage-balance check on routed slow-corner timing; on route-7 it fails at 73.3% against 75%, with a hold delay cell on V5's worst path (runs/route-7.rst); on route-7's block after the eco stage's delay-cell recovery (trial recover-2, rerouted and extracted) it passes at 82.1% (runs/recover.rst); on route-10, the block of release 1.0, it passes at 75.2% (V2 3.887 ns against V5 5.169 ns) beside SIGNOFF PASS in signoff-7 and signoff-8 (runs/route-10.rst); on route-13, a clean build after the release with the 1.0 ns edge limit and the eco stage's move of shared hold delay cells to their endpoints, it passes at 77.8% beside SIGNOFF PASS in signoff-10 (runs/route-13.rst); on route-14, the block of release 1.1, it passes at 77.8% beside SIGNOFF PASS in signoff-11 and signoff-12 with --release (runs/route-14.rst); on route-15, the same block rebuilt for release 1.2, it reads 77.8% again beside SIGNOFF PASS in signoff-13 and signoff-14 with --release (runs/route-15.rst); on route-16, the block of release 1.3 with the RTL's clock gates, it passes at 77.1% (V1 3.974 ns against V5 5.155 ns) beside SIGNOFF PASS in signoff-15, signoff-16 and signoff-17 with --release (runs/route-16.rst)
    * - R6
      - Two window banks side by side and lanes in the direct 2-D form do not fit the core or the lane channels.
      - high

@@ -593,19 +593,19 @@ Fill and density
 The block carries no metal or active fill, because the kit's filler fills only inside the chip's seal ring.
 Your fill run therefore fills the block's area too, and that fill is not in the block's extraction or its Liberty views, so its effect on the block's timing is not known (the thinnest margin is hold at the fast corner, +0.051 ns on route-16).
 The kit's density rules, run alone on the block, find it below the global minimum of 35% on Activ and on Metal1 to Metal5, and below 25% on TopMetal1 (runs/density-1.rst).
-With a seal ring drawn around a copy of the block, one pass of the kit's filler left it below those minima, as the table shows, and left 1 to 15 windows of 800 x 800 um below 25% on each metal layer.
+With a seal ring drawn around a copy of route-15's block, whose layers differ from route-16's by at most 0.15 points, one pass of the kit's filler left it below those minima, as the table shows, and left 1 to 15 windows of 800 x 800 um below 25% on each metal layer.
 
-==========  ===========  =====================  =======
-Layer       Block alone  After the kit's fill   Minimum
-==========  ===========  =====================  =======
-Activ       29.70%       32.25%                 35%
-Metal1      27.85%       28.10%                 35%
-Metal2      16.66%       22.15%                 35%
-Metal3      20.37%       23.10%                 35%
-Metal4      19.43%       25.00%                 35%
-Metal5       9.25%       20.15%                 35%
-TopMetal1   14.28%       14.24%                 25%
-==========  ===========  =====================  =======
+==========  ========================  ==================================  =======
+Layer       Block alone (route-16)    After the kit's fill (route-15)     Minimum
+==========  ========================  ==================================  =======
+Activ       29.65%                    32.25%                              35%
+Metal1      27.80%                    28.10%                              35%
+Metal2      16.65%                    22.15%                              35%
+Metal3      20.23%                    23.10%                              35%
+Metal4      19.30%                    25.00%                              35%
+Metal5       9.11%                    20.15%                              35%
+TopMetal1   14.28%                    14.24%                              25%
+==========  ========================  ==================================  =======
 
 The flow's own fill (OpenROAD's density_fill with the platform's rules) would, by an estimate from its area, still leave the block below the same minima (runs/density-1.rst), so the block is delivered without it.
 Plan the chip's fill with this in mind: the global figures are judged over the whole chip, but the windows over the block need more fill than one pass of the kit's filler gives.

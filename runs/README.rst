@@ -406,7 +406,7 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 757,243
      - route-15.rst
    * - density-1
-     - the kit's density deck alone on route-15's GDS, then on a scratch copy filled by the kit's filler inside a drawn seal ring: below the global minimum on Activ, Metal1 to Metal5 and TopMetal1 both times (Metal5 9.25%, then 20.15%, against 35%)
+     - the kit's density deck alone on route-15's GDS, then on a scratch copy filled by the kit's filler inside a drawn seal ring: below the global minimum on Activ, Metal1 to Metal5 and TopMetal1 both times (Metal5 9.25%, then 20.15%, against 35%); the deck alone again on route-16's GDS: Metal5 9.11%
      -
      -
      -
@@ -443,6 +443,15 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - route-16.rst
    * - signoff-16
      - route-16, make signoff SIGNOFF_ARGS=--record at 256e21c (the edges case's repeated vectors) in route-16's build folder, every stage reused: SIGNOFF PASS, 29 passed, runs/signoff.csv renewed; mutants 28 of 30 and 19 of 20; own checks pass
+     - +0.243
+     - 0
+     - +0.051
+     -
+     - 0
+     - 752,259
+     - route-16.rst
+   * - signoff-17
+     - route-16, make signoff SIGNOFF_ARGS=--release at f6ba3ce (release 1.3) in route-16's build folder, every stage reused: SIGNOFF PASS, 30 passed; own checks pass
      - +0.243
      - 0
      - +0.051

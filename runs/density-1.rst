@@ -47,3 +47,19 @@ Not checked
 
 The filled copy was not run through the main DRC deck or LVS, and the kit's extra rules were not run.
 The scratch copy and its fill are not part of ``make``; the commands were the kit's run_drc.py with ``--density_only --topcell=occlusion_filler`` and its filler.py in KLayout batch mode.
+
+Route-16
+--------
+
+The density deck alone, run the same way on route-16's final GDS (the block with the RTL's clock gates), gave nearly the same figures as route-15's block alone, and the same windows below 25% (1, 15, 12, 10 and 15 on Metal1 to Metal5).
+The filler was not run on route-16.
+
+.. code-block:: text
+
+   Activ      Density % = 29.65%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 27.80%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 16.65%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 20.23%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 19.30%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % =  9.11%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 14.28%  [Min = 25.00%,  Max = 70.00%]

@@ -10,11 +10,12 @@ Route-16 is the block built by ``make signoff SIGNOFF_ARGS=--record`` as one cal
 The call took 1 h 13 min, and signoff-15 ended it in SIGNOFF PASS (29 passed), with every own check passing.
 The clone was then brought to 256e21c, whose bench adds the repeated-vector searches of the edges case, and ``make signoff SIGNOFF_ARGS=--record`` reused every stage and ran sign-off again as signoff-16, which renewed runs/signoff.csv.
 The own checks passed beside both.
+The clone was then brought to f6ba3ce, which adds only records and documents, and ``make signoff SIGNOFF_ARGS=--release`` reused every stage and ran sign-off again as signoff-17, which ended in SIGNOFF PASS (30 passed, its record check holding 19 items to runs/signoff.csv) with every own check passing; f6ba3ce is release 1.3.
 
 Result
 ------
 
-The eco stage was clean after two of its six rounds, as on route-15.
+The eco stage was clean after two of its six rounds, as on route-15. The last two lines below are signoff-17's, with --release.
 
 .. code-block:: text
 
@@ -22,6 +23,8 @@ The eco stage was clean after two of its six rounds, as on route-15.
    eco round 1: setup WNS +0.103 ns, TNS +0.000 ns, hold WNS +0.170 ns slow, +0.044 ns fast, 0 slew, 0 capacitance, 0 fanout, 2 router, 0 far clock violations: fails
    eco round 2: setup WNS +0.103 ns, TNS +0.000 ns, hold WNS +0.170 ns slow, +0.051 ns fast, 0 slew, 0 capacitance, 0 fanout, 0 router, 0 far clock violations: clean
    SIGNOFF PASS occlusion_filler: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS occlusion_filler: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The eco stage judges setup in the flow's mode, which gives the SRAM clock pins 0.2 ns more uncertainty, so its +0.103 ns reads +0.243 ns in sign-off.
 The worst setup path after global route ran from block_search's right_distance register to a window bank's address pin, launched from the gated clock of that register group (the gate and its tree add 0.65 ns to the launch), and the same group was gated by synthesis before.
@@ -69,4 +72,4 @@ Not checked
 
 ``make mutant-proofs`` ran on the RTL of this run outside ``make signoff`` and failed only on its status_reload entry, as before (runs/bench.rst).
 The kit's extra DRC rules were not run by sign-off, as in every earlier run.
-The density record (runs/density-1.rst) and the full DRC record (runs/drc-full-1.rst) were made on route-15's layout.
+The kit's density deck alone was run again on route-16's GDS and gave nearly route-15's figures (runs/density-1.rst); the kit's filler and the full DRC record (runs/drc-full-1.rst) were run on route-15's layout only.

@@ -10,13 +10,13 @@ The picture shows the routed block of run route-16 (runs/layout.png, rendered fr
 
 ## Status
 
-The block is **signed off**: route-16 passed `signoff run` (signoff-15 and signoff-16, SIGNOFF PASS) with every own check passing and signoff/pending empty (runs/route-16.rst).
+The block is **signed off**: release 1.3 passed `signoff run --release` (signoff-17, SIGNOFF PASS) on route-16 with every own check passing and signoff/pending empty (runs/route-16.rst).
 Route-16 is the first block whose clock gates are written in the RTL, through the clock_gate wrapper of sg13g2_slgcp_1 as the requirements ask; synthesis infers none.
 `make signoff` builds the full-size block from RTL to GDS (scan, the RTL's clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 
 Route-16 is one `make signoff SIGNOFF_ARGS=--record` call in a fresh clone of commit cb36c72 with an empty build folder, at FLOW_THREADS=8 and SIGNOFF_THREADS=8.
 Every stage ran in that call, the eco stage was clean after two of its six rounds, and signoff-15 ended in SIGNOFF PASS.
-At 256e21c, which adds a bench case and records, `make signoff SIGNOFF_ARGS=--record` in the same build folder reused every stage and ended in SIGNOFF PASS as signoff-16, which wrote the record (runs/signoff.csv).
+At 256e21c, which adds a bench case and records, `make signoff SIGNOFF_ARGS=--record` in the same build folder reused every stage and ended in SIGNOFF PASS as signoff-16, which wrote the record (runs/signoff.csv); `make signoff SIGNOFF_ARGS=--release` at f6ba3ce then reused every stage again and ended in SIGNOFF PASS as signoff-17 (30 passed, its record check holding 19 items to runs/signoff.csv).
 `signoff run` takes `--record` and `--release` only in runs of their own, so a release is two or more calls of `make signoff`, the later ones reusing every stage of the first.
 The own checks passed beside each: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 77.1% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
 The floorplan and global placement scripts destroy cells in name order, and the clean builds route-12 and route-13 in different clones wrote byte-identical databases from synthesis through detailed route and fill, and route-15 repeated route-14's figures on a new machine.
@@ -52,8 +52,10 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 
 ## Release 1.3
 
-Release 1.3 is made from route-16 by `make signoff SIGNOFF_ARGS=--release` in route-16's build folder at the commit that brings the RTL clock gates into the main line, and runs/route-16.rst records that run.
+Release 1.3 is commit f6ba3ce, the block of route-16.
 Its RTL writes every clock gate through the clock_gate wrapper, its bench adds searches that meet vectors already collected, and its mutant proofs read gated registers as enable registers; constraints, floorplan and flow settings are those of release 1.2, with synthesis no longer inferring gates.
+Route-16 is one `make signoff SIGNOFF_ARGS=--record` call at cb36c72 from an empty build folder (signoff-15, SIGNOFF PASS), followed in the same build folder by `SIGNOFF_ARGS=--record` at 256e21c (signoff-16, SIGNOFF PASS, writing runs/signoff.csv) and `SIGNOFF_ARGS=--release` at f6ba3ce (signoff-17, SIGNOFF PASS, 30 passed), each reusing every stage, with every own check passing (runs/route-16.rst).
+The commits after it add records and documents only.
 It replaces release 1.2 (commit 77c70cb, route-15), release 1.1 (commit 11b2255, route-14) and release 1.0 (commit 87976b2, route-10).
 The hand-off views (below) are built by `make views`; none is committed.
 The open items and weaknesses below stand for the release.
@@ -136,7 +138,7 @@ Excerpts of route-16's hand-off reports are in runs/excerpts/handoff-route-16.tx
 - The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it placed the cells for SRAM pins at the macros' origins, and since 479546c it places them at the pins (route-14, clean after two eco rounds). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
 - The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit; route-13 and route-14 were built with it, and route-14 is the block of release 1.1.
 - DRC leaves out the kit's extra rule set (see Status); run alone on route-15's GDS it had not finished after 97 minutes (runs/drc-full-1.rst). Sign-off checks the SRAM macros as black boxes; the kit's main rule set on the GDS with the kit's SRAM layout merged marks 16 offgrid Metal1 pin corners (1 nm off the 5 nm grid) inside the kit's cell RM_IHPSG13_1P_BLDRV, which the chip's DRC will meet too, and nothing in the block's own layout.
-- The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-15's GDS (runs/density-1.rst) finds Activ at 29.7% and Metal1 to Metal5 at 9.3% to 27.9% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. OpenROAD's density_fill with the flow platform's rules, run on a copy of the final database, would add 0.1% to 18.4% of the die per metal layer and leave each below its minimum too (an estimate from the fill's area, not run through the deck), so the flow's fill stage stays off (doc/integration.rst, "Fill and density").
+- The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-16's GDS (runs/density-1.rst) finds Activ at 29.7% and Metal1 to Metal5 at 9.1% to 27.8% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy of route-15's block with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. OpenROAD's density_fill with the flow platform's rules, run on a copy of the final database, would add 0.1% to 18.4% of the die per metal layer and leave each below its minimum too (an estimate from the fill's area, not run through the deck), so the flow's fill stage stays off (doc/integration.rst, "Fill and density").
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
 - Three mutants survive sign-off's draw on the RTL with clock gates (signoff-16). Mutants 18 and 102 (rtl/block_search.sv, line 377; 17 and 102 at line 376 in the earlier draw) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 18 without the third lemma, and mutant 97 of the earlier draw, which the bench killed. The proofs read each register behind a clock gate as an enable register on clk with the gate's enable, tie every test enable low (the functional mode), and stop on any other use of a gate output or any other clock. Mutant 1 (rtl/candidate_queue.sv, line 166) leaves one queue entry's vector out of the core reset. After a reset every queue pointer is zero and the tail moves only by a push, which writes the entry, and a patch request or a verdict reads only entries pushed since the reset, so the kept value cannot reach an output; a k-induction proof of candidate_queue alone, outside the repository, found its outputs equal with five rules of its neighbours assumed (requests taken only while one is available, verdicts only while a request is outstanding, pushes only with room, no commit beside a drop or a push), and those rules are not proved, so mutant 1 stays open (runs/bench.rst). Mutant 95 of the earlier draw (rtl/fill_decision.sv, then line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing. The RTL with clock gates no longer draws it, since the status registers now share one gate, and `make mutant-proofs` holds the same change restated on that gate (status_reload), which stays open. It is equal to the design only if no verdict is taken after a row's processing has ended, which holds only if the search finds no more labelled blocks in the row than the input counted, since the search does not stop when fill_decision ends the row. A lemma on the patch path or the response order therefore cannot close it alone, and the count needs a model of the window banks' label bits. In a scratch folder outside the check, a lemma for the patch path (no verdict without a request, under the rule that responses arrive in request order) was proved by k-induction, lemmas relating the stored labels to the row counts were undecided or refuted within 600 s each, and the bookkeeping half was written as a k-induction of depth 3 with yices over the count, whose base case passes and whose induction still fails on states that the invariants of the row-start lemma would exclude. Lemmas for the write-back addresses, the SRAM model and the label count were not attempted. On the RTL before the clock gates, a search for a legal input sequence that kills it found none, and a Verilator co-simulation of the design and the mutant side by side, outside the repository, compared every output and the STATUS_ROW candidate count in every cycle over 2,140 randomized legal runs (3.8 billion core cycles, 2.72 million row starts, 1.14 million rows overrunning into the next, 5.19 million verdicts taken, 105,000 core and 235,000 ring resets in mid-traffic, row spacing from 384 cycles, rows of 0 to 260 entries, labelled density from 0 to 100%, patch latency up to 2,000 cycles, and random configuration writes); the harness caught the same stuck condition placed on st_row_time. Bounded model checks of the candidate queue, patch path, accumulators, verdict stage and both copies of fill_decision, with the row schedule and the search reduced to their interface contract, found no difference to depth 60 (yices and abc bmc3) with at most three candidates a block; with eight, yices was undecided at step 66 after 60 minutes, and abc pdr was undecided at 60 minutes in both settings. These runs rest on the same assumed search contract and are no proof, and the full design from reset, whose first processed row comes at least 1,536 cycles after reset, was not model-checked. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
