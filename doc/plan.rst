@@ -334,8 +334,9 @@ Floorplan
 The core is a 2:1 rectangle, long side west to east, of 2,354.88 x 1,179.36 um in a die of 2,375.04 x 1,202.04 um (2,854,893 um2).
 It was sized for 54% utilization of cells and macros on the synthesized area of the RTL at freeze (commit bd587c2): 919,289 um2 of macros, 5,605 flops counted at the scan flop's area, and 221,950 um2 of logic without the buffers that synthesis inserts, 1,497,179 um2 in all, which at 54% needs 2,772,554 um2.
 The outline is fixed since then: the floorplan settings give the die and core as numbers, the placed-block check holds the floorplan to them, and sign-off's lock holds the die area to at most 2,854,894 um2.
-The flow still counts the synthesized area and reports the utilization that the fixed outline gives (build/flow/reports/.../core_size.txt): 53.86% on the rebuild from commit f110c77, with 5,687 flops and 215,436 um2 of logic.
+The flow still counts the synthesized area and reports the utilization that the fixed outline gives (build/flow/reports/.../core_size.txt): 53.86% on the rebuild from commit f110c77, with 5,687 flops and 215,436 um2 of logic, and 54.03% on route-16 (commit cb36c72), with the RTL's clock gates, 5,689 flops and 220,090 um2 of logic.
 From freeze on, an RTL change needs a reason from a report, a review or a failing test.
+The move of every clock gate from synthesis into the RTL after freeze answers the requirement that clock gates sit behind wrappers, which the RTL before it did not meet.
 
 Every macro stands upright, rotated a quarter turn so that its pin edge runs north to south.
 

@@ -25,7 +25,7 @@ Release 1.2 (commit 77c70cb, route-15) and release 1.1 (commit 11b2255, route-14
 
 DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
 
-The RTL was frozen at commit bd587c2. After freeze it changed twice: in commit a04fdce, on the stage-balance reports of route-6 and balance-1, the verify split moved (runs/balance-2.rst); and in commits 7dd77f5 to cb36c72 every clock gate moved from synthesis into the RTL, without a change in function (runs/route-16.rst). The figures below come from route-16 at commit cb36c72 (signoff-15), with the function figures of signoff-16 at 256e21c, except where a row names another run.
+The RTL was frozen at commit bd587c2. After freeze it changed twice: in commit a04fdce, on the stage-balance reports of route-6 and balance-1, the verify split moved (runs/balance-2.rst); and in commits 7dd77f5 to cb36c72 every clock gate moved from synthesis into the RTL, as the requirements ask, with each gated register loading under its old condition (runs/route-16.rst); the bench, gate-level simulation and sign-off's equivalence of RTL and netlist passed, and the new RTL was not compared formally with the old. The figures below come from route-16 at commit cb36c72 (signoff-15), with the function figures of signoff-16 at 256e21c, except where a row names another run.
 The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around a core of 2,354.88 x 1,179.36 um, which the 54% starting utilization gave at freeze.
 
 | Target | Limit | Measured | Run |
