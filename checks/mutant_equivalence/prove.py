@@ -38,11 +38,11 @@ def gate_files():
     return [path for path in design_files() if 'clock_gate' in module_names(path)] + [GATE_STUB]
 
 
-def rtl_files(check, name, modules, ports_only, work):
+def rtl_files(check, name, modules, ports_only, work, helpers=()):
     """Files that hold the modules, with port-only copies of the ones named in ports_only"""
     chosen = gate_files()
     found = {'clock_gate'}
-    for path in design_files():
+    for path in [os.path.join(HERE, helper) for helper in helpers] + design_files():
         names = module_names(path)
         if names & set(ports_only):
             module = sorted(names & set(ports_only))[0]
@@ -145,6 +145,12 @@ def lemma_wrapper(check, table, entry, ports):
     modules = entry['modules']
     driven, inputs = net_plan(modules, ports)
     monitors, assumptions, monitor_lines = conditions(table, entry)
+
+    # Add the monitors that only this lemma's invariants read
+    for name in entry.get('local_monitors', []):
+        monitors.append(name)
+        monitor_lines.append(f"  // Monitor {name.replace('_', ' ')}")
+        monitor_lines += indent(table['monitor'][name]['text'])
     check_monitor_nets(check, table, entry['name'], monitors, set(driven) | set(inputs))
     scan = scan_off(inputs)
 
@@ -186,6 +192,12 @@ def miter_wrapper(check, table, entry, ports, merged):
     for port, width in outputs:
         lines.append(f"  {declaration(None, width, 'gold_' + port)};")
         lines.append(f"  {declaration(None, width, 'mutant_' + port)};")
+
+    # Give the design's own output names to the gold copy, for the lemmas
+    for port, width in outputs:
+        if port not in driven and port not in inputs:
+            lines.append(f"  {declaration(None, width, port)};")
+            lines.append(f"  assign {port} = gold_{port};")
     lines += scan + reset_lines() + monitor_lines
     for text, _ in assumptions:
         lines.append(f"  always_comb if (!first) assume ({text});")
@@ -195,15 +207,25 @@ def miter_wrapper(check, table, entry, ports, merged):
     for driver in drivers:
         connections = ", ".join(f".{port}({port})" for port in ports[driver])
         lines.append(f"  {driver} u_{driver} ({connections});")
+    masks = entry.get('mask', {})
     for copy, module in (('gold', entry['module']), ('mutant', entry['module'] + '_mutant')):
         connections = []
-        for port, (direction, _) in target.items():
-            connections.append(f".{port}({copy}_{port})" if direction == 'output' else f".{port}({port})")
+        for port, (direction, width) in target.items():
+            if direction == 'output':
+                connections.append(f".{port}({copy}_{port})")
+            elif copy == 'mutant' and port in masks:
+                connections.append(f".{port}(({masks[port]}) ? {port} : {width}'d0)")
+            else:
+                connections.append(f".{port}({port})")
         lines.append(f"  {module} {copy} ({', '.join(connections)});")
 
-    # Compare every output in every cycle
+    # Compare every output in every cycle, or only while its reader takes it
+    compare = entry.get('compare', {})
     for port, _ in outputs:
-        lines.append(f"  always_comb assert (gold_{port} == mutant_{port});")
+        if port in compare:
+            lines.append(f"  always_comb if ({compare[port]}) assert (gold_{port} == mutant_{port});")
+        else:
+            lines.append(f"  always_comb assert (gold_{port} == mutant_{port});")
 
     # Compare each merged register with its twin one cycle after both load
     for _, group in merged:
@@ -222,6 +244,8 @@ def miter_wrapper(check, table, entry, ports, merged):
 def mutant_text(check, entry):
     with open(os.path.join(ROOT, entry['file'])) as handle:
         text = handle.read()
+    if 'original' not in entry:
+        return re.sub(rf"\bmodule\s+{entry['module']}\b", f"module {entry['module']}_mutant", text, count=1)
     original = entry['original'].strip('\n')
     count = text.count(original)
     if count != 1:
@@ -354,7 +378,8 @@ def prove_lemma(check, args, table, entry, proved):
         check.fail(f"lemma {name}: needs lemma {', '.join(unproved)}, which is not proved")
         return
 
-    files = rtl_files(check, name, entry['modules'], entry.get('ports_only', []), work)
+    files = rtl_files(check, name, entry['modules'] + entry.get('library', []), entry.get('ports_only', []), work,
+                      entry.get('helpers', []))
     ports = read_ports(check, work, files)
     wrapper_path = os.path.join(work, 'lemma.sv')
     text, assumptions = lemma_wrapper(check, table, entry, ports)
@@ -385,7 +410,7 @@ def prove_lemma(check, args, table, entry, proved):
     proved.add(name)
 
 
-def prove_mutant(check, args, table, entry, proved):
+def prove_mutant(check, args, table, entry, proved, readers=None):
     name = entry['name']
     work = os.path.join(args.work, name)
     shutil.rmtree(work, ignore_errors=True)
@@ -394,12 +419,21 @@ def prove_mutant(check, args, table, entry, proved):
     method = entry.get('method', 'full')
     if entry.get('mode', 'prove') != 'prove' and entry['expect'] != 'different':
         check.stop(f"{name}: a bounded run cannot show equivalence")
-    check.say(f"{name}: survivor {entry['survivor']}, {entry['file']} ({entry['module']}), "
-              f"{method} miter, engine {engine}, expect {entry['expect']}")
+    if 'survivor' in entry:
+        check.say(f"{name}: survivor {entry['survivor']}, {entry['file']} ({entry['module']}), "
+                  f"{method} miter, engine {engine}, expect {entry['expect']}")
     unproved = [lemma for lemma in entry.get('lemmas', []) if lemma not in proved]
     if unproved:
         check.fail(f"{name}: needs lemma {', '.join(unproved)}, which is not proved")
         return
+
+    # Compare an output under a condition only where a proved reader ignores it otherwise
+    for port, condition in entry.get('compare', {}).items():
+        covered = [reader for reader in entry.get('readers', [])
+                   if reader in (readers or {}) and readers[reader].get('mask', {}).get(port) == condition]
+        if not covered:
+            check.fail(f"{name}: compares {port} only while {condition}, and no proved reader ignores it otherwise")
+            return
 
     # Write the mutated copy and the miter
     modules = [entry['module']] + entry.get('drivers', [])
@@ -443,6 +477,8 @@ def prove_mutant(check, args, table, entry, proved):
     else:
         result = 'undecided'
         detail = f"{status}, see {log}"
+    if entry.get('compare') and result == 'equivalent':
+        detail += f", with {len(entry['compare'])} outputs compared only where reader {', reader '.join(entry['readers'])} takes them"
     if entry.get('assume') and result == 'equivalent':
         detail += f", and under the unproved assumptions {'; '.join(entry['assume'])}"
     check.say(f"{name}: {result}: {detail}")
@@ -450,6 +486,8 @@ def prove_mutant(check, args, table, entry, proved):
         for line in tail(log, 6):
             check.say(f"  {line}")
     check.require(result == entry['expect'], f"{name}: expected {entry['expect']}, got {result}")
+    if result != entry['expect']:
+        return False
 
     # Reach each cover point to show that the proof's assumptions leave room
     if entry.get('cover') and result == 'equivalent':
@@ -461,6 +499,20 @@ def prove_mutant(check, args, table, entry, proved):
     # A proof that rests on a free assumption over internal nets proves nothing
     if entry.get('assume') and entry['expect'] == 'equivalent':
         check.fail(f"{name}: rests on assumptions that no lemma proves: {'; '.join(entry['assume'])}")
+        return False
+    return True
+
+
+def prove_reader(check, args, table, entry, proved, readers):
+    """Show that a module's outputs ignore the masked inputs while their conditions are low"""
+    masked = ', '.join(f"{port} while {condition}" for port, condition in entry['mask'].items())
+    check.say(f"reader {entry['name']}: {entry['module']} reads only {masked}")
+    files = [path for path in design_files() if entry['module'] in module_names(path)]
+    if len(files) != 1:
+        check.stop(f"reader {entry['name']}: no single RTL file holds {entry['module']}")
+    copy = {**entry, 'file': os.path.relpath(files[0], ROOT), 'expect': 'equivalent'}
+    if prove_mutant(check, args, table, copy, proved):
+        readers[entry['name']] = entry
 
 
 def check_interface(check, table):
@@ -519,8 +571,16 @@ def main(check, args):
     for entry in lemmas:
         if entry['name'] in needed:
             prove_lemma(check, args, table, entry, proved)
+    wanted = set(reader for entry in entries for reader in entry.get('readers', []))
+    unknown = wanted - set(entry['name'] for entry in table.get('reader', []))
+    if unknown:
+        check.stop(f"unknown readers: {', '.join(sorted(unknown))}")
+    readers = {}
+    for entry in table.get('reader', []):
+        if entry['name'] in wanted:
+            prove_reader(check, args, table, entry, proved, readers)
     for entry in entries:
-        prove_mutant(check, args, table, entry, proved)
+        prove_mutant(check, args, table, entry, proved, readers)
 
 
 if __name__ == '__main__':
