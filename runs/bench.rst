@@ -65,4 +65,4 @@ The mutant then fails the edges run (patch request 148 onward, STATUS_ROW 0x000a
 Mutant 1 leaves one queue entry's vector out of the core reset.
 After a reset every pointer of the queue is zero and the tail moves only by a push, which writes the entry, and a patch request or a verdict reads only entries pushed since the reset, so the kept value cannot reach an output.
 A k-induction proof of candidate_queue alone, outside the repository and with five rules of its neighbours assumed rather than proved (requests taken only while one is available, verdicts only while a request is outstanding, pushes only with room, and no commit beside a drop or a push), found its outputs equal in 8 s; without the verdict rule a bounded check found the difference at step 10.
-Those rules are not proved, so mutant 1 stays open.
+``make mutant-proofs`` now proves those rules as lemmas, under the patch port's rule that responses arrive in request order and that the fetch unit drops them at a core reset, and proves mutant 1 equal to the design, comparing the queue's request and verdict outputs only while their readers use them; the control without the verdict lemma differs at step 21.
