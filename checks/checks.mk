@@ -19,7 +19,7 @@ define check_run
 	elif [ $$status -ne 0 ]; then echo "$(1): FAIL (exit status $$status)"; exit 1; fi
 endef
 
-.PHONY: four-state scan-shift latency balance fanout abstract handoff mutant-proofs
+.PHONY: four-state scan-shift latency balance fanout abstract handoff mutant-proofs rtl-compare
 
 # Hold the placed block and the flow's settings to the floorplan and scan targets
 placed-check:
@@ -76,6 +76,13 @@ handoff:
 mutant-proofs:
 	$(call check_run,mutant-proofs,3600,$(CHECKS_PYTHON) checks/mutant_equivalence/prove.py \
 	  --work $(CHECKS_WORK)/mutant_proofs --timeout 600)
+
+# Hold every unit's RTL to an earlier commit's by sequential equivalence
+# The default base is the last commit before the clock gates moved into the RTL.
+RTL_COMPARE_BASE ?= 85a69b1
+rtl-compare:
+	$(call check_run,rtl-compare,7200,$(CHECKS_PYTHON) checks/rtl_compare/compare.py $(RTL_COMPARE_BASE) \
+	  --work $(CHECKS_WORK)/rtl_compare --jobs $(CHECKS_THREADS) --timeout 600)
 
 # Everything that needs the routed block, and the four-state run
 # Each check also runs on an earlier stage while you work, so this target
