@@ -424,12 +424,15 @@ def run_sby(args, unit, work, mode, engine, depth, design):
 
 def failure(log):
     """The failing properties and step of a counterexample"""
-    found = re.findall(r"failed assertion miter\.(\S+) at .* step (\d+)$", "\n".join(tail(log, 200)), re.M)
+    text = "\n".join(tail(log, 200))
+    found = re.findall(r"failed assertion miter\.\\?(\S+) at .*?(?: step (\d+))?$", text, re.M)
     if not found:
         return "an assertion fails"
-    step = min(int(step) for _, step in found)
-    names = sorted(set(name for name, at in found if int(at) == step))
-    return f"{', '.join(names)} fail at step {step}"
+    steps = [int(step) for _, step in found if step]
+    if not steps:
+        return f"{', '.join(sorted(set(name for name, _ in found)))} fail"
+    names = sorted(set(name for name, step in found if step and int(step) == min(steps)))
+    return f"{', '.join(names)} fail at step {min(steps)}"
 
 
 def compare_unit(args, unit, say):
