@@ -459,3 +459,21 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 752,259
      - route-16.rst
+   * - drc-full-2
+     - the kit's extra rule set (sg13g2_maximal) run alone to its end on the merged GDS of route-15 (7,748 s) and of route-16 (6,960 s): 292 rules, no marker on either
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - drc-full-2.rst
+   * - rtl-compare-1
+     - make rtl-compare: every unit and the top of the gated RTL proved sequentially equivalent to the RTL of 85a69b1 without gates, in the functional mode
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl-compare-1.rst

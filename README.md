@@ -23,9 +23,9 @@ The floorplan and global placement scripts destroy cells in name order, and the 
 The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay and places it at each endpoint's pin; without that step stage balance read 72.0% on route-12.
 Release 1.2 (commit 77c70cb, route-15) and release 1.1 (commit 11b2255, route-14) are the block before the RTL clock gates, with synthesis inferring 161 gates, and release 1.0 (route-10, runs/route-10.rst) was signed off before the edge limit and the delay-cell step, with stage balance at 75.2%.
 
-DRC runs the kit's main rule set; the extra rule set is left out, as sign-off's release run leaves it out above 10,000 cells, because two of its decks had not finished after 78 minutes on route-4 (runs/drc-r4.rst).
+DRC in sign-off runs the kit's main rule set and leaves the extra rule set out, as sign-off's release run does above 10,000 cells. Run alone to its end (about two hours), the extra rule set marked nothing on route-16's GDS, nor on route-15's (runs/drc-full-2.rst).
 
-The RTL was frozen at commit bd587c2. After freeze it changed twice: in commit a04fdce, on the stage-balance reports of route-6 and balance-1, the verify split moved (runs/balance-2.rst); and in commits 7dd77f5 to cb36c72 every clock gate moved from synthesis into the RTL, as the requirements ask, with each gated register loading under its old condition (runs/route-16.rst); the bench, gate-level simulation and sign-off's equivalence of RTL and netlist passed, and the new RTL was not compared formally with the old. The figures below come from route-16 at commit cb36c72 (signoff-15), with the function figures of signoff-16 at 256e21c, except where a row names another run.
+The RTL was frozen at commit bd587c2. After freeze it changed twice: in commit a04fdce, on the stage-balance reports of route-6 and balance-1, the verify split moved (runs/balance-2.rst); and in commits 7dd77f5 to cb36c72 every clock gate moved from synthesis into the RTL, as the requirements ask, with each gated register loading under its old condition (runs/route-16.rst); the bench, gate-level simulation and sign-off's equivalence of RTL and netlist passed, and `make rtl-compare` proves every unit and the top sequentially equivalent to the RTL of 85a69b1 in the functional mode (runs/rtl-compare-1.rst). The figures below come from route-16 at commit cb36c72 (signoff-15), with the function figures of signoff-16 at 256e21c, except where a row names another run.
 The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around a core of 2,354.88 x 1,179.36 um, which the 54% starting utilization gave at freeze.
 
 | Target | Limit | Measured | Run |
@@ -55,7 +55,7 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 Release 1.3 is commit f6ba3ce, the block of route-16.
 Its RTL writes every clock gate through the clock_gate wrapper, its bench adds searches that meet vectors already collected, and its mutant proofs read gated registers as enable registers; constraints, floorplan and flow settings are those of release 1.2, with synthesis no longer inferring gates.
 Route-16 is one `make signoff SIGNOFF_ARGS=--record` call at cb36c72 from an empty build folder (signoff-15, SIGNOFF PASS), followed in the same build folder by `SIGNOFF_ARGS=--record` at 256e21c (signoff-16, SIGNOFF PASS, writing runs/signoff.csv) and `SIGNOFF_ARGS=--release` at f6ba3ce (signoff-17, SIGNOFF PASS, 30 passed), each reusing every stage, with every own check passing (runs/route-16.rst).
-The commits after it add records and documents, the proof of mutant 1 in `make mutant-proofs` (which is not part of `make signoff`), and the records of the extra DRC rule set.
+The commits after it add records and documents, the proof of mutant 1 in `make mutant-proofs` and the RTL comparison `make rtl-compare` (neither is part of `make signoff`), and the records of the extra DRC rule set.
 It replaces release 1.2 (commit 77c70cb, route-15), release 1.1 (commit 11b2255, route-14) and release 1.0 (commit 87976b2, route-10).
 The hand-off views (below) are built by `make views`; none is committed.
 The open items and weaknesses below stand for the release.
@@ -74,6 +74,8 @@ The integration notes (doc/integration.rst) give what the chip needs to place, f
 | `make abstract` | Holds the LEF abstract and the Liberty views in build/views/ to the pin map of the integration notes (doc/integration.rst); part of `make checks` |
 | `make handoff` | Copies the latency, balance and fan-out logs of `make checks` into build/views/reports/ |
 | `make clock-gates` | Counts the registers behind a clock gate in each unit of the synthesized netlist |
+| `make mutant-proofs` | Proves the surviving mutants equal to the design, beside controls that must differ; fails while one proof rests on an unproved assumption |
+| `make rtl-compare` | Proves each unit's RTL sequentially equivalent to that of an earlier commit (RTL_COMPARE_BASE, 85a69b1 by default) in the functional mode |
 | `make checks` | The project's own checks on the routed block: four-state RTL run, scan shift through every chain, verify latency, stage balance, fan-out, and the abstract check |
 | `make signoff` | Every stage from a clean checkout to GDS, the views, and the whole `signoff run` with the own checks running beside it (`SIGNOFF_ARGS=--record` renews runs/signoff.csv; `SIGNOFF_ARGS=--release` applies the release bars and holds the figures to that record, in a call of its own) |
 | `make layout-picture` | Renders the routed GDS to build/flow/layout.png (runs/layout.png is a copy) |
@@ -137,7 +139,7 @@ Excerpts of route-16's hand-off reports are in runs/excerpts/handoff-route-16.tx
 - Hold repair in this OpenROAD build leaves the nets it changes without wires, so an eco round's count of removed wires can read 0 (route-10); detailed routing routes every net without a wire, and the extraction after each round found every signal net routed.
 - The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it placed the cells for SRAM pins at the macros' origins, and since 479546c it places them at the pins (route-14, clean after two eco rounds). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
 - The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit; route-13 and route-14 were built with it, and route-14 is the block of release 1.1.
-- DRC leaves out the kit's extra rule set (see Status); run alone on route-15's GDS it had not finished after 97 minutes (runs/drc-full-1.rst). Sign-off checks the SRAM macros as black boxes; the kit's main rule set on the GDS with the kit's SRAM layout merged marks 16 offgrid Metal1 pin corners (1 nm off the 5 nm grid) inside the kit's cell RM_IHPSG13_1P_BLDRV, which the chip's DRC will meet too, and nothing in the block's own layout.
+- Sign-off's DRC leaves out the kit's extra rule set (see Status); it was run alone to its end on route-16's GDS and marked nothing, but it is not part of `make signoff`, since it takes about two hours (runs/drc-full-2.rst). Sign-off checks the SRAM macros as black boxes; the kit's main rule set on the GDS with the kit's SRAM layout merged marks 16 offgrid Metal1 pin corners (1 nm off the 5 nm grid) inside the kit's cell RM_IHPSG13_1P_BLDRV, which the chip's DRC will meet too, and nothing in the block's own layout.
 - The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-16's GDS (runs/density-1.rst) finds Activ at 29.7% and Metal1 to Metal5 at 9.1% to 27.8% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy of route-15's block with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. OpenROAD's density_fill with the flow platform's rules, run on a copy of the final database, would add 0.1% to 18.4% of the die per metal layer and leave each below its minimum too (an estimate from the fill's area, not run through the deck), so the flow's fill stage stays off (doc/integration.rst, "Fill and density").
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
