@@ -19,12 +19,12 @@ Both runs finished and marked nothing.
    Number of DRC errors for maximum rule set: 0
    KLayout DRC run for maximum ruleSet completed in 6959.78 seconds
 
-============  =========  ======  ========  ==========
-GDS           Rules      Errors  Time (s)  Memory
-============  =========  ======  ========  ==========
-route-15      292        0       7,748     2.98 GB
-route-16      292        0       6,960     2.82 GB
-============  =========  ======  ========  ==========
+============  =====  ======  ========  ====================
+GDS           Rules  Errors  Time (s)  Memory at the end
+============  =====  ======  ========  ====================
+route-15      292    0       7,748     2,977,320K
+route-16      292    0       6,960     2,823,592K
+============  =====  ======  ========  ====================
 
 The deck prints nothing while it runs, so a run gives no sign of progress until it ends after about two hours.
 
