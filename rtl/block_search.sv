@@ -32,6 +32,7 @@ module block_search (
   output logic [21:0]  push_vector,
   output logic [7:0]   push_column,
   output logic         push_side,
+  output logic         push_commit,
   output logic         commit,
   output logic [21:0]  commit_fallback,
   output logic         commit_fallback_found,
@@ -790,6 +791,10 @@ module block_search (
 
     assign collected[index] = vector;
   end
+
+  // Commit each push while the budget left holds a full block, which the end of
+  // the block then cannot drop
+  assign push_commit = budget_left >= 11'(MOST_CANDIDATES);
 
   // Commit, drop or decide at the end of the block
   assign commit = state == FINISH && verified;

@@ -12,11 +12,13 @@ module candidate_queue (
   input  logic [21:0] push_vector,
   input  logic [7:0]  push_column,
   input  logic        push_side,
+  input  logic        push_commit,
   input  logic        commit,
   input  logic [21:0] commit_fallback,
   input  logic        commit_fallback_found,
   input  logic        drop,
   output logic [4:0]  queue_free,
+  output logic        commit_late,
 
   output logic        request_available,
   output logic [21:0] request_vector,
@@ -39,8 +41,11 @@ module candidate_queue (
   localparam int DEPTH = 16;
 
   // Pointers carry a wrap bit. In queue order: free (oldest awaiting a verdict),
-  // issue (next to request), commit (end of committed blocks), tail (end of the
-  // block still being searched).
+  // issue (next to request), commit (end of the entries that may be requested),
+  // tail (end of the block still being searched).
+  // A block that the budget cannot drop commits each entry as it is pushed, so
+  // that its requests leave during its search. Any other block commits all its
+  // entries at its end or drops them, none requested.
   logic [4:0] free_pointer;
   logic [4:0] issue_pointer;
   logic [4:0] commit_pointer;
@@ -72,7 +77,7 @@ module candidate_queue (
   assign last_index = tail_pointer[3:0] - 4'd1;
 
   // Decode the pointer loads
-  assign load_commit = row_start || commit;
+  assign load_commit = row_start || commit || (push_valid && push_commit);
   assign load_tail = row_start || (!commit && (drop || push_valid));
 
   // Move the pointers
@@ -120,8 +125,10 @@ module candidate_queue (
       commit_pointer <= '0;
     end else if (row_start) begin
       commit_pointer <= issue_pointer;
-    end else begin
+    end else if (commit) begin
       commit_pointer <= tail_pointer;
+    end else begin
+      commit_pointer <= tail_pointer + 5'd1;
     end
   end
 
@@ -184,6 +191,10 @@ module candidate_queue (
   end
 
   // Mark the block's last entry and its fallback at the commit
+  // A block whose entries were requested during its search can have every verdict
+  // before its commit. The commit then reports it late, and the mark goes to a free
+  // entry that the next push clears.
+  assign commit_late = commit && free_pointer + {4'd0, verdict_valid} == tail_pointer;
   assign load_last = commit || push_valid;
 
   clock_gate u_last_gate (

@@ -22,6 +22,7 @@ module fill_decision (
   input  logic        verdict_cancelled,
   input  logic [21:0] verdict_fallback,
   input  logic        verdict_fallback_found,
+  input  logic        commit_late,
 
   input  logic        decision_valid,
   input  logic [7:0]  decision_column,
@@ -65,7 +66,20 @@ module fill_decision (
   logic [21:0] best_vector_next;
   logic [3:0]  best_quality_next;
 
+  // Block committed after its last verdict
+  logic        late;
+  logic [7:0]  late_column;
+  logic        late_side;
+  logic [21:0] late_fallback;
+  logic        late_fallback_found;
+  logic        late_clk;
+
   logic        verdict_decides;
+  logic        block_decides;
+  logic        decide_side;
+  logic [7:0]  decide_column;
+  logic [21:0] decide_fallback;
+  logic        decide_fallback_found;
   logic [31:0] verdict_entry;
   logic        verdict_fallback_taken;
   logic        search_decides;
@@ -131,10 +145,42 @@ module fill_decision (
     end
   end
 
+  // Keep the block that its commit reports late
+  // Its search has ended, so the next verdict belongs to a later block and comes
+  // long after this one is decided.
+  clock_gate u_late_gate (
+    .clk,
+    .enable     (commit_late),
+    .test_enable,
+    .gated_clk  (late_clk)
+  );
+
+  always_ff @(posedge late_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_column <= '0;
+      late_side <= 1'b0;
+      late_fallback <= '0;
+      late_fallback_found <= 1'b0;
+    end else begin
+      late_column <= decision_column;
+      late_side <= decision_side;
+      late_fallback <= decision_vector;
+      late_fallback_found <= decision_fallback_found;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late <= 1'b0;
+    end else begin
+      late <= commit_late && !row_start;
+    end
+  end
+
   // Track the best passing candidate of the block
-  assign have_best_next = taken_best || (have_best && !taken_first);
-  assign best_vector_next = taken_best ? taken_vector : best_vector;
-  assign best_quality_next = taken_best ? taken_quality : best_quality;
+  assign have_best_next = (taken && taken_best) || (have_best && !(taken && taken_first));
+  assign best_vector_next = taken && taken_best ? taken_vector : best_vector;
+  assign best_quality_next = taken && taken_best ? taken_quality : best_quality;
 
   clock_gate u_best_gate (
     .clk,
@@ -155,17 +201,22 @@ module fill_decision (
     end
   end
 
-  // Decide a verified block at its last verdict
+  // Decide a verified block at its last verdict, or after a late commit
   assign verdict_decides = taken && taken_last;
-  assign verdict_fallback_taken = !have_best_next && taken_fallback_found;
+  assign block_decides = verdict_decides || late;
+  assign decide_side = late ? late_side : taken_side;
+  assign decide_column = late ? late_column : taken_column;
+  assign decide_fallback = late ? late_fallback : taken_fallback;
+  assign decide_fallback_found = late ? late_fallback_found : taken_fallback_found;
+  assign verdict_fallback_taken = !have_best_next && decide_fallback_found;
 
   always_comb begin
     if (have_best_next) begin
-      verdict_entry = {best_vector_next, 2'b00, taken_side, !taken_side, SOURCE_VERIFIED, best_quality_next};
-    end else if (taken_fallback_found) begin
-      verdict_entry = {taken_fallback, 2'b00, taken_side, !taken_side, SOURCE_FALLBACK, 4'd0};
+      verdict_entry = {best_vector_next, 2'b00, decide_side, !decide_side, SOURCE_VERIFIED, best_quality_next};
+    end else if (decide_fallback_found) begin
+      verdict_entry = {decide_fallback, 2'b00, decide_side, !decide_side, SOURCE_FALLBACK, 4'd0};
     end else begin
-      verdict_entry = {taken_fallback, 2'b00, taken_side, !taken_side, SOURCE_OWN, 4'd0};
+      verdict_entry = {decide_fallback, 2'b00, decide_side, !decide_side, SOURCE_OWN, 4'd0};
     end
   end
 
@@ -183,7 +234,7 @@ module fill_decision (
       verdict_pending <= 1'b0;
       search_pending <= 1'b0;
     end else begin
-      if (verdict_decides) begin
+      if (block_decides) begin
         verdict_pending <= 1'b1;
       end else if (write_grant && verdict_pending) begin
         verdict_pending <= 1'b0;
@@ -198,7 +249,7 @@ module fill_decision (
 
   clock_gate u_verdict_write_gate (
     .clk,
-    .enable     (verdict_decides),
+    .enable     (block_decides),
     .test_enable,
     .gated_clk  (verdict_write_clk)
   );
@@ -209,8 +260,8 @@ module fill_decision (
       verdict_write_address <= '0;
       verdict_write_data <= '0;
     end else begin
-      verdict_write_bank <= taken_column[1:0];
-      verdict_write_address <= proc_base + {3'd0, taken_column[7:2]};
+      verdict_write_bank <= decide_column[1:0];
+      verdict_write_address <= proc_base + {3'd0, decide_column[7:2]};
       verdict_write_data <= verdict_entry;
     end
   end
@@ -241,9 +292,9 @@ module fill_decision (
 
   // Count the row
   assign verified_next = verified + {10'd0, taken};
-  assign fallbacks_next = fallbacks + {7'd0, verdict_decides && verdict_fallback_taken}
+  assign fallbacks_next = fallbacks + {7'd0, block_decides && verdict_fallback_taken}
                           + {7'd0, search_decides && decision_fallback_found};
-  assign decided_now = {1'b0, verdict_decides} + {1'b0, search_decides};
+  assign decided_now = {1'b0, block_decides} + {1'b0, search_decides};
   assign remaining_next = remaining - {6'd0, decided_now};
   assign row_complete = processing && row_filled && decided_now != 2'd0 && remaining == {6'd0, decided_now};
 

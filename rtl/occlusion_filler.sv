@@ -120,10 +120,12 @@ module occlusion_filler #(
   logic [21:0] push_vector;
   logic [7:0]  push_column;
   logic        push_side;
+  logic        push_commit;
   logic        commit;
   logic [21:0] commit_fallback;
   logic        commit_fallback_found;
   logic        drop;
+  logic        commit_late;
   logic        decision_valid;
   logic [7:0]  decision_column;
   logic        decision_side;
@@ -335,6 +337,7 @@ module occlusion_filler #(
     .push_vector,
     .push_column,
     .push_side,
+    .push_commit,
     .commit,
     .commit_fallback,
     .commit_fallback_found,
@@ -358,11 +361,13 @@ module occlusion_filler #(
     .push_vector,
     .push_column,
     .push_side,
+    .push_commit,
     .commit,
     .commit_fallback,
     .commit_fallback_found,
     .drop,
     .queue_free,
+    .commit_late,
     .request_available,
     .request_vector,
     .request_column,
@@ -492,6 +497,7 @@ module occlusion_filler #(
     .verdict_cancelled,
     .verdict_fallback,
     .verdict_fallback_found,
+    .commit_late,
     .decision_valid,
     .decision_column,
     .decision_side,
