@@ -470,7 +470,8 @@ Clocks
 ------
 
 core_clk and ring_clk are asynchronous to each other in functional operation, and every signal that crosses between them goes through the configuration crossing (doc/plan.rst, "Configuration ring and crossings").
-You need not relate them in phase or frequency.
+Their phase is free.
+ring_clk must run at a tenth to a half of core_clk's frequency (12 to 60 MHz at 120 MHz), and a clock may stop only while its own reset is asserted.
 In shift mode both clocks are driven in phase from the tester's shift clock at 40 ns.
 
 Each clock pin drives its own tree inside the block.
@@ -533,8 +534,8 @@ Keep each reset pin free of glitches, because a pulse on it resets its domain.
 =============  ========  ====================================================================================
 Reset          Clock     Behaviour
 =============  ========  ====================================================================================
-core_rst_n     core_clk  While low, no vector, request or credit moves: vec_in_ready, vec_out_valid, patch_req_valid and patch_rsp_credit are low. The logic leaves reset two core_clk cycles after the pin rises. The fetch unit must reset with the same pin and start again at 18 credits.
-ring_rst_n     ring_clk  While low, the ring forwards nothing (ring_out_valid and ring_out_data are 0), and the core keeps its last configuration. After release the registers hold their reset values, which reach the core within about 1 us.
+core_rst_n     core_clk  While low, no vector, request or credit moves: vec_in_ready, vec_out_valid, patch_req_valid and patch_rsp_credit are low. The logic leaves reset two core_clk cycles after the pin rises. The fetch unit must reset with the same pin and start again at 18 credits. The status registers keep their last values until the core's first status set arrives, within 1 us at the rated clocks, and then read 0.
+ring_rst_n     ring_clk  While low, the ring forwards nothing (ring_out_valid and ring_out_data are 0), and the core keeps its last configuration. After release the registers hold their reset values, which reach the core within 1 us at the rated clocks. The status registers read 0 until the next status set arrives, within 1 us at the rated clocks. That first set can describe a row older than the last one that ended during the reset, and the newest follows.
 =============  ========  ====================================================================================
 
 With scan_mode high the synchronizers are bypassed, so that the tester drives every register's reset directly.

@@ -21,9 +21,14 @@ scan_in[7:0]   in          Scan chain inputs
 scan_out[7:0]  out         Scan chain outputs
 =============  ==========  =========================================================
 
+The phase between core_clk and ring_clk is free.
+ring_clk must run at a tenth to a half of core_clk's frequency (12 to 60 MHz at 120 MHz), and a clock may stop only while its own reset is asserted.
+
 Each reset is released inside the block through a two-stage synchronizer of its own clock, so the logic behind it leaves reset two clock cycles after the pin rises.
 Each domain can be reset alone while the other runs.
 All ports below are sampled or driven on the rising edge of their clock.
+A signal is in cycle c when the rising edge that ends cycle c samples it, and k cycles later means k such edges later.
+Cycle 1 after a reset ends at the first rising edge of its clock after the reset pin rises.
 
 Vector entry
 ------------
@@ -67,7 +72,9 @@ vec_in_row_start    in         One-cycle pulse that starts a new input row
 An entry transfers in every cycle in which vec_in_valid and vec_in_ready are both high.
 The motion estimator holds vec_in_data and vec_in_valid until the transfer.
 vec_in_ready is a register output, so it may be high in a cycle where the block can no longer take a second entry; a two-entry buffer behind the port absorbs this.
-vec_in_ready falls when the window banks are busy with higher-priority accesses, and is low while core reset is asserted and for two cycles after its release.
+vec_in_ready falls when the window banks are busy with higher-priority accesses, and is low while core reset is asserted.
+After core reset, a row start in cycle 1 or 2 is ignored, and one in cycle 3 is taken.
+vec_in_ready is first high in cycle 4.
 
 vec_in_row_start is a one-cycle pulse and is independent of vec_in_valid and vec_in_ready.
 The motion estimator raises it after the last transfer of the previous row and no later than the first transfer of the new row.
@@ -86,6 +93,7 @@ Frames
 The input carries no frame marker.
 A row start is a frame start when at least FRAME_GAP core cycles have passed since the previous row start (counted from row-start cycle to row-start cycle), or since core reset was released when there was no row start since.
 The reset case is exact to within four cycles, so keep gaps at least 16 cycles away from FRAME_GAP.
+A set that reaches the core before a row start applies to that row start's frame test too.
 The row of a frame start is row 0, and every later row start adds one to the row number.
 Rows received before the first frame start after core reset, rows numbered above 95, and every row while ENABLE is 0 pass through unfilled.
 
@@ -104,7 +112,8 @@ If vec_in_row_start is high in cycle c, vec_out_valid is high in cycles c+8 to c
 There is no back-pressure.
 vec_out_data is 0 whenever vec_out_valid is low.
 No output leaves for a row that was never started since core reset, so after core reset the first output row leaves at the sixth row start.
-A row is processed during the row period that starts at its row start r+4, and every decision made before row start r+5 is in the output.
+A row is processed during the row period that starts at its row start r+4, and every decision made up to and in the cycle of row start r+5 is in the output.
+A verified block is in it when its last candidate's ninth response row arrived at least 17 cycles before that row start and the block's search had ended before that row start.
 
 Patch request (north)
 ---------------------
@@ -168,6 +177,7 @@ Bits [71:0] carry the row of patch a and bits [143:72] the row of patch b, nine 
 The fetch unit may send a row only while it holds a credit.
 It holds 18 credits after core reset, spends one for each row sent, and gets one back in every cycle in which patch_rsp_credit is high.
 The block returns one credit for each row it reads out of its patch buffers, which it does in the order received.
+A candidate's nine credits return in the 3rd to 11th cycles after its ninth row arrives.
 The fetch unit resets with core_rst_n: it then drops its queued requests and any partly sent response, and its credit count returns to 18.
 The block grants no credits in a burst after reset.
 
@@ -186,6 +196,7 @@ ring_out_valid      out        Ring byte valid, registered (east)
 ==================  =========  ====================================================
 
 Every byte on ring_in appears on ring_out exactly two ring_clk cycles later, changed only where this node answers a read.
+ring_out_data is free while ring_out_valid is low.
 A frame is an unbroken run of valid bytes, and frames are separated by at least one cycle with ring_in_valid low.
 
 ======  =============================================================================
@@ -202,6 +213,7 @@ The value is taken in the cycle the command byte arrives, so a status update can
 Bytes after the sixth pass unchanged, and frames for other addresses pass unchanged.
 Bits [6:4] of the command byte are ignored.
 After ring reset the node takes no frame until it has seen one idle cycle, so that a reset released in mid-frame cannot turn payload bytes into a header.
+Bytes in cycles 1 and 2 after ring_rst_n rises are neither forwarded nor taken, and idle cycles before cycle 3 do not count.
 While ring_rst_n is asserted, ring_out_valid and ring_out_data are 0 and ring_in is ignored.
 
 Registers
@@ -216,18 +228,18 @@ Index  Name         Access  Reset     Description
 3      STEPS        RW      8         Bits [3:0]: search steps, 1 to 8; a write of 0 stores 1, above 8 stores 8
 4      FRAME_GAP    RW      20000     Bits [19:0]: least row-start spacing in core cycles that starts a frame
 5      BUDGET       RW      1100      Bits [10:0]: candidates verified per row at most; a write above 1100 stores 1100
-8      STATUS_ROW   RO      0         [10:0] candidates verified, [23:16] fallbacks, [31:24] overruns
+8      STATUS_ROW   RO      0         [10:0] candidates whose verdict arrived before the row's processing ended, [23:16] fallbacks, [31:24] overruns
 9      STATUS_RUN   RO      0         [15:0] short rows, [31:16] long rows, each saturating at 65535
 10     STATUS_TIME  RO      0         [15:0] processing time of the last processed row, in core cycles
 =====  ===========  ======  ========  ==============================================================
 
 Unused bits read 0, writes to read-only or unused indices are ignored, and unused indices read 0.
 The clamps of STEPS and BUDGET apply to the stored field: STEPS written as 0x15 stores 5.
-STATUS_ROW and STATUS_TIME describe the last row whose processing ended, and are 0 for a row that passed through.
+STATUS_ROW and STATUS_TIME describe the last row whose processing ended, and are 0 for a row that passed through or held no labelled block.
 Fallbacks count the blocks that took the fallback vector (source 2).
 Overruns count the labelled blocks still undecided when processing ended.
 STATUS_TIME counts from the row start that began the row's processing to the cycle of its last decision, and reads the whole row period when the row overran; it saturates at 65535.
-The short and long row counts run from core reset.
+The short and long row counts run from core reset, and a row is counted at the row start that follows it.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -235,19 +247,24 @@ Configuration crossing
 The ring registers are the one copy of the configuration.
 The ring side sends the whole set to the core again and again under a four-phase request and acknowledge handshake, from a transfer register that is loaded only while the handshake is idle.
 A set received by the core takes effect at the next row start.
-A write therefore reaches the core within about 1 us and applies from the next row start after that.
-Status crosses back the same way and is updated as each row's processing ends.
+A write therefore reaches the core within 1 us at the rated clocks and applies from the next row start after that.
+Status crosses back the same way, and a row's status reaches the ring registers within 1 us at the rated clocks after its processing ends.
 
 While core_rst_n is asserted no vector, request or credit moves.
-After core reset the core uses the reset values until the first set arrives, which happens within about 1 us.
+After core reset the core uses the reset values until the first set arrives, within 1 us at the rated clocks.
+After core reset the status registers keep their last values until the core's first status set arrives, within 1 us at the rated clocks, and then read 0.
 While ring_rst_n is asserted the ring forwards nothing and the core keeps its last configuration.
 After ring reset the registers hold their reset values, and these are sent to the core.
+After ring reset the status registers read 0 until the next status set arrives, within 1 us at the rated clocks.
+That first set can describe a row older than the last one that ended during the reset, and the newest follows.
 
 Processing
 ----------
 
 Row r is processed during the row period that begins at row start r+4, using rows r-5 to r+3 of the same frame.
 Processing ends at row start r+5 at the latest.
+Only the worst row's processing time is bounded.
+At a row period shorter than the worst case, any row may overrun.
 The configuration in effect at row start r+4 applies to the whole of row r.
 
 Search
@@ -308,5 +325,5 @@ Row start and a transfer in one cycle      The transfer is entry 0 of the new ro
 Ring write and a set in flight             The set in flight carries the old value; the next set carries the new one.
 Configuration set and a row in progress    The set waits for the next row start.
 Ring read of status and a status update    The read returns either the old or the new set, never a mixture.
-Patch response and patch-buffer read       They never meet on one buffer: a candidate's buffer is read out in the nine cycles after its ninth row arrives, before the next row for that buffer can arrive.
+Patch response and patch-buffer read       They never meet on one buffer: a candidate's buffer is read out before the next row for that buffer can arrive, and its nine credits return in the 3rd to 11th cycles after its ninth row arrives.
 =========================================  =========================================================================

@@ -87,7 +87,7 @@ While it is asserted no vector, request or credit moves: vec_in_ready, vec_out_v
 The fetch unit across the channel resets with the same pin and starts again at 18 credits.
 After release the block counts the frame gap from the release, so rows pass through unfilled until the first row start that follows a gap of at least FRAME_GAP cycles.
 No output leaves for a row that started before the reset.
-The core uses the configuration reset values until the ring side's next set arrives, within about 1 us.
+The core uses the configuration reset values until the ring side's next set arrives, within 1 us at the rated clocks.
 
 A ring reset alone clears the ring registers to their reset values and stops the ring: nothing is forwarded while it is asserted.
 The core keeps its last configuration meanwhile.
@@ -277,7 +277,7 @@ The sending side loads a transfer register, which has no functional reset, only 
 The receiving side captures the transfer register when the synchronized request rises and acknowledges.
 Because the transfer register keeps its contents through a reset of either side, a reset that lands during a capture cannot change the data under it.
 Each side returns its own end of the handshake to idle on its own reset.
-The configuration is sent again and again, so the core picks up a new set within about 1 us of a ring write or of its own reset, and applies it at the next row start.
+The configuration is sent again and again, so the core picks up a new set within 1 us at the rated clocks of a ring write or of its own reset, and applies it at the next row start.
 
 Scan and clock gating
 ---------------------

@@ -144,7 +144,6 @@ Excerpts of route-16's hand-off reports are in runs/excerpts/handoff-route-16.tx
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
 - Three mutants survive sign-off's draw on the RTL with clock gates (signoff-16), and `make mutant-proofs` proves each equal to the design. Mutants 18 and 102 (rtl/block_search.sv, line 377; 17 and 102 at line 376 in the earlier draw) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 18 without the third lemma, and mutant 97 of the earlier draw, which the bench killed. The proofs read each register behind a clock gate as an enable register on clk with the gate's enable, tie every test enable low (the functional mode), and stop on any other use of a gate output or any other clock. Mutant 1 (rtl/candidate_queue.sv, line 166) leaves one queue entry's vector out of the core reset, and `make mutant-proofs` proves it equal to the design as well. After a reset every queue pointer is zero and the tail moves only by a push, which writes the entry, so only reads while nothing uses the vector can see the kept value. The proof compares the queue's request and verdict outputs only in cycles where their readers use them, and two-copy proofs show that patch_request and fill_decision ignore those inputs otherwise (readers request_reader and verdict_reader). Its neighbour rules are proved as lemmas: every verdict belongs to a request taken since the reset (patch_request, patch_buffer, both accumulators and verdict_stage, under the interface's rule that responses arrive in request order, nine rows a request, and that the fetch unit drops them at a core reset), requests are taken only while one is available and pushes only with room (patch_request, block_search and candidate_queue together), and block_search never commits beside a drop or a push. The control, the same mutant without the verdict lemma, differs at step 21. Two facts rest on reading the top rather than on a check: that the request fields reach only patch_request and the verdict fields only fill_decision, and that the helper file checks/mutant_equivalence/sad_slots.sv joins the two accumulators as the top does. Mutant 95 of the earlier draw (rtl/fill_decision.sv, then line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing. The RTL with clock gates no longer draws it, since the status registers now share one gate, and `make mutant-proofs` holds the same change restated on that gate (status_reload), which stays open. It is equal to the design only if no verdict is taken after a row's processing has ended, which holds only if the search finds no more labelled blocks in the row than the input counted, since the search does not stop when fill_decision ends the row. A lemma on the patch path or the response order therefore cannot close it alone, and the count needs a model of the window banks' label bits. In a scratch folder outside the check, a lemma for the patch path (no verdict without a request, under the rule that responses arrive in request order) was proved by k-induction, lemmas relating the stored labels to the row counts were undecided or refuted within 600 s each, and the bookkeeping half was written as a k-induction of depth 3 with yices over the count, whose base case passes and whose induction still fails on states that the invariants of the row-start lemma would exclude. Lemmas for the write-back addresses, the SRAM model and the label count were not attempted. On the RTL before the clock gates, a search for a legal input sequence that kills it found none, and a Verilator co-simulation of the design and the mutant side by side, outside the repository, compared every output and the STATUS_ROW candidate count in every cycle over 2,140 randomized legal runs (3.8 billion core cycles, 2.72 million row starts, 1.14 million rows overrunning into the next, 5.19 million verdicts taken, 105,000 core and 235,000 ring resets in mid-traffic, row spacing from 384 cycles, rows of 0 to 260 entries, labelled density from 0 to 100%, patch latency up to 2,000 cycles, and random configuration writes); the harness caught the same stuck condition placed on st_row_time. Bounded model checks of the candidate queue, patch path, accumulators, verdict stage and both copies of fill_decision, with the row schedule and the search reduced to their interface contract, found no difference to depth 60 (yices and abc bmc3) with at most three candidates a block; with eight, yices was undecided at step 66 after 60 minutes, and abc pdr was undecided at 60 minutes in both settings. These runs rest on the same assumed search contract and are no proof, and the full design from reset, whose first processed row comes at least 1,536 cycles after reset, was not model-checked. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
-- The interface does not say in which cycle `vec_in_ready` must first be high after a core reset (the RTL raises it in the third cycle after the pin), nor what a `vec_in_row_start` pulse in the first two cycles after the release does (the RTL drops it). The bench reports the first transfer's cycle and does not assert one.
 - Setup margin fell from +0.438 ns on route-15 to +0.243 ns on route-16, and the hold margin at the fast corner stays thin at +0.051 ns. After global route the worst setup path of route-16 ran from block_search's right_distance register, whose gated clock and its tree add 0.65 ns to the launch, to a window bank's address pin; the same group was gated by synthesis before, and the clock tree builder's handling of gated trees was not changed.
 - Registers with a nonzero reset value (the configuration registers of ring_node, config_sync and row_control, 175 in all) stay on the free-running clock with their enables, because two-state simulation starts the synchronized reset low without an edge and a gated register then missed its reset value in the bench. The RTL's gates cover 56.0% of the registers, against 59.0% when synthesis inferred them; the verify pipeline, loaded every cycle, has none (doc/plan.rst, "Scan and clock gating").
 - The worst-case row time of 10,650 cycles is a bound from the reference model with per-block costs measured in RTL simulation; the longest row measured was 10,057 cycles.
