@@ -144,3 +144,21 @@ Findings while writing the specification
      - medium
      - The interface requires 384 cycles between row starts; the motion estimator delivers about 12,000.
      - Every bench run (the vec_in check flags an entry left at a row start)
+
+Findings on the signed-off design
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A row of 19 covering blocks, each followed by eight unlabelled blocks that it collects as candidates, at a fetch latency of 100 cycles: the queue requested only candidates of blocks whose search had ended, so at most eight were requested ahead of verification, and the row took 12.3 cycles a candidate instead of 9.
+     - medium
+     - A block that the budget cannot drop commits each candidate as it is pushed, so its requests leave during its search. A block whose verdicts all arrive before its commit is decided in the cycle after the commit.
+     - workload (such rows at a fetch latency of 100, cycles per candidate and per block in every busy row); fallback and worst_row (blocks decided after a late commit)

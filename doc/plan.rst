@@ -168,7 +168,8 @@ Budget
 A row verifies at most BUDGET candidates, 1,100 after reset.
 A block is verified only if all its candidates fit in what is left of the budget; otherwise that block and every later block of the row take the fallback.
 Because of the geometry above, the reset value is not reached by any input, and the budget bounds the row time only when you program it lower.
-The queue holds a block's candidates tentatively until its search ends, then commits or drops them together.
+While the budget left holds a full block of eight, the block's end cannot drop it, so the queue commits each of its candidates as it is pushed and the candidate's request can leave during the search.
+Nearer the end of the budget the queue holds a block's candidates tentatively until its search ends, then commits or drops them together, and none is requested before that.
 
 Patch port and buffers
 ----------------------
@@ -182,8 +183,11 @@ The responses arrive one row a cycle at most and in order, so the next row for s
 
 The fetch unit starts with 18 credits, two candidates' worth, and the block returns one credit for each row read.
 At most 16 candidates are outstanding, since the queue frees an entry only when its verdict arrives.
-A request leaves when its entry is committed, and the entry is freed at its verdict, about latency + 9 (rows) + 1 (write) + 9 (reads) + 6 (verify) cycles later.
-Sixteen entries at nine cycles a candidate cover 144 cycles, so the fetch unit keeps up with one candidate every nine cycles while its latency stays under about 110 cycles; the interface promises full rate up to 100.
+A request leaves once its entry is committed, which for a block within the budget is when the entry is pushed (see "Budget").
+A candidate's ninth row arrives latency + 8 cycles after its request is accepted, and its verdict 16 cycles after that (1 write, 9 reads, 6 verify).
+The entry that the verdict frees takes a new candidate, whose request is accepted about 11 cycles later (four search stages and the push, three request stages and the port register).
+A request is therefore accepted about latency + 35 cycles after that of the candidate sixteen places earlier.
+Sixteen candidates at nine cycles a candidate cover 144 cycles, so the block verifies one candidate every nine cycles up to a latency of about 109 cycles; the interface promises full rate up to 100.
 
 Verify pipeline
 ---------------
@@ -239,7 +243,8 @@ The verify latency, from a candidate's last patch-buffer read to its registered 
 Fill decision and output
 ------------------------
 
-Verdicts arrive in candidate order.
+Verdicts arrive in candidate order, and a block is decided at the verdict of the entry that its commit marked last.
+A block's verdicts can all arrive before its search ends, since its requests leave during the search; the queue then reports the commit as late, and the block is decided in the cycle after it from the best candidate held and the fallback kept from the commit.
 The lowest passing SAD of a block wins, with ties going to the earlier candidate.
 With none passing, the block takes the fallback vector: the nearest unlabelled block of the row that lies at least DISTANCE from v, left before right at equal distance.
 With no such block the block keeps its own vector.
