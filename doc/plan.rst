@@ -296,7 +296,7 @@ The RTL instantiates every gate, and synthesis infers none.
 Each register group that shares a load enable and has at least four registers gets a gate whose enable is that load condition, and smaller groups keep their enable multiplexers.
 Per-entry arrays (queue entries, ninth-pel rows, collected candidates) have one gate for each entry.
 
-The table counts the registers whose clock pin is driven through an sg13g2_slgcp_1 cell in the synthesized netlist of commit cb36c72 (``make clock-gates``, build/flow/reports/.../clock_gates.txt).
+The table counts the registers whose clock pin is driven through an sg13g2_slgcp_1 cell in the synthesized netlist of commit 61e3460 (``make clock-gates``, build/flow/reports/.../clock_gates.txt).
 
 ============================  ======  =========  =====  ======  =====
 Unit                          Copies  Registers  Gated  Share   Gates
@@ -308,14 +308,14 @@ block_search                       1        803    453   56.4%     23
 row_control                        1        415    347   83.6%     25
 vector_window                      1        332    156   47.0%      4
 config_sync                        1        300    220   73.3%      4
-fill_decision                      1        257    164   63.8%      5
+fill_decision                      1        290    196   67.6%      6
 patch_request                      1        201    197   98.0%      4
 vector_output                      1        196    153   78.1%      3
 sad_accumulator                    2        146     28   19.2%      2
 ring_node                          1        125     36   28.8%      2
 verdict_stage                      1         25     24   96.0%      1
 reset synchronizers                2          4      0    0.0%      0
-Total                                     5,689  3,187   56.0%    151
+Total                                     5,722  3,219   56.3%    152
 ============================  ======  =========  =====  ======  =====
 
 The verify pipeline is loaded every cycle.
@@ -339,7 +339,7 @@ Floorplan
 The core is a 2:1 rectangle, long side west to east, of 2,354.88 x 1,179.36 um in a die of 2,375.04 x 1,202.04 um (2,854,893 um2).
 It was sized for 54% utilization of cells and macros on the synthesized area of the RTL at freeze (commit bd587c2): 919,289 um2 of macros, 5,605 flops counted at the scan flop's area, and 221,950 um2 of logic without the buffers that synthesis inserts, 1,497,179 um2 in all, which at 54% needs 2,772,554 um2.
 The outline is fixed since then: the floorplan settings give the die and core as numbers, the placed-block check holds the floorplan to them, and sign-off's lock holds the die area to at most 2,854,894 um2.
-The flow still counts the synthesized area and reports the utilization that the fixed outline gives (build/flow/reports/.../core_size.txt): 53.86% on the rebuild from commit f110c77, with 5,687 flops and 215,436 um2 of logic, and 54.03% on route-16 (commit cb36c72), with the RTL's clock gates, 5,689 flops and 220,090 um2 of logic.
+The flow still counts the synthesized area and reports the utilization that the fixed outline gives (build/flow/reports/.../core_size.txt): 53.86% on the rebuild from commit f110c77, with 5,687 flops and 215,436 um2 of logic, 54.03% on route-16 (commit cb36c72), with the RTL's clock gates, 5,689 flops and 220,090 um2 of logic, and 54.06% on route-17 (commit 61e3460), with 5,722 flops and 218,726 um2 of logic.
 From freeze on, an RTL change needs a reason from a report, a review or a failing test.
 The move of every clock gate from synthesis into the RTL after freeze answers the requirement that clock gates sit behind wrappers, which the RTL before it did not meet.
 
