@@ -31,6 +31,8 @@ DEFAULTS = {
     'invariant': [],
     'pair_registers': False,
     'unequal': [],
+    'added': {},
+    'joined': [],
     'engine': 'abc pdr',
 }
 
@@ -145,7 +147,13 @@ def miter_text(unit, ports, invariants):
     base, current = ports['base'], ports['current']
     if current.get('test_enable', ('input', 1)) != ('input', 1):
         raise UnitError("test_enable is not a one-bit input")
-    expected = {port: value for port, value in current.items() if port != 'test_enable'}
+    unknown = set(unit['added']) - set(current)
+    if unknown:
+        raise UnitError(f"no added port {', '.join(sorted(unknown))} in the current copy")
+    for port, value in unit['added'].items():
+        if (current[port][0] == 'input') != (value != 'open'):
+            raise UnitError(f"added port {port} is an {current[port][0]}, so it takes {'a tie value' if value == 'open' else 'open'}")
+    expected = {port: value for port, value in current.items() if port != 'test_enable' and port not in unit['added']}
     if base != expected:
         differ = sorted(set(base.items()) ^ set(expected.items()))
         raise UnitError(f"the ports differ beyond test_enable: {differ}")
@@ -178,6 +186,8 @@ def miter_text(unit, ports, invariants):
         connections = [f".{port}({port})" for port, _ in inputs] + connections
         if copy == 'current' and 'test_enable' in current:
             connections.append(".test_enable(test_enable)")
+        if copy == 'current':
+            connections += [f".{port}({value})" for port, value in unit['added'].items() if value != 'open']
         lines.append(f"  {module} {copy} (")
         lines.append(",\n".join(f"    {text}" for text in connections))
         lines.append("  );")
@@ -239,7 +249,7 @@ class Builder:
 # proof is sound because every input of the pair is asserted equal, so that
 # equal macros would also return equal words. A port that only the current
 # copy has (test_enable at the top) must be low.
-def cut(module, modules):
+def cut(module, modules, joined_ports=()):
     """Join each pair of cut instances on one set of free outputs and compare their inputs"""
     cells = module['cells']
     pairs = {}
@@ -262,12 +272,16 @@ def cut(module, modules):
             label = f"cut {path}.{port}"
             if port not in directions:
                 raise UnitError(f"cut instance {path} has no direction for {port}")
+            if port in joined_ports and port not in base['connections']:
+                continue
             if directions[port] == 'output':
                 joined.update(zip(bits, base['connections'][port]))
             elif port in base['connections'] and any(bit != 'x' for bit in base['connections'][port]):
                 builder.check(f"cut_{path}_{port}", base['connections'][port], bits, label)
             elif port == 'test_enable':
                 builder.check(f"cut_{path}_{port}", ['0'] * len(bits), bits, label)
+            elif port in joined_ports:
+                continue
             else:
                 raise UnitError(f"cut instance {path} leaves {port} open in the base copy")
         del cells[pair['base']]
@@ -392,7 +406,7 @@ def prepare(unit, work, files, report, paired):
     with open(os.path.join(work, 'flat.json')) as handle:
         design = json.load(handle)
     module = design['modules']['miter']
-    pairs = cut(module, set(unit['cut']))
+    pairs = cut(module, set(unit['cut']), unit['joined'])
     gates, registers = ungate(module, unit['clocks'])
     if paired:
         bits, checks = merge(module, paired)
