@@ -69,6 +69,7 @@ RESET_CLEARANCE = 32
 GAP_MARGIN = 16
 OUTPUT_WINDOW = 178
 DEFAULT_LATENCY = 40
+FULL_RATE_LATENCY = 100
 MAX_CASE_CYCLES = 150_000
 
 
@@ -632,22 +633,26 @@ def start_frame(case, rng, first_row=None):
 # Cases
 
 def build_workload(threshold):
-    # Sustained verify load for throughput and power: every row holds 17
+    # Sustained verify load for throughput and power, at the longest fetch
+    # latency for which the interface promises full rate: every row holds 17
     # horizontal groups (34 eight-candidate blocks), twelve rows back to
     # back, most candidates passing.
     case = Case("workload", 1, frame_gap=8000)
     rng = case.rng
     case.write(model.THRESHOLD, threshold)
+    case.fetch_latency(FULL_RATE_LATENCY)
     start_frame(case, rng)
     for _ in range(3):
         case.row(background(rng))
     for number in range(12):
         case.row(horizontal_groups(rng, background(rng), 0, 17))
-        processed = case.periods[-1].processed
+        period = case.periods[-1]
+        processed = period.processed
         if number in (6, 9) and processed is not None and not processed.passed_through:
             case.read_status(model.STATUS_ROW)
             counts = [len(block.candidates) for block in processed.blocks]
-            case.read_status(model.STATUS_TIME, model.row_cycles(counts))
+            timing = model.RowTiming(fetch_latency=period.latency)
+            case.read_status(model.STATUS_TIME, model.row_cycles(counts, timing))
     for _ in range(8):
         case.row(background(rng))
     return case
