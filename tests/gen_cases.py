@@ -616,10 +616,9 @@ def distinct_columns(rng, rows, distance_from=(), distance=8):
             seen.append(vector)
 
 
-def sad_quantile(case, fraction):
-    sads = sorted(candidate.sad for period in case.periods
-                  if period.processed is not None and not period.processed.passed_through
-                  for block in period.processed.blocks if block.verified for candidate in block.candidates)
+def sad_quantile(processed_rows, fraction):
+    sads = sorted(candidate.sad for processed in processed_rows
+                  for block in processed.blocks if block.verified for candidate in block.candidates)
     return sads[min(len(sads) - 1, int(fraction * len(sads)))] + 1
 
 
@@ -632,11 +631,23 @@ def start_frame(case, rng, first_row=None):
 
 # Cases
 
+def rightward_row(rng):
+    # A covering block stepping right every nine columns, each followed by
+    # eight unlabelled blocks whose vectors differ from each other
+    row = []
+    for group in range(COLUMNS // 9):
+        row.append(labelled(rng, (rng.randint(20, 200), rng.randint(-5, 5)), COVERING))
+        row.extend(unlabelled(rng, (-300 - 8 * step, 10 * step + group)) for step in range(1, 9))
+    return row
+
+
 def build_workload(threshold):
     # Sustained verify load for throughput and power, at the longest fetch
-    # latency for which the interface promises full rate: every row holds 17
-    # horizontal groups (34 eight-candidate blocks), twelve rows back to
-    # back, most candidates passing.
+    # latency for which the interface promises full rate. Twelve rows hold 17
+    # horizontal groups (34 eight-candidate blocks) with most candidates
+    # passing. Six rows then hold 19 covering blocks stepping right, each with
+    # eight candidates, under DISTANCE 1 and THRESHOLD 65535 so that every
+    # candidate passes.
     case = Case("workload", 1, frame_gap=8000)
     rng = case.rng
     case.write(model.THRESHOLD, threshold)
@@ -644,8 +655,10 @@ def build_workload(threshold):
     start_frame(case, rng)
     for _ in range(3):
         case.row(background(rng))
+
+    grouped = []
     for number in range(12):
-        case.row(horizontal_groups(rng, background(rng), 0, 17))
+        grouped.append(case.row(horizontal_groups(rng, background(rng), 0, 17)).record.index)
         period = case.periods[-1]
         processed = period.processed
         if number in (6, 9) and processed is not None and not processed.passed_through:
@@ -653,14 +666,25 @@ def build_workload(threshold):
             counts = [len(block.candidates) for block in processed.blocks]
             timing = model.RowTiming(fetch_latency=period.latency)
             case.read_status(model.STATUS_TIME, model.row_cycles(counts, timing))
+
+    # Change the set while the last grouped row is processed, so that it
+    # applies from the first rightward row on
+    for _ in range(6):
+        case.row(rightward_row(rng))
+        if case.periods[-1].processed.index == grouped[-1]:
+            case.write(model.THRESHOLD, 0xFFFF)
+            case.write(model.DISTANCE, 1)
+
     for _ in range(8):
         case.row(background(rng))
-    return case
+    return case, grouped
 
 
 def workload():
-    threshold = sad_quantile(build_workload(0xFFFF), 0.8)
-    return build_workload(threshold)
+    case, grouped = build_workload(0xFFFF)
+    rows = [period.processed for period in case.periods
+            if period.processed is not None and period.processed.index in grouped]
+    return build_workload(sad_quantile(rows, 0.8))[0]
 
 
 def edges():

@@ -500,6 +500,29 @@ def test_overrun_case_layout():
                    for block in processed.blocks)
 
 
+def test_workload_case_layout():
+    case = gen_cases.workload()
+    latencies = [(cycle, value) for cycle, kind, value, _ in case.events if kind == gen_cases.FETCH_LATENCY]
+    first_row = min(cycle for cycle, kind, _, _ in case.events if kind == gen_cases.ROW)
+    assert len(latencies) == 1 and latencies[0][0] < first_row and latencies[0][1] == 100
+
+    # Grouped rows, then rightward rows whose candidates all pass
+    busy = [period.processed for period in case.periods
+            if period.processed is not None and not period.processed.passed_through and period.processed.labelled]
+    assert [processed.candidates_verified for processed in busy] == [272] * 12 + [152] * 6
+    for processed in busy[12:]:
+        assert processed.config.distance == 1 and processed.config.threshold == 0xFFFF
+        assert [block.column for block in processed.blocks] == list(range(0, COLUMNS, 9))
+        assert all(block.entry.label == COVERING and len(block.candidates) == 8 for block in processed.blocks)
+        assert all(candidate.passed for block in processed.blocks for candidate in block.candidates)
+
+    # STATUS_TIME bounds at the fetch latency in force
+    bounds = [value for _, kind, index, value in case.events
+              if kind == gen_cases.RING_READ_MAX and index == model.STATUS_TIME]
+    timing = model.RowTiming(fetch_latency=100)
+    assert bounds == [model.row_cycles([8] * 34, timing)] * 2
+
+
 def test_committed_cases_match_the_model(tmp_path):
     committed = Path(__file__).resolve().parent / "cases"
     for name, build in gen_cases.CASES.items():
