@@ -20,12 +20,15 @@ module occlusion_filler_tb;
   localparam logic [31:0] IDLE_ENTRY = 32'hA5A5_A5A5;
 
   // Throughput measurement
+  // A busy row is a row whose processing verifies at least BUSY_CANDIDATES
+  // candidates, counted as the patch requests taken from the row start that
+  // begins its processing to the next row start.
   localparam int CANDIDATE_DEPTH = 1 << 18;
   localparam int PATCH_ROWS = 9;
-  localparam int BACKLOG = 2;
-  localparam int MIN_STRETCH = 16;
-  localparam int WARMUP = 2;
   localparam int BLOCK_CANDIDATES = 8;
+  localparam int BUSY_CANDIDATES = 16;
+  localparam real CANDIDATE_LIMIT = 9.0;
+  localparam real BLOCK_LIMIT = 72.0;
 
   real period_ns = 8.333;
   real drive_delay_ns = 1.0;
@@ -134,19 +137,22 @@ module occlusion_filler_tb;
   int output_rows = 0;
 
   // Candidate timing for the throughput figures
-  int request_cycle [CANDIDATE_DEPTH];
   int request_block [CANDIDATE_DEPTH];
-  int done_cycle [CANDIDATE_DEPTH];
+  int ninth_row_cycle [CANDIDATE_DEPTH];
   int requests_seen = 0;
   int epoch_first = 0;
-  int epoch_credits = 0;
-  int best_length = 0;
-  real best_per_candidate = 0.0;
-  real best_per_block = 0.0;
-  string best_text = "";
-  int after_reset_length = 0;
+  int response_rows = 0;
+  int row_first = 0;
+  int row_open = 0;
+  int row_last [$];
+  int row_start_cycle [$];
+  int processing_start = 0;
+  int busy_rows = 0;
+  int block_rows = 0;
+  real worst_per_candidate = 0.0;
+  real worst_per_block = 0.0;
+  int after_reset_rows = 0;
   real after_reset_per_candidate = 0.0;
-  string after_reset_text = "";
 
   initial begin
     vec_in_data = IDLE_ENTRY;
@@ -180,76 +186,71 @@ module occlusion_filler_tb;
     return (int'(request[47]) << 24) | ((row & 'hFFF) << 12) | (column & 'hFFF);
   endfunction
 
-  // Measure the longest busy stretch of one reset epoch
-  task automatic measure_epoch(bit after_reset);
-    int requests;
-    int done;
-    int accepted = 0;
-    int run = 0;
-    int start = 0;
-    int length = 0;
-    int last;
+  // Measure one processed row from the ninth response rows of its candidates
+  task automatic measure_row(int first, int last, int start_cycle);
+    int candidates;
+    int block_first;
+    int previous_end = -1;
     int blocks = 0;
     int block_sum = 0;
-    int group_start;
+    int row_number;
     real per_candidate;
     real per_block;
-    string text;
 
-    if (after_reset) after_reset_length = 0;
-    requests = requests_seen - epoch_first;
-    done = epoch_credits / PATCH_ROWS;
-    if (done > requests) done = requests;
+    candidates = last - first + 1;
+    if (candidates < BUSY_CANDIDATES) return;
+    per_candidate = real'(ninth_row_cycle[last] - ninth_row_cycle[first]) / real'(candidates - 1);
 
-    // Find the longest run of candidates finished with a backlog of requests
-    for (int i = 0; i < done; i++) begin
-      while (accepted < requests && request_cycle[epoch_first + accepted] <= done_cycle[epoch_first + i])
-        accepted++;
-      if (accepted - (i + 1) >= BACKLOG) run++;
-      else run = 0;
-      if (run > length) begin
-        length = run;
-        start = i - run + 1;
-      end
-    end
-
-    // Leave out the pipeline fill at the head of the stretch
-    start += WARMUP;
-    length -= WARMUP;
-    if (length < MIN_STRETCH) return;
-
-    last = start + length - 1;
-    per_candidate = real'(done_cycle[epoch_first + last] - done_cycle[epoch_first + start])
-                    / real'(last - start);
-
-    // Time eight-candidate blocks, found from the request origins
-    group_start = 0;
-    for (int i = 1; i <= requests; i++) begin
-      if (i == requests || request_block[epoch_first + i] != request_block[epoch_first + group_start]) begin
-        if (i - group_start == BLOCK_CANDIDATES && group_start - 1 >= start && i - 1 <= last) begin
+    // Time each eight-candidate block from the end of the block before it
+    block_first = first;
+    for (int i = first; i <= last; i++) begin
+      if (i == last || request_block[i + 1] != request_block[i]) begin
+        if (previous_end >= 0 && i - block_first + 1 == BLOCK_CANDIDATES) begin
           blocks++;
-          block_sum += done_cycle[epoch_first + i - 1] - done_cycle[epoch_first + group_start - 1];
+          block_sum += ninth_row_cycle[i] - ninth_row_cycle[previous_end];
         end
-        group_start = i;
+        previous_end = i;
+        block_first = i + 1;
       end
     end
-    per_block = blocks > 0 ? real'(block_sum) / real'(blocks) : BLOCK_CANDIDATES * per_candidate;
+    per_block = blocks > 0 ? real'(block_sum) / real'(blocks) : 0.0;
 
-    text = $sformatf("candidates %0d to %0d of reset epoch %0d, cycles %0d to %0d, %0d eight-candidate blocks%s",
-                     start, last, core_resets, done_cycle[epoch_first + start], done_cycle[epoch_first + last],
-                     blocks, blocks > 0 ? string'(" timed from request origins") : string'(", block figure is 8 x candidate spacing"));
-    $display("throughput: %0.2f cycles a candidate, %0.2f a block over %s", per_candidate, per_block, text);
+    // Report the row by its number in the frame
+    row_number = (request_block[first] >> 12) & 'hFFF;
+    if (blocks > 0)
+      $display("cycle %0d: busy row %0d (processing from cycle %0d): %0d candidates, %0.3f cycles a candidate, %0.3f a block over %0d blocks",
+               cycle, row_number, start_cycle, candidates, per_candidate, per_block, blocks);
+    else
+      $display("cycle %0d: busy row %0d (processing from cycle %0d): %0d candidates, %0.3f cycles a candidate, no eight-candidate block after the first",
+               cycle, row_number, start_cycle, candidates, per_candidate);
 
-    if (length > best_length) begin
-      best_length = length;
-      best_per_candidate = per_candidate;
-      best_per_block = per_block;
-      best_text = text;
+    busy_rows++;
+    if (per_candidate > worst_per_candidate) worst_per_candidate = per_candidate;
+    if (blocks > 0) begin
+      block_rows++;
+      if (per_block > worst_per_block) worst_per_block = per_block;
     end
-    if (after_reset) begin
-      after_reset_length = length;
-      after_reset_per_candidate = per_candidate;
-      after_reset_text = text;
+    if (core_resets > 0) begin
+      after_reset_rows++;
+      if (per_candidate > after_reset_per_candidate) after_reset_per_candidate = per_candidate;
+    end
+
+    if (is_workload(test_name) && per_candidate > CANDIDATE_LIMIT)
+      mismatch("throughput", $sformatf("cycle %0d: row %0d takes %0.3f cycles a candidate, more than %0.1f",
+                                       cycle, row_number, per_candidate, CANDIDATE_LIMIT));
+    if (is_workload(test_name) && blocks > 0 && per_block > BLOCK_LIMIT)
+      mismatch("throughput", $sformatf("cycle %0d: row %0d takes %0.3f cycles a block, more than %0.1f",
+                                       cycle, row_number, per_block, BLOCK_LIMIT));
+  endtask
+
+  // Measure every row whose candidates all have their ninth response row
+  task automatic measure_rows();
+    int done;
+    done = epoch_first + response_rows / PATCH_ROWS;
+    while (row_last.size() > 0 && row_last[0] < done) begin
+      measure_row(row_first, row_last[0], row_start_cycle[0]);
+      row_first = row_last.pop_front() + 1;
+      void'(row_start_cycle.pop_front());
     end
   endtask
 
@@ -305,10 +306,19 @@ module occlusion_filler_tb;
                      cycle, window_row, window_last - cycle + 1);
             window_open = 1'b0;
           end
-          measure_epoch(core_resets > 0);
+          // Drop the rows that the reset cuts
+          if (requests_seen > row_first)
+            $display("cycle %0d: core reset leaves %0d candidates of the rows in flight untimed", cycle,
+                     requests_seen - row_first);
+          row_last.delete();
+          row_start_cycle.delete();
           core_resets++;
+          after_reset_rows = 0;
+          after_reset_per_candidate = 0.0;
           epoch_first = requests_seen;
-          epoch_credits = 0;
+          response_rows = 0;
+          row_first = requests_seen;
+          row_open = requests_seen;
           $display("cycle %0d: core reset for %0d cycles", cycle, event_arg(event_index));
         end
         KIND_RING_RESET: begin
@@ -444,15 +454,27 @@ module occlusion_filler_tb;
 
     // Record candidate timing
     if (core_rst_n && patch_req_valid && patch_req_ready && requests_seen < CANDIDATE_DEPTH) begin
-      request_cycle[requests_seen] = cycle;
       request_block[requests_seen] = block_of(patch_req_data);
       requests_seen++;
     end
-    if (core_rst_n && patch_rsp_credit) begin
-      epoch_credits++;
-      if (epoch_credits % PATCH_ROWS == 0 && epoch_first + epoch_credits / PATCH_ROWS <= CANDIDATE_DEPTH)
-        done_cycle[epoch_first + epoch_credits / PATCH_ROWS - 1] = cycle;
+    if (core_rst_n && patch_rsp_valid) begin
+      response_rows++;
+      if (response_rows % PATCH_ROWS == 0 && epoch_first + response_rows / PATCH_ROWS <= CANDIDATE_DEPTH)
+        ninth_row_cycle[epoch_first + response_rows / PATCH_ROWS - 1] = cycle;
     end
+
+    // Close the processed row at its row start. A request taken in the
+    // row-start cycle was raised before the block saw the row start, so it
+    // still belongs to the row that ends.
+    if (vec_in_row_start) begin
+      if (requests_seen > row_open) begin
+        row_last.push_back(requests_seen - 1);
+        row_start_cycle.push_back(processing_start);
+        row_open = requests_seen;
+      end
+      processing_start = cycle;
+    end
+    measure_rows();
   endtask
 
   // Final checks and verdict
@@ -467,23 +489,36 @@ module occlusion_filler_tb;
     fetch.final_check();
     ring.final_check();
 
-    measure_epoch(core_resets > 0);
+    // Measure the rows still open
+    if (requests_seen > row_open) begin
+      row_last.push_back(requests_seen - 1);
+      row_start_cycle.push_back(processing_start);
+      row_open = requests_seen;
+    end
+    measure_rows();
+    if (row_last.size() > 0) begin
+      $display("end: %0d candidates without their ninth response row", requests_seen - row_first);
+      if (is_workload(test_name))
+        mismatch("throughput", $sformatf("end: %0d processed rows not measured", row_last.size()));
+    end
+
+    // Report the worst busy row
     if (is_workload(test_name)) begin
-      if (best_length >= MIN_STRETCH) begin
-        $display("throughput figures from %s", best_text);
-        $display("FIGURE cycles_per_candidate %0.2f", best_per_candidate);
-        $display("FIGURE cycles_per_block %0.2f", best_per_block);
+      if (busy_rows > 0 && block_rows > 0) begin
+        $display("throughput over %0d busy rows: at most %0.3f cycles a candidate and %0.3f a block",
+                 busy_rows, worst_per_candidate, worst_per_block);
+        $display("FIGURE cycles_per_candidate %0.2f", worst_per_candidate);
+        $display("FIGURE cycles_per_block %0.2f", worst_per_block);
       end else begin
-        mismatch("throughput", "end: no busy stretch long enough to measure throughput");
+        mismatch("throughput", $sformatf("end: %0d busy rows, %0d with eight-candidate blocks to time",
+                                         busy_rows, block_rows));
       end
     end
     if (core_resets > 0) begin
-      if (after_reset_length >= MIN_STRETCH) begin
-        $display("throughput after reset from %s", after_reset_text);
+      if (after_reset_rows > 0)
         $display("FIGURE cycles_per_candidate_after_reset %0.2f", after_reset_per_candidate);
-      end
       else
-        $display("note: no busy stretch after the last core reset, throughput after reset not measured");
+        $display("note: no busy row after the last core reset, throughput after reset not measured");
     end
     $display("FIGURE cycles %0d", cycle);
 
