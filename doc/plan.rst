@@ -409,7 +409,7 @@ The case generator (tests/gen_cases.py) runs it on twelve scenarios and writes s
 ==============  ===========================================================================================================================================
 Run             What it shows
 ==============  ===========================================================================================================================================
-workload        Sustained verification: rows of eight-candidate blocks; cycles per candidate and per block
+workload        Sustained verification at a fetch latency of 100 cycles in rows of eight-candidate blocks, timed in every busy row
 edges           Picture edges, zero and largest vectors, all directions, STEPS 1 and 8, configuration changes, searches that meet vectors already collected
 frame_boundary  Covering bands in rows 90 to 95 across frame boundaries (R1, S1)
 overrun         Row periods shorter than processing, with requests in flight (R2, S2)
@@ -422,5 +422,11 @@ budget          BUDGET lowered so that it runs out in mid-row
 row_stall       Row starts while the input waits, and rows with gaps in valid (S4)
 random_mix      Two random frames with short and long rows and gaps
 ==============  ===========================================================================================================================================
+
+The testbench measures the throughput in every busy row, which is a row whose processing verifies at least 16 candidates.
+Each candidate is timed by the ninth response row of its patches at the patch response port (patch_rsp_valid).
+The figure per candidate is the time from the row's first candidate to its last, divided by the number of candidates less one.
+The figure per block is the mean time from the last candidate of one block to the last candidate of the next, over the row's eight-candidate blocks other than its first block.
+In the workload run every busy row must stay within 9 cycles a candidate and 72 a block, and the figures reported to sign-off are the highest over its busy rows.
 
 The project's own checks cover what sign-off does not measure: a four-state Icarus run of the RTL (no unknown control output after reset), a scan shift through every chain of the stitched netlist, the verify latency counted on the netlist, the stage balance at the slow corner, and the fan-out of the verify registers.

@@ -66,3 +66,66 @@ Mutant 1 leaves one queue entry's vector out of the core reset.
 After a reset every pointer of the queue is zero and the tail moves only by a push, which writes the entry, and a patch request or a verdict reads only entries pushed since the reset, so the kept value cannot reach an output.
 A k-induction proof of candidate_queue alone, outside the repository and with five rules of its neighbours assumed rather than proved (requests taken only while one is available, verdicts only while a request is outstanding, pushes only with room, and no commit beside a drop or a push), found its outputs equal in 8 s; without the verdict rule a bounded check found the difference at step 10.
 ``make mutant-proofs`` now proves those rules as lemmas, under the patch port's rule that responses arrive in request order and that the fetch unit drops them at a core reset, and proves mutant 1 equal to the design, comparing the queue's request and verdict outputs only while their readers use them; the control without the verdict lemma differs at step 21.
+
+Throughput at the promised fetch latency
+----------------------------------------
+
+The interface promises one candidate every nine cycles for fetch latencies up to 100 cycles, but the workload case ran at the case generator's default of 40.
+Before commit 61e3460, candidate_queue offered a request only for a block whose search had ended, so the rate fell off above about 45 cycles of latency.
+The bench and cases of 61e3460 passed the RTL of c60d2fe at 9.00 cycles a candidate and 72.00 a block, so the fault did not show.
+The bench also took its figures from the longest stretch in which at least two accepted requests were waiting, which leaves out the cycles in which the block has not yet issued its next requests.
+
+The workload case now sets the fetch model's latency to 100 by an event before its first row, and its STATUS_TIME bound comes from the row-time model at that latency (2,898 cycles).
+After its twelve rows of horizontal groups it has six rows of 19 covering blocks stepping right, each with eight candidates that all pass under DISTANCE 1 and THRESHOLD 65535 (152 candidates a row).
+The bench times every busy row at the patch response port, as the plan describes under "Verification", and a busy row of a workload case above 9.0 cycles a candidate or 72.0 a block is a throughput mismatch.
+The case runs 114,128 cycles, in 0.87 s on Verilator.
+
+The bench of commit 884857e was built with Verilator from the checkout, once with the RTL of 61e3460 and once with block_search.sv, candidate_queue.sv, fill_decision.sv and occlusion_filler.sv taken from c60d2fe, and run with ``+test=workload +period_ns=8.333``:
+
+.. code-block:: text
+
+   S=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module occlusion_filler_tb \
+     tb/case_data.sv tb/fetch_model.sv tb/ring_master.sv tb/occlusion_filler_tb.sv <RTL in the order of design.json> \
+     checks/models/sg13g2_slgcp_1.v $S/RM_IHPSG13_1P_512x32_c2_bm_bist.v $S/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+     $S/RM_IHPSG13_1P_core_behavioral_bm_bist.v -DFUNCTIONAL --Mdir build/rate_old
+
+On the RTL of c60d2fe every busy row misses, and STATUS_TIME exceeds its bound:
+
+.. code-block:: text
+
+   cycle 18136: busy row 4 (processing from cycle 11788): 272 candidates, 12.306 cycles a candidate, 99.152 a block over 33 blocks
+   MISMATCH throughput 1: cycle 18136: row 4 takes 12.306 cycles a candidate, more than 9.0
+   MISMATCH throughput 2: cycle 18136: row 4 takes 99.152 cycles a block, more than 72.0
+   MISMATCH ring_read 1: ring cycle 6483 ring read of register 10: 3498 above the limit 2898
+   cycle 93552: busy row 16 (processing from cycle 89784): 152 candidates, 12.338 cycles a candidate, 100.000 a block over 18 blocks
+   mismatches of ring_read: 2
+   mismatches of throughput: 36
+   BENCH FAIL 38 mismatches
+
+========  ==============  =======  ==================  ==================  =================================
+RTL       Bench and case  Latency  Cycles a candidate  Cycles a block      Result
+========  ==============  =======  ==================  ==================  =================================
+c60d2fe   61e3460         40       9.00                72.00               Pass
+c60d2fe   884857e         100      12.306 and 12.338   99.152 and 100.000  Fail, 38 mismatches
+61e3460   884857e         100      9.000 and 9.000     72.000 and 72.000   Pass
+========  ==============  =======  ==================  ==================  =================================
+
+The figures at latency 100 are those of the grouped rows and of the rightward rows, and they are the same in every row of each kind.
+Every case of design.json passes on 61e3460 with the new bench, in about 6 s together.
+``signoff run signoff/occlusion_filler.toml -j 4 --only lock,design,bench --out build/signoff/bench_rate`` at commit 884857e gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 9 s
+   figures: bench_cycles_per_candidate=9 bench_cycles_per_block=72 bench_cycles=1.1413e+05 bench_cycles_per_candidate_after_reset=9.01
+
+The after-reset figure of the core_reset case is now the highest of its busy rows after the last core reset, and reads 9.01 where the stretch gave 9.00.
+Each of those rows starts with a one-candidate block searching upward at column 1, and the next candidate's ninth response row follows it after 10 cycles instead of 9.
+Only workload cases are held to the rate.
+In the other cases a busy row can read more where its scan, searches and fallback walks take longer than its verification (worst_row 11.25, fallback 18.23, short_long 18.59) or where fetch stalls hold its requests (overrun 9.16).
+
+Not run: the goals check, which this selection leaves out (the figures meet the goals of 9.0 and 72.0), and power with the new workload's activity.
+runs/signoff.csv still records bench_cycles as 90,080, so the record check of the next whole run will miss until the file is renewed.
