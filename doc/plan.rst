@@ -267,7 +267,7 @@ The reference model bounds the row at
 
 with 60 cycles for a search-only block (59 measured) and one cycle for its write-back.
 That is 89% of the 12,000-cycle row period that the motion estimator delivers.
-A directed RTL simulation of the search unit, outside the bench, took 10,057 cycles for the longest row it tried (every block labelled, eight horizontal steps, no candidate and no fallback in the row), and the bench's worst_row run reads 9,655 cycles from STATUS_TIME for its 855-candidate row, against the bound.
+A directed RTL simulation of the search unit, outside the bench, took 10,057 cycles for the longest row it tried (every block labelled, eight horizontal steps, no candidate and no fallback in the row), and the bench's worst_row run at commit e491b7a reads 9,692 cycles from STATUS_TIME for its 855-candidate row, against the bound.
 A shorter row period than the worst case needs leads to overruns, which are counted, never to wrong output.
 
 Configuration ring and crossings
