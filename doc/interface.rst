@@ -181,7 +181,7 @@ A candidate's nine credits return in the 3rd to 11th cycles after its ninth row 
 The fetch unit resets with core_rst_n: it then drops its queued requests and any partly sent response, and its credit count returns to 18.
 The block grants no credits in a burst after reset.
 
-With a fetch latency (request accepted to its first response row) of at most 100 cycles and rows sent as soon as credits allow, the block verifies one candidate every nine cycles.
+With a fetch latency (request accepted to its first response row) of at most 100 cycles and rows sent as soon as credits allow, the block verifies one candidate every nine cycles while its search finds candidates faster than that and the budget left holds a full block of eight.
 
 Configuration ring
 ------------------
