@@ -44,7 +44,7 @@ ECO_HOLD_MARGIN = 0.05
 ECO_ROUNDS = 6
 ECO_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc \
   flow/scripts/eco.tcl flow/scripts/eco_recover.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_rounds.py \
-  flow/scripts/eco_clock.tcl \
+  flow/scripts/eco_clock.tcl flow/scripts/eco_balance.tcl \
   flow/scripts/route_layers.tcl \
   $(FLOW_REPORTS)/5_route_drc.rpt
 FINAL_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc

@@ -47,6 +47,16 @@ set far_clock_pins 0
 dict for {name terms} $far_clock { incr far_clock_pins [llength $terms] }
 puts "eco: $far_clock_pins register clock pins over $ocf_clock_reach_um um from their clock driver"
 
+# Time the verify stages against the balance share (eco_balance.tcl)
+source $::env(FLOW_SCRIPTS)/eco_balance.tcl
+set stage_paths [ocf_stage_paths [ocf_stage_endpoints]]
+lassign [ocf_balance $stage_paths $ocf_balance_share] stage_worst balance_short balance_limit
+dict for {number delay} $stage_worst {
+  puts [format "eco: V%d worst register-to-register delay %.3f ns" $number $delay]
+}
+puts [format "eco: %d verify stages under %.0f%% of the slowest, delay limit %.3f ns" \
+  [llength $balance_short] [expr {100 * $ocf_balance_share}] $balance_limit]
+
 # Collect the signal nets of the router's last report
 # The report escapes every bracket; the database escapes those of the
 # hierarchy and not a bus's own index.
@@ -118,7 +128,7 @@ if {$recover} {
 
 # Pass an unchanged block on as it is, with its router report
 if {!$repair_setup && !$repair_hold && $electrical == 0 && [dict size $drc_nets] == 0 && $recovered == 0
-    && $far_clock_pins == 0} {
+    && $far_clock_pins == 0 && [llength $balance_short] == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(ECO_SOURCE) $::env(ECO_OUT)
   file copy -force $::env(ECO_DRC_REPORT) ${report_stem}_drc.rpt
@@ -168,6 +178,39 @@ dict for {name terms} $far_clock {
   }
 }
 puts "eco: $leaf_buffers leaf buffers for $far_clock_pins far register clock pins"
+
+# Speed up the paths that hold the verify stages out of balance
+# On route-17 V1's worst path read 73.9% of V5's, the best-so-far compare into
+# best_sad, which no repair touches because it has 2.3 ns of slack. Every cell
+# on a path above the delay limit, registers and clock gates aside, takes the
+# next larger size of its cell, once in a round.
+if {[llength $balance_short] > 0} {
+  set balance_sized [dict create]
+  dict for {number ends} $stage_paths {
+    foreach end $ends {
+      lassign $end delay endpoint cells
+      if {$delay <= $balance_limit} break
+      foreach name $cells {
+        if {[dict exists $balance_sized $name]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(s?df|dl|s?lgcp)} $master]} continue
+        if {![regexp {^(sg13g2_.+)_(\d+)$} $master - family size]} continue
+        foreach larger {2 4 8 16} {
+          if {$larger <= $size} continue
+          set larger_master [[ord::get_db] findMaster ${family}_$larger]
+          if {$larger_master ne "NULL"} {
+            $inst swapMaster $larger_master
+            dict set balance_sized $name [$larger_master getName]
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "eco: [dict size $balance_sized] cells on paths above $balance_limit ns sized up"
+}
 
 # Repair with the detailed routes in place
 # No parasitics are estimated here, since that would replace the extracted

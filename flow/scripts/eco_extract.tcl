@@ -130,6 +130,17 @@ set router [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 puts "eco_extract: $label: $router router violations in [file tail $::env(ECO_EXTRACT_DRC)]"
 
+# Time the verify stages against the balance share (eco_balance.tcl)
+source $::env(FLOW_SCRIPTS)/eco_balance.tcl
+set stage_paths [ocf_stage_paths [ocf_stage_endpoints]]
+lassign [ocf_balance $stage_paths $ocf_balance_share] stage_worst balance_short balance_limit
+dict for {number ends} $stage_paths {
+  lassign [lindex $ends 0] delay endpoint
+  puts [format "eco_extract: %s: V%d worst register-to-register delay %.3f ns, to %s" $label $number $delay $endpoint]
+}
+puts [format "eco_extract: %s: %d verify stages under %.0f%% of the slowest" $label \
+  [llength $balance_short] [expr {100 * $ocf_balance_share}]]
+
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
@@ -138,7 +149,8 @@ report_checks -path_delay min -group_path_count 10 -format end
 set figures [list \
   [format {"block": "%s", "setup_wns_ns": %.6f, "setup_tns_ns": %.6f} $label $setup $setup_total] \
   "\"hold_wns_ns\": \{[join $hold {, }]\}" \
-  [format {"slew": %d, "capacitance": %d, "fanout": %d, "router": %d, "far_clock": %d} $slew $capacitance $fanout $router $far_clock]]
+  [format {"slew": %d, "capacitance": %d, "fanout": %d, "router": %d, "far_clock": %d, "balance": %d} \
+    $slew $capacitance $fanout $router $far_clock [llength $balance_short]]]
 set stream [open $::env(ECO_EXTRACT_SUMMARY) w]
 puts $stream "\{[join $figures {, }]\}"
 close $stream

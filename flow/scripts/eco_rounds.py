@@ -17,7 +17,7 @@ import shutil
 import subprocess
 import sys
 
-COUNTS = ("slew", "capacitance", "fanout", "router", "far_clock")
+COUNTS = ("slew", "capacitance", "fanout", "router", "far_clock", "balance")
 
 
 def file_hash(path):
