@@ -237,6 +237,9 @@ The constraints limit every edge to 1.0 ns, 12% of core_clk's period, so repair 
 The eco stage moves a hold delay cell that sits on a path within 3 ns of the setup limit to the endpoints that need its delay, where at most two do: on route-12 a cell at v4_row_sum[0]'s output that only v5_sad[0] needed put 0.68 ns into V5's worst path, and balance read 72.0%.
 On route-13, with both steps, the check read 77.8% after the eco stage's second round (V1 3.775, V2 4.850, V3 4.169, V4 4.220 and V5 4.569 ns), and V2 became the slowest stage through the buffer tree of one lane's fraction bit; route-13 passed sign-off as signoff-10 (runs/route-13.rst), and route-14, the block of release 1.1, reads the same figures and passed with --release as signoff-12 (runs/route-14.rst); route-15, its rebuild for release 1.2, reads them again (runs/route-15.rst).
 Route-16, the block with the RTL's clock gates, reads 77.1% (V1 3.974, V2 4.223, V3 4.348, V4 4.000 and V5 5.155 ns), with V5 the slowest stage through the best-so-far compare into best_sad (runs/route-16.rst).
+Route-17 came out of the eco stage at 73.9% (V1 3.672 against V5 4.966 ns), since V5's worst paths have 2.3 ns of slack and no repair touches them.
+The eco stage now times the five stages on every extraction, and while a stage reads under 77% of the slowest it sizes up each cell on the paths above the lowest stage's worst delay / 0.77 by one step (flow/scripts/eco_balance.tcl).
+On route-17 that sized 20 cells in its first round, and the routed block reads 81.6% (V1 3.670, V2 3.903, V3 4.181, V4 4.268 and V5 4.497 ns, runs/route-17.rst).
 
 The verify latency, from a candidate's last patch-buffer read to its registered verdict, is six cycles and fixed, against the limit of 10.
 

@@ -477,3 +477,30 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      -
      - rtl-compare-1.rst
+   * - route-17
+     - make signoff SIGNOFF_ARGS=--record at 61e3460 from an empty build folder, with a block's candidates requested during its search: eco stage clean after two rounds, signoff-18 SIGNOFF PASS (29 passed); stage balance fails at 73.9% (V1 3.672 against V5 4.966 ns)
+     - +0.270
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 755,282
+     - route-17.rst
+   * - signoff-19
+     - route-17, make signoff SIGNOFF_ARGS=--record at 917eb88 in route-17's build folder, the eco stage and every later stage run again with the stage-balance step: eco stage clean after two rounds (20 cells sized up for balance), SIGNOFF PASS, 29 passed, runs/signoff.csv renewed; own checks pass, stage balance 81.6%; workload 9.00 cycles a candidate and 72.00 a block at fetch latency 100
+     - +0.278
+     - 0
+     - +0.050
+     -
+     - 0
+     - 755,376
+     - route-17.rst
+   * - rtl-compare-2
+     - make rtl-compare with the units changed at 61e3460 held to 85a69b1 while their new ports are idle: all thirteen proved
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl-compare-2.rst

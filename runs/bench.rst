@@ -129,3 +129,11 @@ In the other cases a busy row can read more where its scan, searches and fallbac
 
 Not run: the goals check, which this selection leaves out (the figures meet the goals of 9.0 and 72.0), and power with the new workload's activity.
 runs/signoff.csv still records bench_cycles as 90,080, so the record check of the next whole run will miss until the file is renewed.
+
+Trial latencies outside the cases
+---------------------------------
+
+The fetch model also takes its latency from the plusarg ``+latency=N``, which overrides the case's setting until the case's next latency event.
+With the bench of 61e3460 (before the per-row measurement) built on the RTL of 61e3460 and a trace of request, ninth-credit and row-start cycles added in a scratch copy, the workload case ran at 9.000 cycles a candidate in every busy row at ``+latency=100`` and at 9.192 at ``+latency=110``, as the derivation in the plan's "Patch port and buffers" section expects (full rate up to about 109 cycles).
+At ``+latency=1`` and ``+latency=5`` the edges, fallback, random_mix, worst_row and budget cases passed; fallback and worst_row then took 3 and 2 to 3 late commits (a block decided after its commit because all its verdicts came first), against 1 each at their own latencies.
+These runs are not part of the bench or of sign-off.
