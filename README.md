@@ -138,7 +138,7 @@ Excerpts of route-17's hand-off reports are in runs/excerpts/handoff-route-17.tx
 - Hold repair in this OpenROAD build leaves the nets it changes without wires, so an eco round's count of removed wires can read 0 (route-10); detailed routing routes every net without a wire, and the extraction after each round found every signal net routed.
 - The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it placed the cells for SRAM pins at the macros' origins, and since 479546c it places them at the pins (route-14, clean after two eco rounds). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
 - The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit; route-13 and route-14 were built with it, and route-14 is the block of release 1.1.
-- Sign-off's DRC leaves out the kit's extra rule set (see Status); it was run alone to its end on route-16's GDS and marked nothing (not on route-17's), but it is not part of `make signoff`, since it takes about two hours (runs/drc-full-2.rst). Sign-off checks the SRAM macros as black boxes; the kit's main rule set on the GDS with the kit's SRAM layout merged marks 16 offgrid Metal1 pin corners (1 nm off the 5 nm grid) inside the kit's cell RM_IHPSG13_1P_BLDRV, which the chip's DRC will meet too, and nothing in the block's own layout.
+- Sign-off's DRC leaves out the kit's extra rule set (see Status); it was run alone to its end on route-16's GDS and marked nothing, was not run on route-17's, and is not part of `make signoff`, since it takes about two hours (runs/drc-full-2.rst). Sign-off checks the SRAM macros as black boxes; the kit's main rule set on the GDS with the kit's SRAM layout merged marks 16 offgrid Metal1 pin corners (1 nm off the 5 nm grid) inside the kit's cell RM_IHPSG13_1P_BLDRV, which the chip's DRC will meet too, and nothing in the block's own layout.
 - The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-16's GDS (runs/density-1.rst) finds Activ at 29.7% and Metal1 to Metal5 at 9.1% to 27.8% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy of route-15's block with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. OpenROAD's density_fill with the flow platform's rules, run on a copy of the final database, would add 0.1% to 18.4% of the die per metal layer and leave each below its minimum too (an estimate from the fill's area, not run through the deck), so the flow's fill stage stays off (doc/integration.rst, "Fill and density").
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
