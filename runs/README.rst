@@ -504,3 +504,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      -
      -
      - rtl-compare-2.rst
+   * - signoff-20
+     - route-17, make signoff SIGNOFF_ARGS=--release at 9bc9a18 (release 1.4) in route-17's build folder, every stage reused: SIGNOFF PASS, 30 passed; own checks pass
+     - +0.278
+     - 0
+     - +0.050
+     -
+     - 0
+     - 755,376
+     - route-17.rst

@@ -15,9 +15,12 @@ The eco stage now holds the stages to the balance target as well (commit 917eb88
 Each extraction times the five verify stages as the check does, a stage under 77% of the slowest counts as a violation, and a round sizes up each cell on the paths above the lowest stage's worst delay / 0.77 by one step, registers and clock gates aside.
 A trial on route-17's final database with its own parasitics sized 16 cells on the 7 V5 paths above the limit and gave V5 4.558 ns before rerouting.
 The clone was brought to 917eb88 and ``make signoff SIGNOFF_ARGS=--record`` ran the eco stage and every stage after it again in the same build folder; signoff-19 ended in SIGNOFF PASS (29 passed) and renewed runs/signoff.csv, and every own check passed.
+The clone was then brought to 9bc9a18, which adds only records and documents, and ``make signoff SIGNOFF_ARGS=--release`` reused every stage and ran sign-off again as signoff-20, which ended in SIGNOFF PASS (30 passed, its record check holding 19 items to runs/signoff.csv) with every own check passing; 9bc9a18 is release 1.4.
 
 Result
 ------
+
+The eco stage at 917eb88 was clean after two of its six rounds. The last two lines below are signoff-20's, with --release.
 
 .. code-block:: text
 
@@ -26,6 +29,8 @@ Result
    eco round 1: setup WNS +0.138 ns, TNS +0.000 ns, hold WNS +0.186 ns slow, +0.041 ns fast, 2 slew, 0 capacitance, 0 fanout, 0 router, 0 far clock, 0 balance violations: fails
    eco round 2: setup WNS +0.136 ns, TNS +0.000 ns, hold WNS +0.183 ns slow, +0.051 ns fast, 0 slew, 0 capacitance, 0 fanout, 0 router, 0 far clock, 0 balance violations: clean
    SIGNOFF PASS occlusion_filler: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS occlusion_filler: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The stage balance table on the routed block:
 

@@ -10,14 +10,14 @@ The picture shows the routed block of run route-17 (runs/layout.png, rendered fr
 
 ## Status
 
-The block is **signed off**: route-17 passed `signoff run` (signoff-19, SIGNOFF PASS, 29 passed) with every own check passing and signoff/pending empty (runs/route-17.rst); the release run of release 1.4 on it is described under "Release 1.4".
+The block is **signed off**: release 1.4 passed `signoff run --release` (signoff-20, SIGNOFF PASS, 30 passed) on route-17 with every own check passing and signoff/pending empty (runs/route-17.rst).
 Route-17 requests a block's candidates during its search, so the block verifies one candidate every nine cycles at a fetch latency of 100 cycles, which the interface promises; release 1.3 fell to 12.3 cycles a candidate there.
 `make signoff` builds the full-size block from RTL to GDS (scan, the RTL's clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 
 Route-17 is one `make signoff SIGNOFF_ARGS=--record` call in a fresh clone of commit 61e3460 with an empty build folder, at FLOW_THREADS=8 and SIGNOFF_THREADS=8, which ended in SIGNOFF PASS as signoff-18 but failed the own stage-balance check at 73.9%.
-At 917eb88 the eco stage holds the verify stages to the balance target too, and `make signoff SIGNOFF_ARGS=--record` in the same build folder ran the eco stage and every stage after it again; the eco stage was clean after two of its six rounds, and signoff-19 ended in SIGNOFF PASS and wrote the record (runs/signoff.csv).
+At 917eb88 the eco stage holds the verify stages to the balance target too, and `make signoff SIGNOFF_ARGS=--record` in the same build folder ran the eco stage and every stage after it again; the eco stage was clean after two of its six rounds, and signoff-19 ended in SIGNOFF PASS and wrote the record (runs/signoff.csv); `make signoff SIGNOFF_ARGS=--release` at 9bc9a18 then reused every stage and ended in SIGNOFF PASS as signoff-20 (30 passed, its record check holding 19 items to runs/signoff.csv).
 `signoff run` takes `--record` and `--release` only in runs of their own, so a release is two or more calls of `make signoff`, the later ones reusing every stage of the first.
-The own checks passed beside signoff-19: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 81.6% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
+The own checks passed beside signoff-19 and signoff-20: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 81.6% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
 The floorplan and global placement scripts destroy cells in name order, and the clean builds route-12 and route-13 in different clones wrote byte-identical databases from synthesis through detailed route and fill, and route-15 repeated route-14's figures on a new machine.
 The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay and places it at each endpoint's pin; without that step stage balance read 72.0% on route-12.
 Release 1.3 (commit f6ba3ce, route-16) is the block that requests candidates only after their block's search, which reaches full rate only up to a fetch latency of about 45 cycles. Release 1.2 (commit 77c70cb, route-15) and release 1.1 (commit 11b2255, route-14) are the block before the RTL clock gates, with synthesis inferring 161 gates, and release 1.0 (route-10, runs/route-10.rst) was signed off before the edge limit and the delay-cell step, with stage balance at 75.2%.
@@ -51,10 +51,11 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 
 ## Release 1.4
 
-Release 1.4 is the block of route-17.
+Release 1.4 is commit 9bc9a18, the block of route-17.
 Its RTL commits a block's candidates as they are pushed while the budget left holds a full block, so that their requests leave during the search, and decides a block whose verdicts all arrive before its commit in the cycle after that commit; its bench runs the workload at a fetch latency of 100 cycles and holds every busy row to 9 cycles a candidate and 72 a block; its eco stage also holds the verify stages to the balance target.
 Constraints, floorplan and the other flow settings are those of release 1.3.
-Route-17 is one `make signoff SIGNOFF_ARGS=--record` call at 61e3460 from an empty build folder (signoff-18, SIGNOFF PASS, stage balance failing at 73.9%), followed in the same build folder by `SIGNOFF_ARGS=--record` at 917eb88, which ran the eco stage and every later stage again (signoff-19, SIGNOFF PASS, writing runs/signoff.csv, with every own check passing; runs/route-17.rst).
+Route-17 is one `make signoff SIGNOFF_ARGS=--record` call at 61e3460 from an empty build folder (signoff-18, SIGNOFF PASS, stage balance failing at 73.9%), followed in the same build folder by `SIGNOFF_ARGS=--record` at 917eb88, which ran the eco stage and every later stage again (signoff-19, SIGNOFF PASS, writing runs/signoff.csv) and `SIGNOFF_ARGS=--release` at 9bc9a18 (signoff-20, SIGNOFF PASS, 30 passed), reusing every stage, with every own check passing (runs/route-17.rst).
+The commits after it add records and documents.
 It replaces release 1.3 (commit f6ba3ce, route-16), release 1.2 (commit 77c70cb, route-15), release 1.1 (commit 11b2255, route-14) and release 1.0 (commit 87976b2, route-10).
 The hand-off views (below) are built by `make views`; none is committed.
 The open items and weaknesses below stand for the release.
