@@ -63,3 +63,19 @@ The filler was not run on route-16.
    Metal4     Density % = 19.30%  [Min = 35.00%,  Max = 60.00%]
    Metal5     Density % =  9.11%  [Min = 35.00%,  Max = 60.00%]
    TopMetal1  Density % = 14.28%  [Min = 25.00%,  Max = 70.00%]
+
+Route-17
+--------
+
+The density deck alone, run the same way on route-17's final GDS (the block whose candidates are requested during their search; run_drc.py ``--density_only --density_thr=2``, 466 s), again gave nearly route-16's figures and the same windows below 25% (1, 15, 12, 10 and 15 on Metal1 to Metal5).
+The filler was not run on route-17.
+
+.. code-block:: text
+
+   Activ      Density % = 29.65%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 27.82%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 16.66%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 20.35%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 19.43%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % =  9.16%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 14.28%  [Min = 25.00%,  Max = 70.00%]

@@ -140,7 +140,7 @@ Excerpts of route-17's hand-off reports are in runs/excerpts/handoff-route-17.tx
 - The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it placed the cells for SRAM pins at the macros' origins, and since 479546c it places them at the pins (route-14, clean after two eco rounds). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
 - The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit; route-13 and route-14 were built with it, and route-14 is the block of release 1.1.
 - Sign-off's DRC leaves out the kit's extra rule set (see Status); it was run alone to its end on route-16's GDS and marked nothing, was not run on route-17's, and is not part of `make signoff`, since it takes about two hours (runs/drc-full-2.rst). Sign-off checks the SRAM macros as black boxes; the kit's main rule set on the GDS with the kit's SRAM layout merged marks 16 offgrid Metal1 pin corners (1 nm off the 5 nm grid) inside the kit's cell RM_IHPSG13_1P_BLDRV, which the chip's DRC will meet too, and nothing in the block's own layout.
-- The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-16's GDS (runs/density-1.rst) finds Activ at 29.7% and Metal1 to Metal5 at 9.1% to 27.8% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy of route-15's block with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. OpenROAD's density_fill with the flow platform's rules, run on a copy of the final database, would add 0.1% to 18.4% of the die per metal layer and leave each below its minimum too (an estimate from the fill's area, not run through the deck), so the flow's fill stage stays off (doc/integration.rst, "Fill and density").
+- The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-16's GDS, and again on route-17's with nearly the same figures (runs/density-1.rst), finds Activ at 29.7% and Metal1 to Metal5 at 9.1% to 27.8% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy of route-15's block with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. OpenROAD's density_fill with the flow platform's rules, run on a copy of the final database, would add 0.1% to 18.4% of the die per metal layer and leave each below its minimum too (an estimate from the fill's area, not run through the deck), so the flow's fill stage stays off (doc/integration.rst, "Fill and density").
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
 - Three mutants survive sign-off's draw on the RTL of 61e3460 (signoff-19), as on the RTL with clock gates (signoff-16), and `make mutant-proofs` proves each equal to the design. Mutants 18 and 102 (rtl/block_search.sv, line 378; line 377 in signoff-16's draw, and 17 and 102 at line 376 in the draw before the clock gates) keep the row scan in its scan state after a row without a labelled block, and `make mutant-proofs` proves both equal to the design. It first proves three lemmas: from a row start to the next processing start the search reads no bank and decides no block (abc pdr), every verdict in that time is cancelled (abc pdr), and under the interface's spacing of at least 384 cycles between row starts, processing starts exactly once in each row period, 3 to 12 cycles after its row start and never in a row-start cycle (k-induction of depth 14 with yices, with 18 invariants proved as assertions; the window banks' read data is left free). The mutants' proofs then use a merged miter, in which the mutated copy reads the design's registers except the scan state and each of its own registers is asserted to load the same value as its twin; they pass k-induction of depth 2 with six invariants, and a cover shows the stuck scan state meeting a row start. Controls must differ and do: mutant 18 without the third lemma, and mutant 97 of the earlier draw, which the bench killed. The proofs read each register behind a clock gate as an enable register on clk with the gate's enable, tie every test enable low (the functional mode), and stop on any other use of a gate output or any other clock. Mutant 1 (rtl/candidate_queue.sv, line 173; line 166 in signoff-16's draw) leaves one queue entry's vector out of the core reset, and `make mutant-proofs` proves it equal to the design as well. After a reset every queue pointer is zero and the tail moves only by a push, which writes the entry, so only reads while nothing uses the vector can see the kept value. The proof compares the queue's request and verdict outputs only in cycles where their readers use them, and two-copy proofs show that patch_request and fill_decision ignore those inputs otherwise (readers request_reader and verdict_reader). Its neighbour rules are proved as lemmas: every verdict belongs to a request taken since the reset (patch_request, patch_buffer, both accumulators and verdict_stage, under the interface's rule that responses arrive in request order, nine rows a request, and that the fetch unit drops them at a core reset), requests are taken only while one is available and pushes only with room (patch_request, block_search and candidate_queue together), and block_search never commits beside a drop or a push, nor drops beside a push; the row-start lemma also needs that no commit comes late while the search is idle. The control, the same mutant without the verdict lemma, differs at step 21. Two facts rest on reading the top rather than on a check: that the request fields reach only patch_request and the verdict fields only fill_decision, and that the helper file checks/mutant_equivalence/sad_slots.sv joins the two accumulators as the top does. Mutant 95 of the earlier draw (rtl/fill_decision.sv, then line 249) reloads the candidate count of STATUS_ROW at a row start that ends no processing. The RTL with clock gates no longer draws it, since the status registers now share one gate, and `make mutant-proofs` holds the same change restated on that gate (status_reload), which stays open. It is equal to the design only if no verdict is taken after a row's processing has ended, which holds only if the search finds no more labelled blocks in the row than the input counted, since the search does not stop when fill_decision ends the row. A lemma on the patch path or the response order therefore cannot close it alone, and the count needs a model of the window banks' label bits. In a scratch folder outside the check, a lemma for the patch path (no verdict without a request, under the rule that responses arrive in request order) was proved by k-induction, lemmas relating the stored labels to the row counts were undecided or refuted within 600 s each, and the bookkeeping half was written as a k-induction of depth 3 with yices over the count, whose base case passes and whose induction still fails on states that the invariants of the row-start lemma would exclude. Lemmas for the write-back addresses, the SRAM model and the label count were not attempted. On the RTL before the clock gates, a search for a legal input sequence that kills it found none, and a Verilator co-simulation of the design and the mutant side by side, outside the repository, compared every output and the STATUS_ROW candidate count in every cycle over 2,140 randomized legal runs (3.8 billion core cycles, 2.72 million row starts, 1.14 million rows overrunning into the next, 5.19 million verdicts taken, 105,000 core and 235,000 ring resets in mid-traffic, row spacing from 384 cycles, rows of 0 to 260 entries, labelled density from 0 to 100%, patch latency up to 2,000 cycles, and random configuration writes); the harness caught the same stuck condition placed on st_row_time. Bounded model checks of the candidate queue, patch path, accumulators, verdict stage and both copies of fill_decision, with the row schedule and the search reduced to their interface contract, found no difference to depth 60 (yices and abc bmc3) with at most three candidates a block; with eight, yices was undecided at step 66 after 60 minutes, and abc pdr was undecided at 60 minutes in both settings. These runs rest on the same assumed search contract and are no proof, and the full design from reset, whose first processed row comes at least 1,536 cycles after reset, was not model-checked. A proof that rests on an unproved assumption fails the check, so `make mutant-proofs` fails on mutant 95, and it is not part of `make signoff`.
