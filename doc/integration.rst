@@ -620,7 +620,7 @@ The project's own checks passed on the same block: the four-state run, the scan 
 =========================================  ==============================================================
 Left out                                   Reason
 =========================================  ==============================================================
-The kit's extra DRC rule set               Left out as a release run leaves it out above 10,000 cells; run alone to its end on route-16's GDS, it marked nothing; not run on route-17's
+The kit's extra DRC rule set               Left out as a release run leaves it out above 10,000 cells; run alone to its end on route-17's GDS, it marked nothing
 The inside of the SRAM macros              Checked by sign-off as black boxes; the kit's main rule set on the merged GDS marks 16 offgrid Metal1 pin corners in the kit's cell RM_IHPSG13_1P_BLDRV, and nothing else
 Density                                    Not checked by sign-off; the kit's density deck run alone fails at the block (see Fill and density)
 Timing of the block inside the chip        Sign-off times the block alone against its port budgets, and the chip times it from its Liberty views

@@ -460,7 +460,7 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 752,259
      - route-16.rst
    * - drc-full-2
-     - the kit's extra rule set (sg13g2_maximal) run alone to its end on the merged GDS of route-15 (7,748 s) and of route-16 (6,960 s): 292 rules, no marker on either
+     - the kit's extra rule set (sg13g2_maximal) run alone to its end on the merged GDS of route-15 (7,748 s), route-16 (6,960 s) and route-17 (6,805 s): 292 rules, no marker on any
      -
      -
      -

@@ -76,4 +76,4 @@ Not checked
 
 ``make mutant-proofs`` ran on the RTL of this run outside ``make signoff`` and failed only on its status_reload entry, as before; sign-off's draw leaves the same three survivors (1, 18 and 102), which it proves.
 ``make rtl-compare`` proves every unit equal to the RTL of 85a69b1 with the new ports idle (runs/rtl-compare-2.rst); the new behaviour itself rests on the bench.
-The kit's density deck alone on route-17's GDS gave nearly route-16's figures (runs/density-1.rst); the kit's extra DRC rules were started on it alone after signoff-20.
+The kit's density deck alone on route-17's GDS gave nearly route-16's figures (runs/density-1.rst); the kit's extra DRC rules, run alone to their end on it, marked nothing (runs/drc-full-2.rst).

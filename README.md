@@ -22,7 +22,7 @@ The floorplan and global placement scripts destroy cells in name order, and the 
 The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay and places it at each endpoint's pin; without that step stage balance read 72.0% on route-12.
 Release 1.3 (commit f6ba3ce, route-16) is the block that requests candidates only after their block's search, which reaches full rate only up to a fetch latency of about 45 cycles. Release 1.2 (commit 77c70cb, route-15) and release 1.1 (commit 11b2255, route-14) are the block before the RTL clock gates, with synthesis inferring 161 gates, and release 1.0 (route-10, runs/route-10.rst) was signed off before the edge limit and the delay-cell step, with stage balance at 75.2%.
 
-DRC in sign-off runs the kit's main rule set and leaves the extra rule set out, as sign-off's release run does above 10,000 cells. Run alone to its end (about two hours), the extra rule set marked nothing on route-16's GDS, nor on route-15's (runs/drc-full-2.rst); it was not run on route-17's.
+DRC in sign-off runs the kit's main rule set and leaves the extra rule set out, as sign-off's release run does above 10,000 cells. Run alone to its end (about two hours), the extra rule set marked nothing on route-17's GDS, nor on route-16's or route-15's (runs/drc-full-2.rst).
 
 The RTL was frozen at commit bd587c2. After freeze it changed three times: in commit a04fdce, on the stage-balance reports of route-6 and balance-1, the verify split moved (runs/balance-2.rst); and in commits 7dd77f5 to cb36c72 every clock gate moved from synthesis into the RTL, as the requirements ask, with each gated register loading under its old condition (runs/route-16.rst); the bench, gate-level simulation and sign-off's equivalence of RTL and netlist passed, and `make rtl-compare` proves every unit and the top sequentially equivalent to the RTL of 85a69b1 in the functional mode (runs/rtl-compare-1.rst); and in commit 61e3460 a block's candidates are committed as they are pushed while the budget left holds a full block, so that their requests leave during the search, and a block whose verdicts all precede its commit is decided after that commit (runs/route-17.rst), with every changed unit proved equal to its base while its new ports are idle (runs/rtl-compare-2.rst). The figures below come from route-17 at commit 917eb88, the RTL of 61e3460 (signoff-19), except where a row names another run.
 The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,854,893 um2) around a core of 2,354.88 x 1,179.36 um, which the 54% starting utilization gave at freeze.
@@ -139,7 +139,7 @@ Excerpts of route-17's hand-off reports are in runs/excerpts/handoff-route-17.tx
 - Hold repair in this OpenROAD build leaves the nets it changes without wires, so an eco round's count of removed wires can read 0 (route-10); detailed routing routes every net without a wire, and the extraction after each round found every signal net routed.
 - The eco stage's move of a delay cell to its endpoints (flow/scripts/eco_recover.tcl) times the new cells without wires, like the rest of the stage, and checks hold through the driver and setup at the endpoints; on route-13 it placed the cells for SRAM pins at the macros' origins, and since 479546c it places them at the pins (route-14, clean after two eco rounds). The 3 ns window and the limit of two endpoints were set from route-12's block, not tuned.
 - The edge limit of 1.0 ns makes repair size up fixed read registers beside the macros; each is given the width of the widest scan flop (flow/scripts/read_registers.tcl) so that this stays legal. Every stage after the floorplan changed with the limit; route-13 and route-14 were built with it, and route-14 is the block of release 1.1.
-- Sign-off's DRC leaves out the kit's extra rule set (see Status); it was run alone to its end on route-16's GDS and marked nothing, was not run on route-17's, and is not part of `make signoff`, since it takes about two hours (runs/drc-full-2.rst). Sign-off checks the SRAM macros as black boxes; the kit's main rule set on the GDS with the kit's SRAM layout merged marks 16 offgrid Metal1 pin corners (1 nm off the 5 nm grid) inside the kit's cell RM_IHPSG13_1P_BLDRV, which the chip's DRC will meet too, and nothing in the block's own layout.
+- Sign-off's DRC leaves out the kit's extra rule set (see Status); it was run alone to its end on route-17's GDS and marked nothing, but it is not part of `make signoff`, since it takes about two hours (runs/drc-full-2.rst). Sign-off checks the SRAM macros as black boxes; the kit's main rule set on the GDS with the kit's SRAM layout merged marks 16 offgrid Metal1 pin corners (1 nm off the 5 nm grid) inside the kit's cell RM_IHPSG13_1P_BLDRV, which the chip's DRC will meet too, and nothing in the block's own layout.
 - The block carries no fill and misses the kit's density rules. Sign-off does not check density; the kit's density deck run alone on route-16's GDS, and again on route-17's with nearly the same figures (runs/density-1.rst), finds Activ at 29.7% and Metal1 to Metal5 at 9.1% to 27.8% against a global minimum of 35%, TopMetal1 at 14.3% against 25%, and up to 15 windows of 800 x 800 um per metal layer below 25%. The kit's filler works only inside a seal ring, so the chip's fill run fills the block's area; one pass of it on a copy of route-15's block with a seal ring drawn around the die left every one of those layers below its minimum (Metal5 20.2%). That fill is not in the block's extraction, so its effect on timing is not known. OpenROAD's density_fill with the flow platform's rules, run on a copy of the final database, would add 0.1% to 18.4% of the die per metal layer and leave each below its minimum too (an estimate from the fill's area, not run through the deck), so the flow's fill stage stays off (doc/integration.rst, "Fill and density").
 - The global router counts no Metal5 capacity over a macro when Metal5 is its top layer; the flow gives it TopMetal1 with no capacity instead (flow/scripts/fastroute.tcl, runs/route-3.rst), and sign-off's routing check confirms that no signal is above Metal5.
 - The flow's constraints give the SRAM clock pins 0.2 ns more setup and hold uncertainty than sign-off's, because signoff-2 read the SRAM inputs that much worse than the flow's estimate after global route; the eco stage, which works on extracted parasitics, uses the same margin.
