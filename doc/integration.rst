@@ -555,7 +555,7 @@ The fetch unit on the north port binds frame n when it accepts a request, and ad
 It keeps the older frames until then, because the last four rows of a frame are processed while the next frame's rows 0 to 3 arrive.
 It starts with 18 credits after core reset, spends one for each response row it sends, and gets one back in every cycle in which patch_rsp_credit is high.
 It resets with core_rst_n, drops its queued requests and any partly sent response, and starts again at 18 credits.
-With a fetch latency of at most 100 core cycles from an accepted request to its first response row, the block verifies one candidate every nine cycles while its search finds candidates faster than that and the budget left holds a full block of eight.
+With a fetch latency of at most 100 core cycles from an accepted request to its first response row, the block verifies one candidate every nine cycles while its search finds candidates faster than that.
 The interface description gives the full rules ("Filled output", "Patch request" and "Patch response").
 
 Test

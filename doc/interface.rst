@@ -181,7 +181,7 @@ A candidate's nine credits return in the 3rd to 11th cycles after its ninth row 
 The fetch unit resets with core_rst_n: it then drops its queued requests and any partly sent response, and its credit count returns to 18.
 The block grants no credits in a burst after reset.
 
-With a fetch latency (request accepted to its first response row) of at most 100 cycles and rows sent as soon as credits allow, the block verifies one candidate every nine cycles while its search finds candidates faster than that and the budget left holds a full block of eight.
+With a fetch latency (request accepted to its first response row) of at most 100 cycles and rows sent as soon as credits allow, the block verifies one candidate every nine cycles while its search finds candidates faster than that.
 
 Configuration ring
 ------------------
@@ -228,7 +228,7 @@ Index  Name         Access  Reset     Description
 3      STEPS        RW      8         Bits [3:0]: search steps, 1 to 8; a write of 0 stores 1, above 8 stores 8
 4      FRAME_GAP    RW      20000     Bits [19:0]: least row-start spacing in core cycles that starts a frame
 5      BUDGET       RW      1100      Bits [10:0]: candidates verified per row at most; a write above 1100 stores 1100
-8      STATUS_ROW   RO      0         [10:0] candidates whose verdict arrived before the row's processing ended, [23:16] fallbacks, [31:24] overruns
+8      STATUS_ROW   RO      0         [10:0] candidates of blocks within the budget whose verdict arrived before the row's processing ended, [23:16] fallbacks, [31:24] overruns
 9      STATUS_RUN   RO      0         [15:0] short rows, [31:16] long rows, each saturating at 65535
 10     STATUS_TIME  RO      0         [15:0] processing time of the last processed row, in core cycles
 =====  ===========  ======  ========  ==============================================================
@@ -238,6 +238,7 @@ The clamps of STEPS and BUDGET apply to the stored field: STEPS written as 0x15 
 STATUS_ROW and STATUS_TIME describe the last row whose processing ended, and are 0 for a row that passed through or held no labelled block.
 Fallbacks count the blocks that took the fallback vector (source 2).
 Overruns count the labelled blocks still undecided when processing ended.
+A block counts as within the budget once its search ends with its candidates fitting in the budget left, or from its start if the budget left then held eight (the most a block can collect).
 STATUS_TIME counts from the row start that began the row's processing to the cycle of its last decision, and reads the whole row period when the row overran; it saturates at 65535.
 The short and long row counts run from core reset, and a row is counted at the row start that follows it.
 
@@ -288,6 +289,7 @@ Budget
 Processing a row verifies at most BUDGET candidates (1,100 after reset, never more).
 A block with n candidates is verified if n fits in what is left of the budget, and the budget then falls by n.
 Otherwise that block and every later labelled block of the row take the fallback, whatever their candidate count.
+A block that does not fit may already have up to seven of its candidates requested, and their verdicts are discarded.
 A block with no candidates takes the fallback and spends no budget.
 
 Verification

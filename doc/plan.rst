@@ -169,7 +169,11 @@ A row verifies at most BUDGET candidates, 1,100 after reset.
 A block is verified only if all its candidates fit in what is left of the budget; otherwise that block and every later block of the row take the fallback.
 Because of the geometry above, the reset value is not reached by any input, and the budget bounds the row time only when you program it lower.
 While the budget left holds a full block of eight, the block's end cannot drop it, so the queue commits each of its candidates as it is pushed and the candidate's request can leave during the search.
-Nearer the end of the budget the queue holds a block's candidates tentatively until its search ends, then commits or drops them together, and none is requested before that.
+Nearer the end of the budget the queue commits a candidate tentatively as it is pushed if it still fits in the budget left, and its request leaves as well.
+The block's end then confirms these entries, or drops the block.
+A dropped block's requested entries stay in the queue until their verdicts return, marked cancelled as at a row start, and its other entries leave it at once.
+A candidate beyond the budget left is never requested, so a dropped block has at most seven candidates requested.
+Verdicts of tentative entries that arrive before the block's end are held out of the row's candidate count until the end confirms the block, and a dropped block's verdicts never count.
 
 Patch port and buffers
 ----------------------
@@ -183,7 +187,7 @@ The responses arrive one row a cycle at most and in order, so the next row for s
 
 The fetch unit starts with 18 credits, two candidates' worth, and the block returns one credit for each row read.
 At most 16 candidates are outstanding, since the queue frees an entry only when its verdict arrives.
-A request leaves once its entry is committed, which for a block within the budget is when the entry is pushed (see "Budget").
+A request leaves once its entry is committed, which is when the entry is pushed for every candidate that fits in the budget left (see "Budget").
 A candidate's ninth row arrives latency + 8 cycles after its request is accepted, and its verdict 16 cycles after that (1 write, 9 reads, 6 verify).
 The entry that the verdict frees takes a new candidate, whose request is accepted about 11 cycles later (four search stages and the push, three request stages and the port register).
 A request is therefore accepted about latency + 35 cycles after that of the candidate sixteen places earlier.

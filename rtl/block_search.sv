@@ -33,6 +33,7 @@ module block_search (
   output logic [7:0]   push_column,
   output logic         push_side,
   output logic         push_commit,
+  output logic         push_tentative,
   output logic         commit,
   output logic [21:0]  commit_fallback,
   output logic         commit_fallback_found,
@@ -795,6 +796,11 @@ module block_search (
   // Commit each push while the budget left holds a full block, which the end of
   // the block then cannot drop
   assign push_commit = budget_left >= 11'(MOST_CANDIDATES);
+
+  // Nearer the end of the budget, commit a push tentatively while it fits in the
+  // budget left, so that its request leaves during the search too. The end of the
+  // block confirms these entries or drops them with the block.
+  assign push_tentative = budget_left < 11'(MOST_CANDIDATES) && {7'd0, collected_count} < budget_left;
 
   // Commit, drop or decide at the end of the block
   assign commit = state == FINISH && verified;

@@ -13,6 +13,7 @@ module candidate_queue (
   input  logic [7:0]  push_column,
   input  logic        push_side,
   input  logic        push_commit,
+  input  logic        push_tentative,
   input  logic        commit,
   input  logic [21:0] commit_fallback,
   input  logic        commit_fallback_found,
@@ -25,6 +26,7 @@ module candidate_queue (
   output logic [7:0]  request_column,
   output logic        request_side,
   output logic        request_first,
+  output logic        request_drop,
   input  logic        request_take,
 
   input  logic        verdict_valid,
@@ -34,6 +36,7 @@ module candidate_queue (
   output logic        verdict_first,
   output logic        verdict_last,
   output logic        verdict_cancelled,
+  output logic        verdict_held,
   output logic [21:0] verdict_fallback,
   output logic        verdict_fallback_found
 );
@@ -41,15 +44,21 @@ module candidate_queue (
   localparam int DEPTH = 16;
 
   // Pointers carry a wrap bit. In queue order: free (oldest awaiting a verdict),
-  // issue (next to request), commit (end of the entries that may be requested),
-  // tail (end of the block still being searched).
+  // issue (next to request), open (first entry that the block still being
+  // searched may drop), commit (end of the entries that may be requested), tail
+  // (end of the block still being searched).
   // A block that the budget cannot drop commits each entry as it is pushed, so
-  // that its requests leave during its search. Any other block commits all its
-  // entries at its end or drops them, none requested.
+  // that its requests leave during its search, and open follows commit.
+  // Nearer the end of the budget a block commits each entry tentatively while it
+  // fits in the budget left, and holds it. Its end confirms the held entries or
+  // drops the block: requested entries stay until their verdicts return and are
+  // marked cancelled, the others leave the queue.
   logic [4:0] free_pointer;
   logic [4:0] issue_pointer;
+  logic [4:0] open_pointer;
   logic [4:0] commit_pointer;
   logic [4:0] tail_pointer;
+  logic [4:0] drop_pointer;
   logic [3:0] last_index;
 
   logic [21:0]      vector [DEPTH];
@@ -58,27 +67,40 @@ module candidate_queue (
   logic [DEPTH-1:0] first;
   logic [DEPTH-1:0] last;
   logic [DEPTH-1:0] cancelled;
+  logic [DEPTH-1:0] held;
   logic [21:0]      fallback [DEPTH];
   logic [DEPTH-1:0] fallback_found;
 
+  logic             load_open;
   logic             load_commit;
   logic             load_tail;
+  logic             load_held;
   logic             load_last;
   logic             load_cancelled;
 
   logic             free_clk;
   logic             issue_clk;
+  logic             open_clk;
   logic             commit_clk;
   logic             tail_clk;
   logic             last_clk;
   logic             cancelled_clk;
+  logic             held_clk;
 
   assign queue_free = 5'd16 - (tail_pointer - free_pointer);
   assign last_index = tail_pointer[3:0] - 4'd1;
 
   // Decode the pointer loads
-  assign load_commit = row_start || commit || (push_valid && push_commit);
+  assign load_open = row_start || commit || drop || (push_valid && push_commit);
+  assign load_commit = row_start || commit || drop || (push_valid && (push_commit || push_tentative));
   assign load_tail = row_start || (!commit && (drop || push_valid));
+
+  // A dropped block keeps its requested entries and the one being requested, and
+  // loses the rest. The entry at issue is being requested if the block holds it;
+  // the patch request port then stops it. With issue at commit, every committed
+  // entry of the block was requested. Otherwise none was.
+  assign request_drop = drop && held[issue_pointer[3:0]];
+  assign drop_pointer = held[issue_pointer[3:0]] || issue_pointer == commit_pointer ? issue_pointer : open_pointer;
 
   // Move the pointers
   // At a row start every unrequested entry is dropped. Requested ones stay until
@@ -113,6 +135,27 @@ module candidate_queue (
     end
   end
 
+  clock_gate u_open_gate (
+    .clk,
+    .enable     (load_open),
+    .test_enable,
+    .gated_clk  (open_clk)
+  );
+
+  always_ff @(posedge open_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_pointer <= '0;
+    end else if (row_start) begin
+      open_pointer <= issue_pointer;
+    end else if (commit) begin
+      open_pointer <= tail_pointer;
+    end else if (drop) begin
+      open_pointer <= drop_pointer;
+    end else begin
+      open_pointer <= tail_pointer + 5'd1;
+    end
+  end
+
   clock_gate u_commit_gate (
     .clk,
     .enable     (load_commit),
@@ -127,6 +170,8 @@ module candidate_queue (
       commit_pointer <= issue_pointer;
     end else if (commit) begin
       commit_pointer <= tail_pointer;
+    end else if (drop) begin
+      commit_pointer <= drop_pointer;
     end else begin
       commit_pointer <= tail_pointer + 5'd1;
     end
@@ -145,7 +190,7 @@ module candidate_queue (
     end else if (row_start) begin
       tail_pointer <= issue_pointer;
     end else if (drop) begin
-      tail_pointer <= commit_pointer;
+      tail_pointer <= drop_pointer;
     end else begin
       tail_pointer <= tail_pointer + 5'd1;
     end
@@ -243,8 +288,9 @@ module candidate_queue (
     assign fallback_found[index] = entry_fallback_found;
   end
 
-  // Cancel every requested entry at a row start
-  assign load_cancelled = row_start || push_valid;
+  // Cancel every requested entry at a row start, and the requested entries of a
+  // dropped block
+  assign load_cancelled = row_start || drop || push_valid;
 
   clock_gate u_cancelled_gate (
     .clk,
@@ -259,7 +305,33 @@ module candidate_queue (
     end else if (row_start) begin
       cancelled <= '1;
     end else begin
-      cancelled[tail_pointer[3:0]] <= 1'b0;
+      if (drop) begin
+        cancelled <= cancelled | held;
+      end
+      if (push_valid) begin
+        cancelled[tail_pointer[3:0]] <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the tentative entries of the block being searched until its end
+  // Only the block being searched has held entries, as each end clears them all.
+  assign load_held = row_start || commit || drop || push_valid;
+
+  clock_gate u_held_gate (
+    .clk,
+    .enable     (load_held),
+    .test_enable,
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else if (row_start || commit || drop) begin
+      held <= '0;
+    end else begin
+      held[tail_pointer[3:0]] <= push_tentative;
     end
   end
 
@@ -279,6 +351,7 @@ module candidate_queue (
   assign verdict_first = first[free_pointer[3:0]];
   assign verdict_last = last[free_pointer[3:0]];
   assign verdict_cancelled = cancelled[free_pointer[3:0]];
+  assign verdict_held = held[free_pointer[3:0]];
   assign verdict_fallback = fallback[free_pointer[3:0]];
   assign verdict_fallback_found = fallback_found[free_pointer[3:0]];
 

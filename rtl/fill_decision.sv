@@ -20,8 +20,11 @@ module fill_decision (
   input  logic        verdict_first,
   input  logic        verdict_last,
   input  logic        verdict_cancelled,
+  input  logic        verdict_held,
   input  logic [21:0] verdict_fallback,
   input  logic        verdict_fallback_found,
+  input  logic        commit,
+  input  logic        drop,
   input  logic        commit_late,
 
   input  logic        decision_valid,
@@ -51,6 +54,7 @@ module fill_decision (
   logic        taken;
   logic        taken_best;
   logic        taken_first;
+  logic        taken_held;
   logic        taken_last;
   logic        taken_side;
   logic [3:0]  taken_quality;
@@ -95,6 +99,14 @@ module fill_decision (
   logic [8:0]  search_write_address;
   logic [31:0] search_write_data;
 
+  // Verdicts of a block that its end may still drop
+  logic        confirm;
+  logic        discard;
+  logic [3:0]  held_count;
+  logic [3:0]  held_next;
+  logic [3:0]  confirmed;
+  logic        held_clk;
+
   logic        processing;
   logic        row_filled;
   logic [10:0] verified;
@@ -124,6 +136,7 @@ module fill_decision (
       taken <= 1'b0;
       taken_best <= 1'b0;
       taken_first <= 1'b0;
+      taken_held <= 1'b0;
       taken_last <= 1'b0;
       taken_side <= 1'b0;
       taken_quality <= '0;
@@ -135,6 +148,7 @@ module fill_decision (
       taken <= verdict_valid && !verdict_cancelled && !row_start;
       taken_best <= verdict_best;
       taken_first <= verdict_first;
+      taken_held <= verdict_held;
       taken_last <= verdict_last;
       taken_side <= verdict_side;
       taken_quality <= verdict_sad[13:10] != 4'd0 ? 4'd15 : verdict_sad[9:6];
@@ -290,8 +304,41 @@ module fill_decision (
   assign write_address = verdict_pending ? verdict_write_address : search_write_address;
   assign write_data = verdict_pending ? verdict_write_data : search_write_data;
 
+  // Count a held verdict only when its block's end confirms it
+  // The end's commit or drop is taken with the verdicts of the same cycle, which
+  // the queue still held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      confirm <= 1'b0;
+      discard <= 1'b0;
+    end else begin
+      confirm <= commit && !row_start;
+      discard <= drop || row_start;
+    end
+  end
+
+  assign held_next = held_count + {3'd0, taken && taken_held};
+  assign confirmed = confirm ? held_next : 4'd0;
+
+  clock_gate u_held_gate (
+    .clk,
+    .enable     ((taken && taken_held) || confirm || discard),
+    .test_enable,
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= '0;
+    end else if (confirm || discard) begin
+      held_count <= '0;
+    end else begin
+      held_count <= held_next;
+    end
+  end
+
   // Count the row
-  assign verified_next = verified + {10'd0, taken};
+  assign verified_next = verified + {10'd0, taken && !taken_held} + {7'd0, confirmed};
   assign fallbacks_next = fallbacks + {7'd0, block_decides && verdict_fallback_taken}
                           + {7'd0, search_decides && decision_fallback_found};
   assign decided_now = {1'b0, block_decides} + {1'b0, search_decides};

@@ -121,6 +121,7 @@ module occlusion_filler #(
   logic [7:0]  push_column;
   logic        push_side;
   logic        push_commit;
+  logic        push_tentative;
   logic        commit;
   logic [21:0] commit_fallback;
   logic        commit_fallback_found;
@@ -138,12 +139,14 @@ module occlusion_filler #(
   logic        request_side;
   logic        request_first;
   logic        request_take;
+  logic        request_drop;
   logic [21:0] verdict_vector;
   logic [7:0]  verdict_column;
   logic        verdict_side;
   logic        verdict_first;
   logic        verdict_last;
   logic        verdict_cancelled;
+  logic        verdict_held;
   logic [21:0] verdict_fallback;
   logic        verdict_fallback_found;
 
@@ -338,6 +341,7 @@ module occlusion_filler #(
     .push_column,
     .push_side,
     .push_commit,
+    .push_tentative,
     .commit,
     .commit_fallback,
     .commit_fallback_found,
@@ -362,6 +366,7 @@ module occlusion_filler #(
     .push_column,
     .push_side,
     .push_commit,
+    .push_tentative,
     .commit,
     .commit_fallback,
     .commit_fallback_found,
@@ -373,6 +378,7 @@ module occlusion_filler #(
     .request_column,
     .request_side,
     .request_first,
+    .request_drop,
     .request_take,
     .verdict_valid,
     .verdict_vector,
@@ -381,6 +387,7 @@ module occlusion_filler #(
     .verdict_first,
     .verdict_last,
     .verdict_cancelled,
+    .verdict_held,
     .verdict_fallback,
     .verdict_fallback_found
   );
@@ -397,6 +404,7 @@ module occlusion_filler #(
     .request_column,
     .request_side,
     .request_first,
+    .request_drop,
     .request_take,
     .patch_req_data,
     .patch_req_valid,
@@ -495,8 +503,11 @@ module occlusion_filler #(
     .verdict_first,
     .verdict_last,
     .verdict_cancelled,
+    .verdict_held,
     .verdict_fallback,
     .verdict_fallback_found,
+    .commit,
+    .drop,
     .commit_late,
     .decision_valid,
     .decision_column,

@@ -13,6 +13,7 @@ module patch_request (
   input  logic [7:0]  request_column,
   input  logic        request_side,
   input  logic        request_first,
+  input  logic        request_drop,
   output logic        request_take,
 
   output logic [47:0] patch_req_data,
@@ -52,6 +53,7 @@ module patch_request (
   logic [11:0] b_y;
   logic        load;
   logic        raise;
+  logic        stop;
 
   logic        entry_clk;
   logic        near_clk;
@@ -72,15 +74,18 @@ module patch_request (
     return (uncover ? half : ~half) + (uncover ? {12'd0, value[0]} : 13'd1);
   endfunction
 
-  assign load = !stage_valid[0] && !stage_valid[1] && !stage_valid[2] && request_available && !row_start;
-  assign raise = stage_valid[2] && !patch_req_valid && !row_start;
+  // A row start, or the drop of the block whose entry is in the stages, stops the
+  // candidate before it is raised.
+  assign stop = row_start || request_drop;
+  assign load = !stage_valid[0] && !stage_valid[1] && !stage_valid[2] && request_available && !stop;
+  assign raise = stage_valid[2] && !patch_req_valid && !stop;
   assign request_take = raise;
 
   // Step the candidate through the stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
-    end else if (row_start) begin
+    end else if (stop) begin
       stage_valid <= '0;
     end else begin
       stage_valid[0] <= load;
