@@ -231,6 +231,7 @@ class BlockResult:
     vector: tuple
     sad: int = None
     fallback_column: int = None
+    requestable: int = 0
 
     @property
     def output(self):
@@ -261,6 +262,18 @@ class ProcessedRow:
     @property
     def requests(self):
         return [candidate.request for block in self.blocks if block.verified for candidate in block.candidates]
+
+    # Requests in port order, each with a flag for a dropped block's request,
+    # of which any prefix may appear
+    @property
+    def request_stream(self):
+        stream = []
+        for block in self.blocks:
+            if block.verified:
+                stream.extend((candidate.request, False) for candidate in block.candidates)
+            else:
+                stream.extend((candidate.request, True) for candidate in block.candidates[:block.requestable])
+        return stream
 
     @property
     def labelled(self):
@@ -336,17 +349,23 @@ def process_row(record, window, config, n, source=pixel):
             continue
         candidates = search(entry, column, record.number, window, config)
         verified = False
+        requestable = 0
         if candidates and not exhausted:
             if len(candidates) <= budget:
                 budget -= len(candidates)
                 verified = True
             else:
+                # The block that does not fit may have had its first candidates
+                # requested while they fitted in the budget left, seven at most
                 exhausted = True
-        block = BlockResult(column, entry, candidates, verified, SOURCE_FALLBACK, entry.vector)
+                requestable = budget
+        block = BlockResult(column, entry, candidates, verified, SOURCE_FALLBACK, entry.vector,
+                            requestable=requestable)
+        side = 0 if entry.label == COVERING else 1
+        for candidate in candidates[:len(candidates) if verified else requestable]:
+            candidate.request = patch_request(column, record.number, candidate.vector, side)
         if verified:
-            side = 0 if entry.label == COVERING else 1
             for candidate in candidates:
-                candidate.request = patch_request(column, record.number, candidate.vector, side)
                 candidate.sad = request_sad(candidate.request, n, source)
                 candidate.passed = candidate.sad < config.threshold
             passing = [candidate for candidate in candidates if candidate.passed]

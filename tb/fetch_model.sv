@@ -120,20 +120,30 @@ module fetch_model (
     return next + 1;
   endfunction
 
+  // Skip the rest of a run of optional requests, which never ends past its row
+  function automatic int run_after(int index);
+    int next = index;
+    while (next < request_count && expected_requests[next][50] && !expected_requests[next][48]) next++;
+    return next + 1;
+  endfunction
+
   task automatic check_request(logic [47:0] request);
     int next;
     if (expected_index < request_count && expected_requests[expected_index][47:0] == request) begin
+      if (expected_requests[expected_index][50])
+        $display("cycle %0d: optional request %0d taken", cycle, expected_index);
       expected_index++;
       requests_matched++;
       return;
     end
 
-    // Skip rows that may be cut when the request opens a later row
+    // Skip the unrequested part of an optional run, and rows that may be cut,
+    // when the request opens a later row
     next = expected_index;
-    while (next < request_count && expected_requests[next][49]) begin
-      next = row_after(next);
+    while (next < request_count && (expected_requests[next][50] || expected_requests[next][49])) begin
+      next = expected_requests[next][50] ? run_after(next) : row_after(next);
       if (next < request_count && expected_requests[next][47:0] == request) begin
-        $display("cycle %0d: requests %0d to %0d cut, stream goes on with request %0d",
+        $display("cycle %0d: requests %0d to %0d skipped as optional or cut, stream goes on with request %0d",
                  cycle, expected_index, next - 1, next);
         expected_index = next + 1;
         requests_matched++;
@@ -203,7 +213,7 @@ module fetch_model (
     int missing = 0;
     int first = -1;
     for (int i = expected_index; i < request_count; i++) begin
-      if (!expected_requests[i][49]) begin
+      if (!expected_requests[i][49] && !expected_requests[i][50]) begin
         missing++;
         if (first < 0) first = i;
       end

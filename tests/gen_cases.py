@@ -15,6 +15,9 @@
 #   is the row period, which the case fixes, so that one is read exactly.
 # - A core reset cuts the row in processing like a row start, so that row's
 #   requests carry bit 49.
+# - Bit 50 marks the requests of the block that does not fit the budget, as
+#   many as fitted in the budget left. They end their row, and any prefix of
+#   them may be requested, the rest never.
 # - RING_WRITE can only address this node. The mid-frame ring reset sends such
 #   a write during the reset and releases it as the frame starts, so the node
 #   sees only a payload that reads as a write header.
@@ -85,7 +88,7 @@ def work_allowance(processed, latency):
     # on top of 171 entries and nine cycles of valid gaps
     if processed.labelled == 0:
         return SCANNED_ROW_PERIOD
-    return 300 + 100 * processed.labelled + 9 * processed.candidates_verified + 2 * latency
+    return 300 + 100 * processed.labelled + 9 * len(processed.request_stream) + 2 * latency
 
 
 @dataclass
@@ -410,13 +413,15 @@ class Case:
         for period in self.periods:
             if period.processed is None:
                 continue
-            requests = period.processed.requests
-            for number, request in enumerate(requests):
+            stream = period.processed.request_stream
+            for number, (request, optional) in enumerate(stream):
                 word = request.word
-                if number == len(requests) - 1:
+                if number == len(stream) - 1:
                     word |= 1 << 48
                 if period.cut:
                     word |= 1 << 49
+                if optional:
+                    word |= 1 << 50
                 words.append(word)
         return words
 
@@ -493,7 +498,8 @@ class Case:
                 lines.append(f"    column {block.column} label {entry.label} vector {entry.vector}"
                              f" -> source {block.source} vector {block.vector}"
                              f"{'' if block.fallback_column is None else f' from column {block.fallback_column}'}"
-                             f"{'' if block.verified or not block.candidates else ' (not verified)'}")
+                             f"{'' if block.verified or not block.candidates else ' (not verified)'}"
+                             f"{f', first {block.requestable} may be requested' if block.requestable else ''}")
                 for candidate in block.candidates:
                     result = "" if candidate.sad is None else f" sad {candidate.sad} {'pass' if candidate.passed else 'fail'}"
                     lines.append(f"      ({candidate.column}, {candidate.row}) {candidate.vector}{result}")
@@ -641,13 +647,34 @@ def rightward_row(rng):
     return row
 
 
+def budget_groups(rng, repeats):
+    # Seventeen groups of a covering block stepping right, eight unlabelled
+    # blocks and an uncovering block stepping left. With repeats, columns 65
+    # to 68 repeat the vectors of columns 61 to 64, so that both blocks of
+    # group 6 collect four candidates.
+    row = []
+    for group in range(17):
+        row.append(labelled(rng, (rng.randint(20, 200), rng.randint(-5, 5)), COVERING))
+        row.extend(unlabelled(rng, (-300 - 8 * step, 10 * step + group)) for step in range(1, 9))
+        row.append(labelled(rng, (rng.randint(20, 200), rng.randint(-5, 5)), UNCOVERING))
+    row.append(unlabelled(rng))
+    if repeats:
+        for column in range(65, 69):
+            row[column] = unlabelled(rng, row[column - 4].vector)
+    return row
+
+
 def build_workload(threshold):
     # Sustained verify load for throughput and power, at the longest fetch
     # latency for which the interface promises full rate. Twelve rows hold 17
     # horizontal groups (34 eight-candidate blocks) with most candidates
     # passing. Six rows then hold 19 covering blocks stepping right, each with
     # eight candidates, under DISTANCE 1 and THRESHOLD 65535 so that every
-    # candidate passes.
+    # candidate passes. Two rows of 17 groups follow under BUDGET 100. In the
+    # first, twelve blocks collect eight candidates and the block at column 60
+    # collects the last four of the budget, which must still verify at full
+    # rate. In the second, that block collects eight with four left and is
+    # dropped after up to four of its requests.
     case = Case("workload", 1, frame_gap=8000)
     rng = case.rng
     case.write(model.THRESHOLD, threshold)
@@ -675,8 +702,18 @@ def build_workload(threshold):
             case.write(model.THRESHOLD, 0xFFFF)
             case.write(model.DISTANCE, 1)
 
-    for _ in range(8):
-        case.row(background(rng))
+    # Lower the budget while the last rightward row is processed. The budget
+    # rows take their own random source, which leaves the other rows as they were.
+    rightward = case.periods[-1].index
+    budget_rows = random.Random(14)
+    trailing = [budget_groups(budget_rows, True), budget_groups(budget_rows, False)]
+    for number in range(len(trailing) + 8):
+        case.row(trailing[number] if number < len(trailing) else background(rng))
+        processed = case.periods[-1].processed
+        if processed.index == rightward:
+            case.write(model.BUDGET, 100)
+        if processed.index > rightward and processed.labelled:
+            case.read_status(model.STATUS_ROW)
     return case, grouped
 
 
@@ -1171,9 +1208,25 @@ def worst_row():
     return case
 
 
+def walking_row(rng, foreground, columns):
+    # Covering blocks searching up in a row whose one vector at DISTANCE lies
+    # at column 0, so that each of them walks most of the row for its fallback
+    row = [unlabelled(rng, nearby(foreground, rng.randint(0, 3), rng.randint(0, 3))) for _ in range(COLUMNS)]
+    row[0] = unlabelled(rng, far_from(rng, [foreground], 100))
+    for column in columns:
+        row[column] = labelled(rng, foreground, COVERING)
+    return row
+
+
 def budget():
     # BUDGET 40: the budget runs out mid-row and the block that does not fit
     # and every later block take the fallback; an exact fit; BUDGET 0.
+    #
+    # BUDGET 8 at a fetch latency of 4 cycles: in rows 23 and 29 the block at
+    # column 120 takes five candidates and the one at column 165 starts with
+    # three left. In row 23 it collects three and fits, in row 29 it collects
+    # five and is dropped. Both walk most of the row for their fallback, so
+    # their verdicts return before their searches end.
     case = Case("budget", 10, frame_gap=3000)
     rng = case.rng
     case.write(model.THRESHOLD, 4000)
@@ -1204,6 +1257,20 @@ def budget():
         if number == 13:
             case.write(model.BUDGET, 2000)
             case.read(model.BUDGET)
+
+    # Verdicts back before the search ends
+    case.write(model.BUDGET, 8)
+    case.fetch_latency(4)
+    foreground = (rng.randint(-40, 40), -rng.randint(200, 600))
+    for number in range(18, 36):
+        row = background(rng)
+        if number in (18, 19):
+            row[165] = unlabelled(rng, nearby(foreground, 1, 2))
+        if number in (23, 29):
+            row = walking_row(rng, foreground, (120, 165))
+        case.row(row)
+        if number in (27, 33):
+            case.read_status(model.STATUS_ROW)
     return case
 
 

@@ -223,6 +223,45 @@ def test_budget_exact_fit_and_later_blocks():
     assert processed.status_row == model.status_row_word(10, 2, 0)
 
 
+def test_dropped_block_requests_fit_budget_left():
+    processed = budget_row(Config(budget=12, threshold=0xFFFF),
+                           {10: (0, -100), 20: (0, -100), 25: (0, 0), 30: (0, -100), 40: (0, -100)})
+    requestable = {block.column: block.requestable for block in processed.blocks}
+    assert requestable == {10: 0, 20: 0, 25: 0, 30: 2, 40: 0}
+    dropped = processed.blocks[3]
+    stream = processed.request_stream
+    assert [optional for _, optional in stream] == [False] * 10 + [True] * 2
+    assert [request for request, _ in stream[10:]] == [candidate.request for candidate in dropped.candidates[:2]]
+    assert [candidate.request for candidate in dropped.candidates[2:]] == [None] * 3
+    assert all(candidate.sad is None for candidate in dropped.candidates)
+    assert processed.status_row == model.status_row_word(10, 3, 0)
+
+
+def test_no_requests_past_an_empty_budget():
+    processed = budget_row(Config(budget=10, threshold=0xFFFF),
+                           {10: (0, -100), 20: (0, -100), 30: (0, 100), 40: (0, -100)})
+    assert [block.requestable for block in processed.blocks] == [0] * 4
+    assert not any(optional for _, optional in processed.request_stream)
+    processed = budget_row(Config(budget=0, threshold=0xFFFF), {10: (0, -100), 20: (0, -100)})
+    assert processed.request_stream == [] and processed.status_row == model.status_row_word(0, 2, 0)
+
+
+def test_dropped_block_requests_at_most_seven():
+    # A covering block stepping right over eight distinct vectors
+    entries = [Entry(-300 - 8 * column, 10 * column) for column in range(COLUMNS)]
+    entries[40] = Entry(100, 2, COVERING)
+    entries[60] = Entry(100, 2, COVERING)
+    record = model.RowRecord(0, 0, entries, 1, 10, False, COLUMNS)
+    for budget, requestable in ((7, 7), (3, 3), (8, 0)):
+        processed = model.process_row(record, row_window(entries), Config(budget=budget, distance=1), 4)
+        first = processed.blocks[0]
+        assert len(first.candidates) == 8
+        assert first.verified == (budget == 8) and first.requestable == requestable
+        optional = [request for request, flag in processed.request_stream if flag]
+        assert len(optional) == (7 if budget == 7 else 3 if budget == 3 else 0)
+        assert processed.blocks[1].requestable == 0
+
+
 def test_decision_lowest_sad_and_error_class():
     processed = budget_row(Config(threshold=0xFFFF), {50: (0, -100)})
     block = processed.blocks[0]
@@ -509,8 +548,8 @@ def test_workload_case_layout():
     # Grouped rows, then rightward rows whose candidates all pass
     busy = [period.processed for period in case.periods
             if period.processed is not None and not period.processed.passed_through and period.processed.labelled]
-    assert [processed.candidates_verified for processed in busy] == [272] * 12 + [152] * 6
-    for processed in busy[12:]:
+    assert [processed.candidates_verified for processed in busy] == [272] * 12 + [152] * 6 + [100, 96]
+    for processed in busy[12:18]:
         assert processed.config.distance == 1 and processed.config.threshold == 0xFFFF
         assert [block.column for block in processed.blocks] == list(range(0, COLUMNS, 9))
         assert all(block.entry.label == COVERING and len(block.candidates) == 8 for block in processed.blocks)
@@ -521,6 +560,44 @@ def test_workload_case_layout():
               if kind == gen_cases.RING_READ_MAX and index == model.STATUS_TIME]
     timing = model.RowTiming(fetch_latency=100)
     assert bounds == [model.row_cycles([8] * 34, timing)] * 2
+
+    # Budget rows: the block at column 60 takes the last four, or is dropped with four left
+    for processed, fits in zip(busy[18:], (True, False)):
+        assert processed.config.budget == 100
+        blocks = {block.column: block for block in processed.blocks}
+        assert all(len(blocks[column].candidates) == 8 and blocks[column].verified for column in range(0, 60, 9)
+                   if column in blocks)
+        assert len([block for block in processed.blocks if block.verified]) == 12 + fits
+        assert len(blocks[60].candidates) == (4 if fits else 8) and blocks[60].verified == fits
+        assert blocks[60].requestable == (0 if fits else 4)
+        assert not any(block.requestable for block in processed.blocks if block.column != 60)
+        assert sum(optional for _, optional in processed.request_stream) == (0 if fits else 4)
+
+
+def test_budget_case_layout():
+    case = gen_cases.budget()
+    words = case.requests()
+
+    # Optional runs end their rows
+    for word, following in zip(words, words[1:] + [0]):
+        if word >> 50 & 1:
+            assert word >> 48 & 1 or following >> 50 & 1
+    assert sum(word >> 50 & 1 for word in words) == 6
+
+    # Blocks at column 165 that start with three left
+    rows = {period.processed.number: period.processed for period in case.periods
+            if period.processed is not None and not period.processed.passed_through}
+    for number, fits, count in ((23, True, 3), (29, False, 5)):
+        processed = rows[number]
+        assert processed.config.budget == 8
+        first, last = processed.blocks
+        assert (first.column, len(first.candidates), first.verified) == (120, 5, True)
+        assert (last.column, len(last.candidates), last.verified) == (165, count, fits)
+        assert last.requestable == (0 if fits else 3)
+        assert last.fallback_column == 0
+        assert processed.status_row & 0x7FF == (8 if fits else 5)
+    reads = [value for _, kind, index, value in case.events if kind == gen_cases.RING_READ and index == model.STATUS_ROW]
+    assert rows[23].status_row in reads and rows[29].status_row in reads
 
 
 def test_committed_cases_match_the_model(tmp_path):
