@@ -258,7 +258,7 @@ def test_dropped_block_requests_at_most_seven():
         assert len(first.candidates) == 8
         assert first.verified == (budget == 8) and first.requestable == requestable
         optional = [request for request, flag in processed.request_stream if flag]
-        assert len(optional) == (7 if budget == 7 else 3 if budget == 3 else 0)
+        assert optional == [candidate.request for candidate in first.candidates[:requestable]]
         assert processed.blocks[1].requestable == 0
 
 
@@ -565,13 +565,16 @@ def test_workload_case_layout():
     for processed, fits in zip(busy[18:], (True, False)):
         assert processed.config.budget == 100
         blocks = {block.column: block for block in processed.blocks}
-        assert all(len(blocks[column].candidates) == 8 and blocks[column].verified for column in range(0, 60, 9)
-                   if column in blocks)
+        early = [10 * group + offset for group in range(6) for offset in (0, 9)]
+        assert all(len(blocks[column].candidates) == 8 and blocks[column].verified for column in early)
         assert len([block for block in processed.blocks if block.verified]) == 12 + fits
         assert len(blocks[60].candidates) == (4 if fits else 8) and blocks[60].verified == fits
         assert blocks[60].requestable == (0 if fits else 4)
         assert not any(block.requestable for block in processed.blocks if block.column != 60)
         assert sum(optional for _, optional in processed.request_stream) == (0 if fits else 4)
+    reads = [value for _, kind, index, value in case.events if kind == gen_cases.RING_READ and index == model.STATUS_ROW]
+    assert [processed.status_row & 0x7FF for processed in busy[18:]] == [100, 96]
+    assert all(processed.status_row in reads for processed in busy[18:])
 
 
 def test_budget_case_layout():
