@@ -162,3 +162,8 @@ Findings on the signed-off design
      - medium
      - A block that the budget cannot drop commits each candidate as it is pushed, so its requests leave during its search. A block whose verdicts all arrive before its commit is decided in the cycle after the commit.
      - workload (such rows at a fetch latency of 100, cycles per candidate and per block in every busy row); fallback and worst_row (blocks decided after a late commit)
+   * - F2
+     - Under BUDGET 100 at a fetch latency of 100 cycles, a row of twelve eight-candidate blocks followed by a block that collects exactly the last four: that block's requests waited for its search to end, since the budget could still drop it, so its four candidates took 74 cycles after the 96th instead of 36 and the row read 9.38 cycles a candidate.
+     - medium
+     - A candidate of a block that the budget can still drop is committed tentatively as it is pushed while it fits in the budget left, and its request leaves at once. The block's end confirms the held entries, or drops the block, whose requested entries are cancelled as at a row start. A held verdict counts in STATUS_ROW only once the block is confirmed.
+     - workload (two rows under BUDGET 100 at a fetch latency of 100, one with a dropped block); budget (rows at a fetch latency of 4 whose last block fits or is dropped after its verdicts are back, with exact STATUS_ROW reads)

@@ -421,7 +421,7 @@ The case generator (tests/gen_cases.py) runs it on twelve scenarios and writes s
 ==============  ===========================================================================================================================================
 Run             What it shows
 ==============  ===========================================================================================================================================
-workload        Sustained verification at a fetch latency of 100 cycles in rows of eight-candidate blocks, timed in every busy row
+workload        Sustained verification at a fetch latency of 100 cycles in rows of eight-candidate blocks, two of them under BUDGET 100, timed in every busy row
 edges           Picture edges, zero and largest vectors, all directions, STEPS 1 and 8, configuration changes, searches that meet vectors already collected
 frame_boundary  Covering bands in rows 90 to 95 across frame boundaries (R1, S1)
 overrun         Row periods shorter than processing, with requests in flight (R2, S2)
@@ -430,7 +430,7 @@ ring_reset      Ring reset alone after even and odd write counts, in mid-frame (
 short_long      Rows of 170, 173 and no entries (R8)
 fallback        A 40-block band whose candidates all fail (R9)
 worst_row       The worst-case row, with STATUS_TIME held to the bound (R10)
-budget          BUDGET lowered so that it runs out in mid-row
+budget          BUDGET lowered so that it runs out in mid-row, and at a fetch latency of 4 a last block that fits or is dropped after its verdicts
 row_stall       Row starts while the input waits, and rows with gaps in valid (S4)
 random_mix      Two random frames with short and long rows and gaps
 ==============  ===========================================================================================================================================

@@ -180,6 +180,10 @@ def miter_wrapper(check, table, entry, ports, merged):
     drivers = entry.get('drivers', [])
     driven, inputs = net_plan(drivers + [entry['module']], ports, drivers)
     outputs = [(port, width) for port, (direction, width) in target.items() if direction == 'output']
+
+    # Close a loop from the module back to a driver on the gold copy's output
+    for port, _ in outputs:
+        inputs.pop(port, None)
     monitors, assumptions, monitor_lines = conditions(table, entry)
     check_monitor_nets(check, table, entry['name'], monitors, set(driven) | set(inputs))
     scan = scan_off(inputs)
