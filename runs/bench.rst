@@ -137,3 +137,36 @@ The fetch model also takes its latency from the plusarg ``+latency=N``, which ov
 With the bench of 61e3460 (before the per-row measurement) built on the RTL of 61e3460 and a trace of request, ninth-credit and row-start cycles added in a scratch copy, the workload case ran at 9.000 cycles a candidate in every busy row at ``+latency=100`` and at 9.192 at ``+latency=110``, as the derivation in the plan's "Patch port and buffers" section expects (full rate up to about 109 cycles).
 At ``+latency=1`` and ``+latency=5`` the edges, fallback, random_mix, worst_row and budget cases passed; fallback and worst_row then took 3 and 2 to 3 late commits (a block decided after its commit because all its verdicts came first), against 1 each at their own latencies.
 These runs are not part of the bench or of sign-off.
+
+The last block within a lowered budget
+--------------------------------------
+
+Under BUDGET 100 at a fetch latency of 100, a row of twelve eight-candidate blocks and one block that collects exactly the last four ran at 9.384 cycles a candidate on the RTL of 61e3460, because a block that the budget could still drop was requested only after its search ended.
+Commit eef3a8b requests such a block's candidates as they are pushed while they fit in the budget left, and a dropped block may then have up to seven candidates requested, whose verdicts are discarded (doc/plan.rst, "Budget").
+
+The model now lists a dropped block's candidates within the budget left as optional requests, flagged by bit 50 in expect_req.hex, and the fetch model matches a run of them as a prefix: any number of them may be requested, in order, and a request from the rest of the run is a mismatch.
+The workload case adds two rows of 17 groups under BUDGET 100, one whose block at column 60 takes exactly the last four of the budget and one whose block there finds eight with four left and is dropped, each with an exact STATUS_ROW read; these rows use their own random source, so the earlier rows and their figures are unchanged.
+The budget case adds rows at a fetch latency of 4 under BUDGET 8, where the block at column 165 starts with three left and either fits with three candidates (STATUS_ROW 8) or finds five and is dropped (STATUS_ROW 5); a probe in a scratch copy of the RTL, outside the bench, showed the last verdict arriving 24 cycles before the block's commit or drop in both rows.
+``make cases`` changed only the budget and workload cases; in the budget case the dropped block of row 6 now has three optional requests.
+
+``signoff run signoff/occlusion_filler.toml -j 4 --only lock,design,bench`` at commit f7f8810 gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 10 s
+   figures: bench_cycles_per_candidate=9 bench_cycles_per_block=72 bench_cycles=1.2539e+05 bench_cycles_per_candidate_after_reset=9.01
+
+===========  ==================  =================  =================================================
+RTL          Cycles a candidate  Row 23 candidates  Result
+===========  ==================  =================  =================================================
+61e3460      9.384 (row 22)      96 at 9.000        Fail, ``row 22 takes 9.384 cycles a candidate``
+eef3a8b      9.000               100 at 9.000       Pass
+===========  ==================  =================  =================================================
+
+On the old RTL the ninth response rows of candidates 97 to 100 of row 22 came 47, 56, 65 and 74 cycles after the 96th's, and on the new 9, 18, 27 and 36 (a scratch probe, outside the bench).
+In row 23 the new RTL requested all four candidates of the dropped block, and the rate is taken over every request of the row, the optional ones included.
+
+Each new check was seen to fail: optional words 129 and 130 swapped in a scratch copy of the budget case's expect_req.hex gave ``BENCH FAIL 2 mismatches``; with the drop's cancel of requested entries removed from a scratch copy of the RTL the workload's STATUS_ROW read 0x00160064 for 0x00160060; with held verdicts counted on arrival the budget case read 0x00010008 for 0x00010005; with confirmed verdicts never counted it read 0x00010005 for 0x00010008.
+Coverage on the new RTL read 99.86% of lines and 99.06% of branches, and the mutant draw left the same three survivors (1, 18 and 102).
+
+Not tested on the bench: a block that starts with fewer than eight left and is cut off by a row start (STATUS_ROW of a cut row is read only as an upper bound), and a dropped block with seven candidates requested, which only the model tests cover.
