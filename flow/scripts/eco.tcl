@@ -223,7 +223,12 @@ if {$electrical > 0} {
   # each driven by an sg13g2_a21oi_1 over a long wire, and left them in two
   # rounds running, since it times the nets it changes without their wires.
   # Each such driver takes the next larger size of its cell.
+  # On route-18 a hold delay cell (sg13g2_dlygate4sd3_1, which has no larger
+  # size) drove an A_DIN pin 280 um away at 0.65 ns against 0.60 ns, and
+  # repair_design left it for the same reason. A load pin whose driver cannot
+  # grow gets an sg13g2_buf_4 placed at the pin instead.
   set upsized 0
+  set buffered 0
   foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line - pin_name]} continue
     # The name is looked up as it stands, not as a pattern
@@ -233,17 +238,30 @@ if {$electrical > 0} {
     if {[llength $drivers] != 1} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
     if {![regexp {^(sg13g2_.+)_(\d+)$} [[$inst getMaster] getName] - family size]} continue
+    set grown 0
     foreach larger {2 4 8 16} {
       if {$larger <= $size} continue
       set master [[ord::get_db] findMaster ${family}_$larger]
       if {$master ne "NULL"} {
         $inst swapMaster $master
         incr upsized
+        set grown 1
         break
       }
     }
+    if {!$grown && [get_property $pin direction] eq "input"} {
+      set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set iterm [$cell findITerm [get_property $pin lib_pin_name]]
+      set box [$iterm getBBox]
+      set micron [$block getDbUnitsPerMicron]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_slew_ -net_name eco_slew_net_
+      incr buffered
+    }
   }
-  puts "eco: $upsized drivers of slew or capacitance misses sized up"
+  puts "eco: $upsized drivers of slew or capacitance misses sized up, $buffered load pins buffered"
 
   # Keep repair_design off the nets that pass the fanout limit only by their
   # antenna diodes
