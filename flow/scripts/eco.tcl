@@ -17,6 +17,7 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(OCF_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/eco_recover.tcl
 
 # Report what the extracted block fails
 set setup [sta::worst_slack -max]
@@ -105,7 +106,6 @@ global_route -start_incremental
 set recovered_nets [dict create]
 set recovered 0
 if {$recover} {
-  source $::env(FLOW_SCRIPTS)/eco_recover.tcl
   # The constraints' set_max_fanout
   lassign [ocf_recover_delay_cells $block $hold_margin $setup_margin 8 $::env(CORNERS)] counts recovered_nets
   puts [format "eco: recovery tried %d delay cells: %d removed, %d loads moved off %d more, %d moved to their endpoints, %d kept for hold, %d for setup, %d for fanout" \
@@ -252,11 +252,7 @@ if {$electrical > 0} {
     if {!$grown && [get_property $pin direction] eq "input"} {
       set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set iterm [$cell findITerm [get_property $pin lib_pin_name]]
-      set box [$iterm getBBox]
-      set micron [$block getDbUnitsPerMicron]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [ocf_pin_location $block $iterm] \
         -buffer_name eco_slew_ -net_name eco_slew_net_
       incr buffered
     }

@@ -21,6 +21,14 @@
 # hold; nets that were changed and put back lose their parasitics too, so the
 # caller reads the SPEF again afterwards.
 
+# The centre of an instance pin, in microns
+proc ocf_pin_location {block iterm} {
+  set box [$iterm getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
 # The driver of a net as a timing pin, or "" where it has none
 proc ocf_driver_pin {net} {
   set driver [$net getFirstOutput]
@@ -103,11 +111,7 @@ proc ocf_move_to_endpoints {inst loads out_net in_net driver_pin hold_margin set
       set iterm [$cell findITerm [get_property $pin lib_pin_name]]
       # Place it at the pin, not at the cell's origin, which for a macro lies
       # hundreds of microns away
-      set box [$iterm getBBox]
-      set micron [$block getDbUnitsPerMicron]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-      insert_buffer -buffer_cell $master -load_pins $pin -location [list $x $y] \
+      insert_buffer -buffer_cell $master -load_pins $pin -location [ocf_pin_location $block $iterm] \
         -buffer_name eco_hold_ -net_name eco_hold_net_
       # The new cell's name carries a suffix, so it is found as the driver
       lappend added [[[$iterm getNet] getFirstOutput] getInst]
