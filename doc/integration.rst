@@ -7,7 +7,7 @@ You place it from its LEF abstract, time it at chip level from its Liberty views
 The behaviour at the ports is specified in the interface description (doc/interface.rst), and the structure behind it in the plan (doc/plan.rst).
 
 The pin map in this guide is that of the present floorplan (flow/scripts/pins.tcl).
-The measured figures come from run route-17 (runs/route-17.rst), the block whose candidates are requested during their search, built from an empty build folder at commit 61e3460 with the eco stage run again at 917eb88, and its sign-off run signoff-19.
+The measured figures come from run route-18 (runs/route-18.rst), the block whose candidates are requested during their search whenever they fit in the budget left, built from an empty build folder at commit eef3a8b with the eco stage run again at af1109d, and its sign-off run signoff-21.
 
 Outline
 -------
@@ -459,7 +459,7 @@ The stripes of the two nets alternate, 15 um apart.
 
 The VDD stripes run from y = 11.12 to 1,190.92 um and the VSS stripes from y = 10.71 to 1,191.33 um (to 1,190.92 um over the patch buffers).
 Feed every stripe from your TopMetal2 grid, with TopVia2 arrays spread along its length.
-The block's static drop was measured with the stripes fed over their whole length, as 0.19% (2.29 mV) with the workload's activity at the typical corner, at 45.5 mW or about 38 mA (signoff-19).
+The block's static drop was measured with the stripes fed over their whole length, as 0.19% (2.33 mV) with the workload's activity at the typical corner, at 45.3 mW or about 38 mA (signoff-21).
 The chip's drop and the block's drop share the limit of 3%, so your grid may drop at most 2.81% (33.7 mV at 1.2 V) from the supply to the stripes.
 A grid that feeds the stripes at fewer points than their whole length raises the block's own share above the measured figure.
 
@@ -489,39 +489,39 @@ The port budgets count from the insertion delay, so give each clock pin the inse
      - Run
    * - core_clk
      - slow
-     - 2.339
-     - 0.655
-     - route-17
+     - 2.354
+     - 0.616
+     - route-18
    * - core_clk
      - typical
-     - 1.496
-     - 0.391
-     - route-17
+     - 1.503
+     - 0.392
+     - route-18
    * - core_clk
      - fast
-     - 1.031
-     - 0.256
-     - route-17
+     - 1.036
+     - 0.273
+     - route-18
    * - ring_clk
      - slow
-     - 1.171
-     - 0.084
-     - route-17
+     - 1.141
+     - 0.080
+     - route-18
    * - ring_clk
      - typical
-     - 0.744
-     - 0.060
-     - route-17
+     - 0.729
+     - 0.045
+     - route-18
    * - ring_clk
      - fast
-     - 0.503
-     - 0.042
-     - route-17
+     - 0.495
+     - 0.039
+     - route-18
 
-The figures come from the views of route-17 (build/views/reports/clocks_CORNER.rpt, written by `make views`), with each corner in a session of its own; sign-off's clocks check read the same mean arrivals.
-At the slow corner in signoff-19 the registers on port paths lay within 0.360 ns of the mean arrival.
+The figures come from the views of route-18 (build/views/reports/clocks_CORNER.rpt, written by `make views`), with each corner in a session of its own; sign-off's clocks check read the same mean arrivals.
+At the slow corner in signoff-21 the registers on port paths lay within 0.351 ns of the mean arrival.
 
-The clock pins are timed with sg13g2_buf_4 driving them, and the clock-pin slew inside the block reached 111.4 ps at the typical corner in signoff-19, against 150 ps.
+The clock pins are timed with sg13g2_buf_4 driving them, and the clock-pin slew inside the block reached 94.3 ps at the typical corner in signoff-21, against 150 ps.
 Drive each clock pin at least as strongly, so that its slew at the pin is no worse.
 
 Resets
@@ -567,11 +567,11 @@ No chain crosses between the clocks, and none ends on a synchronizer's first sta
 =====  ========  =====  ===========  ============
 Chain  Clock     Flops  Scan input   Scan output
 =====  ========  =====  ===========  ============
-0-6    core_clk  780-1  scan_in[k]   scan_out[k]
+0-6    core_clk  784-5  scan_in[k]   scan_out[k]
 7      ring_clk  274    scan_in[7]   scan_out[7]
 =====  ========  =====  ===========  ============
 
-The lengths are those of route-17 (781 flops in chains 0, 1, 3 and 5, 780 in chains 2, 4 and 6), and the chains are stitched again by location on every build.
+The lengths are those of route-18 (785 flops in chains 0, 1, 3 and 5, 784 in chains 2, 4 and 6), and the chains are stitched again by location on every build.
 Scan test sets scan_mode high, which bypasses the reset synchronizers, and scan_mode changes only while both clocks are stopped.
 scan_en selects shift and drives the test enable of every clock gate.
 Shift runs at 25 MHz (40 ns) on both clocks together.
@@ -592,7 +592,7 @@ Fill and density
 ----------------
 
 The block carries no metal or active fill, because the kit's filler fills only inside the chip's seal ring.
-Your fill run therefore fills the block's area too, and that fill is not in the block's extraction or its Liberty views, so its effect on the block's timing is not known (the thinnest margin is hold at the fast corner, +0.050 ns on route-17).
+Your fill run therefore fills the block's area too, and that fill is not in the block's extraction or its Liberty views, so its effect on the block's timing is not known (the thinnest margin is hold at the fast corner, +0.052 ns on route-18).
 The kit's density rules, run alone on the block, find it below the global minimum of 35% on Activ and on Metal1 to Metal5, and below 25% on TopMetal1 (runs/density-1.rst).
 With a seal ring drawn around a copy of route-15's block, whose layers differ from route-16's by at most 0.15 points, one pass of the kit's filler left it below those minima, as the table shows, and left 1 to 15 windows of 800 x 800 um below 25% on each metal layer.
 
@@ -614,13 +614,13 @@ Plan the chip's fill with this in mind: the global figures are judged over the w
 What sign-off covered
 ---------------------
 
-The block was checked alone by the project's sign-off on route-17 (signoff-19, SIGNOFF PASS): function, logic equivalence, the crossings, placement, the grid, antennas, routing, IR drop, power, setup and hold in both modes at the slow, typical and fast corners, slew, capacitance and fanout, the clocks, the constraints, DRC and LVS all passed.
-The project's own checks passed on the same block: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 81.6%, the verify fan-out of 15 loads at most, and the abstract check (runs/route-17.rst).
+The block was checked alone by the project's sign-off on route-18 (signoff-21, SIGNOFF PASS): function, logic equivalence, the crossings, placement, the grid, antennas, routing, IR drop, power, setup and hold in both modes at the slow, typical and fast corners, slew, capacitance and fanout, the clocks, the constraints, DRC and LVS all passed.
+The project's own checks passed on the same block: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 78.5%, the verify fan-out of 15 loads at most, and the abstract check (runs/route-18.rst).
 
 =========================================  ==============================================================
 Left out                                   Reason
 =========================================  ==============================================================
-The kit's extra DRC rule set               Left out as a release run leaves it out above 10,000 cells; run alone to its end on route-17's GDS, it marked nothing
+The kit's extra DRC rule set               Left out as a release run leaves it out above 10,000 cells; run alone to its end on route-17's GDS, it marked nothing, and it was not run on route-18's
 The inside of the SRAM macros              Checked by sign-off as black boxes; the kit's main rule set on the merged GDS marks 16 offgrid Metal1 pin corners in the kit's cell RM_IHPSG13_1P_BLDRV, and nothing else
 Density                                    Not checked by sign-off; the kit's density deck run alone fails at the block (see Fill and density)
 Timing of the block inside the chip        Sign-off times the block alone against its port budgets, and the chip times it from its Liberty views

@@ -243,7 +243,7 @@ On route-13, with both steps, the check read 77.8% after the eco stage's second 
 Route-16, the block with the RTL's clock gates, reads 77.1% (V1 3.974, V2 4.223, V3 4.348, V4 4.000 and V5 5.155 ns), with V5 the slowest stage through the best-so-far compare into best_sad (runs/route-16.rst).
 Route-17 came out of the eco stage at 73.9% (V1 3.672 against V5 4.966 ns), since V5's worst paths have 2.3 ns of slack and no repair touches them.
 The eco stage now times the five stages on every extraction, and while a stage reads under 77% of the slowest it sizes up each cell on the paths above the lowest stage's worst delay / 0.77 by one step (flow/scripts/eco_balance.tcl).
-On route-17 that sized 20 cells in its first round, and the routed block reads 81.6% (V1 3.670, V2 3.903, V3 4.181, V4 4.268 and V5 4.497 ns, runs/route-17.rst).
+On route-17 that sized 20 cells in its first round, and the routed block reads 81.6% (V1 3.670, V2 3.903, V3 4.181, V4 4.268 and V5 4.497 ns, runs/route-17.rst). Route-18, whose V5 came out at 5.3 ns, sized 19 cells in two rounds and reads 78.5% (V1 4.289, V2 4.046, V3 4.040, V4 3.971 and V5 5.060 ns, runs/route-18.rst).
 
 The verify latency, from a candidate's last patch-buffer read to its registered verdict, is six cycles and fixed, against the limit of 10.
 
@@ -346,7 +346,7 @@ Floorplan
 The core is a 2:1 rectangle, long side west to east, of 2,354.88 x 1,179.36 um in a die of 2,375.04 x 1,202.04 um (2,854,893 um2).
 It was sized for 54% utilization of cells and macros on the synthesized area of the RTL at freeze (commit bd587c2): 919,289 um2 of macros, 5,605 flops counted at the scan flop's area, and 221,950 um2 of logic without the buffers that synthesis inserts, 1,497,179 um2 in all, which at 54% needs 2,772,554 um2.
 The outline is fixed since then: the floorplan settings give the die and core as numbers, the placed-block check holds the floorplan to them, and sign-off's lock holds the die area to at most 2,854,894 um2.
-The flow still counts the synthesized area and reports the utilization that the fixed outline gives (build/flow/reports/.../core_size.txt): 53.86% on the rebuild from commit f110c77, with 5,687 flops and 215,436 um2 of logic, 54.03% on route-16 (commit cb36c72), with the RTL's clock gates, 5,689 flops and 220,090 um2 of logic, and 54.06% on route-17 (commit 61e3460), with 5,722 flops and 218,726 um2 of logic.
+The flow still counts the synthesized area and reports the utilization that the fixed outline gives (build/flow/reports/.../core_size.txt): 53.86% on the rebuild from commit f110c77, with 5,687 flops and 215,436 um2 of logic, 54.03% on route-16 (commit cb36c72), with the RTL's clock gates, 5,689 flops and 220,090 um2 of logic, 54.06% on route-17 (commit 61e3460), with 5,722 flops and 218,726 um2 of logic, and 54.17% on route-18 (commit eef3a8b), with 5,750 flops and 220,007 um2 of logic.
 From freeze on, an RTL change needs a reason from a report, a review or a failing test.
 The move of every clock gate from synthesis into the RTL after freeze answers the requirement that clock gates sit behind wrappers, which the RTL before it did not meet.
 

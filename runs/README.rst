@@ -513,3 +513,30 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 755,376
      - route-17.rst
+   * - rtl-compare-3
+     - make rtl-compare with the units changed at eef3a8b held to 85a69b1 while their new ports are idle: all thirteen proved
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl-compare-3.rst
+   * - route-18
+     - make final views at eef3a8b from an empty build folder, with tentative requests near the end of the budget: one slew miss at an SRAM A_DIN pin left by the eco stage through four rounds, stopped; make final views at af1109d in the same build folder, eco stage again from its first round with the load-pin buffer, clean after two rounds
+     - +0.190
+     - 0
+     - +0.051
+     - 0
+     - 0
+     -
+     - route-18.rst
+   * - signoff-21
+     - route-18, make signoff SIGNOFF_ARGS=--record at af1109d, every stage reused: SIGNOFF PASS, 29 passed, runs/signoff.csv renewed; own checks pass, stage balance 78.5%; workload 9.00 cycles a candidate and 72.00 a block at fetch latency 100, with two rows under BUDGET 100
+     - +0.190
+     - 0
+     - +0.052
+     -
+     - 0
+     - 763,371
+     - route-18.rst
