@@ -540,3 +540,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 763,371
      - route-18.rst
+   * - signoff-22
+     - route-18, make signoff SIGNOFF_ARGS=--release at 8aa9bcb (release 1.5) in route-18's build folder, every stage reused: SIGNOFF PASS, 30 passed; own checks pass
+     - +0.190
+     - 0
+     - +0.052
+     -
+     - 0
+     - 763,371
+     - route-18.rst

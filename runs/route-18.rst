@@ -11,6 +11,8 @@ The run was stopped in its fifth round.
 Commit fb8a039 gives such a load pin an sg13g2_buf_4 placed at the pin, and af1109d shares the pin-location helper with the delay-cell recovery.
 ``make final views`` at af1109d in the same build folder kept every stage before the eco stage, whose inputs had not changed, and ran the eco stage again from its first round; it was clean after two of its six rounds.
 ``make signoff SIGNOFF_ARGS=--record`` at af1109d then reused every stage and ran sign-off as signoff-21, which ended in SIGNOFF PASS (29 passed) and renewed runs/signoff.csv, with every own check passing.
+The clone was then brought to 8aa9bcb, which adds only records and documents, and ``make signoff SIGNOFF_ARGS=--release`` reused every stage and ran sign-off again as signoff-22, which ended in SIGNOFF PASS (30 passed, its record check holding 19 items to runs/signoff.csv) with every own check passing; 8aa9bcb is release 1.5.
+The test command of the README, run by .ci/run with an empty HOME in a fresh clone of 8aa9bcb at four threads, passed in 9 min 10 s.
 
 Result
 ------
@@ -23,6 +25,8 @@ Result
    eco: 1 drivers of slew or capacitance misses sized up, 1 load pins buffered
    eco round 2: setup WNS +0.190 ns, TNS +0.000 ns, hold WNS +0.200 ns slow, +0.051 ns fast, 0 slew, 0 capacitance, 0 fanout, 0 router, 0 far clock, 0 balance violations: clean
    SIGNOFF PASS occlusion_filler: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS occlusion_filler: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The stage balance table on the routed block:
 
@@ -65,6 +69,7 @@ V5's worst delay rose from 4.497 to 5.060 ns, and the eco stage's balance step s
 The scan chains hold 785 flops in chains 0, 1, 3 and 5, 784 in chains 2, 4 and 6 and 274 in chain 7, the verify latency is 6 cycles for all 470 candidates of its bench run, and the most loaded verify register drives 15 loads.
 Sign-off's mutant draw caught 28 of 30 and 19 of 20 in control logic, leaving the survivors 1 (rtl/candidate_queue.sv, line 218), 18 and 102 (rtl/block_search.sv, line 379), the three that ``make mutant-proofs`` holds.
 
+The last two lines above are signoff-22's, with --release, which read every figure of signoff-21 again.
 The eco rounds, balance tables, chain lengths and the sign-off lines are in excerpts/route-18.txt, and the hand-off reports of ``make views`` in excerpts/handoff-route-18.txt.
 
 Not checked

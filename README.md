@@ -10,14 +10,14 @@ The picture shows the routed block of run route-18 (runs/layout.png, rendered fr
 
 ## Status
 
-Route-18 passed `signoff run --record` (signoff-21, SIGNOFF PASS, 29 passed) with every own check passing and signoff/pending empty (runs/route-18.rst), and release 1.5 is the commit that adds its records; release 1.4 (route-17) passed `signoff run --release` as signoff-20.
+The block is **signed off**: release 1.5 (commit 8aa9bcb) passed `signoff run --release` (signoff-22, SIGNOFF PASS, 30 passed) on route-18 with every own check passing and signoff/pending empty (runs/route-18.rst).
 Route-18 requests every candidate that fits in the budget left during its block's search, so the block verifies one candidate every nine cycles at a fetch latency of 100 cycles, which the interface promises, also in the last blocks of a row under a lowered BUDGET; release 1.4 fell to 9.38 cycles a candidate in such a row, and release 1.3 to 12.3 in any row.
 `make signoff` builds the full-size block from RTL to GDS (scan, the RTL's clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 
 Route-18 was built in a fresh clone with an empty build folder, at FLOW_THREADS=8 and SIGNOFF_THREADS=8: `make final views` at eef3a8b ran every stage, and its eco stage left one slew miss at an SRAM pin whose driver, a hold delay cell, has no larger size, so the run was stopped in its fifth eco round.
-At af1109d the eco stage buffers such a load pin, and `make final views` in the same build folder kept every earlier stage and ran the eco stage again, which was clean after two of its six rounds; `make signoff SIGNOFF_ARGS=--record` at af1109d then reused every stage and ended in SIGNOFF PASS as signoff-21, writing the record (runs/signoff.csv).
+At af1109d the eco stage buffers such a load pin, and `make final views` in the same build folder kept every earlier stage and ran the eco stage again, which was clean after two of its six rounds; `make signoff SIGNOFF_ARGS=--record` at af1109d then reused every stage and ended in SIGNOFF PASS as signoff-21, writing the record (runs/signoff.csv), and `make signoff SIGNOFF_ARGS=--release` at 8aa9bcb, which adds only records and documents, reused every stage and ended in SIGNOFF PASS as signoff-22 (30 passed, its record check holding 19 items to runs/signoff.csv).
 `signoff run` takes `--record` and `--release` only in runs of their own, so a release is two or more calls of `make signoff`, the later ones reusing every stage of the first.
-The own checks passed beside signoff-21: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 78.5% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
+The own checks passed beside signoff-21 and signoff-22: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 78.5% against 75%, the verify fan-out of 15 loads at most, and the abstract check of the LEF and Liberty views against the integration notes.
 The floorplan and global placement scripts destroy cells in name order, and the clean builds route-12 and route-13 in different clones wrote byte-identical databases from synthesis through detailed route and fill, and route-15 repeated route-14's figures on a new machine.
 The constraints limit every edge to 1.0 ns, and the eco stage moves a shared hold delay cell on a long path to the endpoints that need its delay and places it at each endpoint's pin; without that step stage balance read 72.0% on route-12.
 Release 1.4 (commit 9bc9a18, route-17) requests a block's candidates during its search only while the budget left holds a full block. Release 1.3 (commit f6ba3ce, route-16) is the block that requests candidates only after their block's search, which reaches full rate only up to a fetch latency of about 45 cycles. Release 1.2 (commit 77c70cb, route-15) and release 1.1 (commit 11b2255, route-14) are the block before the RTL clock gates, with synthesis inferring 161 gates, and release 1.0 (route-10, runs/route-10.rst) was signed off before the edge limit and the delay-cell step, with stage balance at 75.2%.
@@ -51,11 +51,12 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 
 ## Release 1.5
 
-Release 1.5 is the commit that records signoff-21 on route-18.
+Release 1.5 is commit 8aa9bcb, the block of route-18.
 Its RTL also requests a candidate of a block that the budget can still drop, as it is pushed, while the candidate fits in the budget left; the block's end confirms those entries or drops the block, whose requested candidates (up to seven) are cancelled and whose verdicts are discarded, and STATUS_ROW counts a held verdict only once its block is confirmed.
 Its bench adds two workload rows under BUDGET 100 at a fetch latency of 100 cycles, held to 9 cycles a candidate like every busy row of the workload, and budget rows at a fetch latency of 4 whose last block fits or is dropped after its verdicts are back; its eco stage buffers a slew miss at its load pin where the driver has no larger size.
 Constraints, floorplan and the other flow settings are those of release 1.4.
-Route-18 is `make final views` at eef3a8b from an empty build folder, stopped in its eco stage, then `make final views` at af1109d in the same build folder from the eco stage on, and `make signoff SIGNOFF_ARGS=--record` at af1109d (signoff-21, SIGNOFF PASS, 29 passed, writing runs/signoff.csv), with every own check passing (runs/route-18.rst).
+Route-18 is `make final views` at eef3a8b from an empty build folder, stopped in its eco stage, then `make final views` at af1109d in the same build folder from the eco stage on, `make signoff SIGNOFF_ARGS=--record` at af1109d (signoff-21, SIGNOFF PASS, 29 passed, writing runs/signoff.csv) and `SIGNOFF_ARGS=--release` at 8aa9bcb (signoff-22, SIGNOFF PASS, 30 passed), reusing every stage, with every own check passing (runs/route-18.rst).
+The commits after it add records and documents.
 It replaces release 1.4 (commit 9bc9a18, route-17), release 1.3 (commit f6ba3ce, route-16), release 1.2 (commit 77c70cb, route-15), release 1.1 (commit 11b2255, route-14) and release 1.0 (commit 87976b2, route-10).
 The hand-off views (below) are built by `make views`; none is committed.
 The open items and weaknesses below stand for the release.
