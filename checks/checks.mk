@@ -19,7 +19,7 @@ define check_run
 	elif [ $$status -ne 0 ]; then echo "$(1): FAIL (exit status $$status)"; exit 1; fi
 endef
 
-.PHONY: four-state scan-shift latency balance fanout abstract handoff mutant-proofs rtl-compare
+.PHONY: four-state scan-shift latency balance fanout abstract antenna-gds handoff mutant-proofs rtl-compare
 
 # Hold the placed block and the flow's settings to the floorplan and scan targets
 placed-check:
@@ -58,6 +58,12 @@ abstract:
 	$(call check_run,abstract,120,$(CHECKS_PYTHON) checks/abstract_check.py --notes doc/integration.rst \
 	  --lef $(ABSTRACT_LEF) --tech-lef $(ABSTRACT_TECH_LEF) --liberty $(ABSTRACT_LIBERTY))
 
+# Measure the antenna ratios on the GDS with the macros' own metal and gates
+ANTENNA_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+antenna-gds:
+	$(call check_run,antenna-gds,5700,$(CHECKS_PYTHON) checks/antenna_gds.py --gds $(ANTENNA_GDS) \
+	  --work $(CHECKS_WORK)/antenna_gds --threads $(CHECKS_THREADS) --timeout 5400)
+
 # Copy the latency, balance and fanout logs beside the hand-off views
 # A log older than the routed database comes from an earlier stage and is refused.
 HANDOFF_LOGS = $(CHECKS_WORK)/latency/stages.log:latency_stages.log $(CHECKS_WORK)/latency/bench.log:latency_bench.log \
@@ -87,6 +93,6 @@ rtl-compare:
 # Everything that needs the routed block, and the four-state run
 # Each check also runs on an earlier stage while you work, so this target
 # insists on the final database.
-checks: four-state scan-shift latency balance fanout abstract
+checks: four-state scan-shift latency balance fanout abstract antenna-gds
 	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "checks: FAIL no routed database, the checks ran on an earlier stage"; exit 1; }
 	@echo "checks: PASS"

@@ -29,7 +29,7 @@ GPLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/2_floorpla
   flow/scripts/scan_stitch.tcl
 PLACE_INPUTS = $(FLOW_COMMON) flow/settings/place.mk $(FLOW_RESULTS)/3_3_place_gp.odb
 CTS_INPUTS = $(FLOW_COMMON) flow/settings/cts.mk $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
-  flow/scripts/cts_post.tcl flow/scripts/port_diodes.tcl
+  flow/scripts/cts_post.tcl flow/scripts/port_diodes.tcl flow/scripts/macro_diodes.tcl flow/scripts/floorplan_geometry.tcl
 GRT_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
 ROUTE_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
   flow/scripts/route_layers.tcl
@@ -44,7 +44,7 @@ ECO_HOLD_MARGIN = 0.05
 ECO_ROUNDS = 6
 ECO_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc \
   flow/scripts/eco.tcl flow/scripts/eco_recover.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_rounds.py \
-  flow/scripts/eco_clock.tcl flow/scripts/eco_balance.tcl \
+  flow/scripts/eco_clock.tcl flow/scripts/eco_balance.tcl flow/scripts/macro_diodes.tcl flow/scripts/floorplan_geometry.tcl \
   flow/scripts/route_layers.tcl \
   $(FLOW_REPORTS)/5_route_drc.rpt
 FINAL_INPUTS = $(FLOW_COMMON) flow/settings/route.mk $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc

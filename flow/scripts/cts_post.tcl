@@ -57,6 +57,12 @@ global_connect
 
 source $::env(FLOW_SCRIPTS)/port_diodes.tcl
 
+# Give the SRAM pins their diodes (macro_diodes.tcl)
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
+set macro_diodes [ocf_add_macro_diodes [ord::get_db_block] [ocf_bare_macro_pins [ord::get_db_block]] macro_diode]
+global_connect
+puts "cts_post: $macro_diodes diodes at SRAM pins and the cells that SRAM outputs drive"
+
 # Read the constraints again so that the port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(OCF_SDC_FILE)

@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(OCF_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/eco_recover.tcl
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
 
 # Report what the extracted block fails
 set setup [sta::worst_slack -max]
@@ -57,6 +58,10 @@ dict for {number delay} $stage_worst {
 }
 puts [format "eco: %d verify stages under %.0f%% of the slowest, delay limit %.3f ns" \
   [llength $balance_short] [expr {100 * $ocf_balance_share}] $balance_limit]
+
+# Find SRAM pins without their diode (macro_diodes.tcl)
+set bare_pins [llength [ocf_bare_macro_pins $block]]
+puts "eco: $bare_pins SRAM pins or cells driven by SRAM outputs without a diode beside them"
 
 # Collect the signal nets of the router's last report
 # The report escapes every bracket; the database escapes those of the
@@ -128,7 +133,7 @@ if {$recover} {
 
 # Pass an unchanged block on as it is, with its router report
 if {!$repair_setup && !$repair_hold && $electrical == 0 && [dict size $drc_nets] == 0 && $recovered == 0
-    && $far_clock_pins == 0 && [llength $balance_short] == 0} {
+    && $far_clock_pins == 0 && [llength $balance_short] == 0 && $bare_pins == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(ECO_SOURCE) $::env(ECO_OUT)
   file copy -force $::env(ECO_DRC_REPORT) ${report_stem}_drc.rpt
@@ -331,6 +336,11 @@ foreach corner $::env(CORNERS) {
   puts [format "eco: repaired: hold WNS %.3f ns at the %s corner" \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] $corner]
 }
+
+# Give diodes back to the SRAM pins that repair parted from theirs
+set macro_diodes [ocf_add_macro_diodes $block [ocf_bare_macro_pins $block] eco_macro_diode]
+global_connect
+puts "eco: $macro_diodes diodes placed at SRAM pins and the cells that SRAM outputs drive"
 
 # Legalize with only new and changed cells free
 # A resized cell that was fixed (an SRAM's read register beside its pin) is

@@ -130,6 +130,16 @@ set router [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 puts "eco_extract: $label: $router router violations in [file tail $::env(ECO_EXTRACT_DRC)]"
 
+# Count SRAM pins without their diode (macro_diodes.tcl)
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
+set bare_pins 0
+foreach entry [ocf_bare_macro_pins [ord::get_db_block]] {
+  set term [lindex $entry 0]
+  puts "eco_extract: [[$term getInst] getName]/[[$term getMTerm] getName] has no diode beside it"
+  incr bare_pins
+}
+puts "eco_extract: $label: $bare_pins SRAM pins or cells driven by SRAM outputs without a diode beside them"
+
 # Time the verify stages against the balance share (eco_balance.tcl)
 source $::env(FLOW_SCRIPTS)/eco_balance.tcl
 set stage_paths [ocf_stage_paths [ocf_stage_endpoints]]
@@ -149,8 +159,8 @@ report_checks -path_delay min -group_path_count 10 -format end
 set figures [list \
   [format {"block": "%s", "setup_wns_ns": %.6f, "setup_tns_ns": %.6f} $label $setup $setup_total] \
   "\"hold_wns_ns\": \{[join $hold {, }]\}" \
-  [format {"slew": %d, "capacitance": %d, "fanout": %d, "router": %d, "far_clock": %d, "balance": %d} \
-    $slew $capacitance $fanout $router $far_clock [llength $balance_short]]]
+  [format {"slew": %d, "capacitance": %d, "fanout": %d, "router": %d, "far_clock": %d, "balance": %d, "bare_pins": %d} \
+    $slew $capacitance $fanout $router $far_clock [llength $balance_short] $bare_pins]]
 set stream [open $::env(ECO_EXTRACT_SUMMARY) w]
 puts $stream "\{[join $figures {, }]\}"
 close $stream

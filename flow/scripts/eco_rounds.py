@@ -17,7 +17,7 @@ import shutil
 import subprocess
 import sys
 
-COUNTS = ("slew", "capacitance", "fanout", "router", "far_clock", "balance")
+COUNTS = ("slew", "capacitance", "fanout", "router", "far_clock", "balance", "bare_pins")
 
 
 def file_hash(path):
