@@ -585,6 +585,9 @@ The flow places an sg13g2_antennanp diode beside the first cell of the net of ev
 The chip's wire into a block input therefore meets a diode inside the block, and the block's gates are protected against it.
 The abstract carries no antenna figures, so your antenna checker sees neither these diodes nor the block's gates.
 
+Each SRAM input that logic drives has a diode just outside the macro's halo, and each cell input that an SRAM output drives has one beside its cell.
+`make antenna-gds` measures the antenna ratios on the block's GDS with the SRAMs' own metal and gates, counting a diode or driver only from the metal layer that joins it to the gate.
+
 Every output is driven by a buffer inside the block.
 The chip must check the antenna rule on its own wiring, and in particular at the inputs of the gates that it drives from the block's outputs, where the block's driver is not visible to it.
 

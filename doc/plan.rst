@@ -377,6 +377,10 @@ The tie cell of each tied SRAM input (BIST, masks, delay select) is placed the s
 The pins are placed by interface: the vector input and ring input on the west edge, the filled output and ring output on the east edge, the patch request and response on the north edge above the lane channels, and the clocks, resets and scan ports on the south edge.
 Each group lies in the order of its list on a fixed pitch of whole routing tracks, bit 0 at the south or west end; the integration notes give every pin's place, and the abstract check holds the built LEF to them.
 Every input port has an sg13g2_antennanp diode beside its first cell, placed after the clock tree, because the abstract gives the chip no antenna values for the block's inputs.
+Every SRAM input that a cell drives has a diode just outside the halo, level with its pin, and every cell input that an SRAM output drives has one beside its cell.
+The SRAM's own Metal2 and gate area count against the antenna ratio of 200, but the router's antenna check does not see them, and an address input's own wire already takes about a third of the ratio (69 of 200 in the kit's abstract).
+An input that a tie cell drives needs no diode, because the tie's output diffusion sits beside the pin.
+The eco stage places the diodes again wherever timing repair has parted a pin from its diode.
 
 Power grid
 ----------

@@ -14,8 +14,8 @@ source $::env(FLOW_SCRIPTS)/floorplan_geometry.tcl
 # Count a diode as beside its pin within 60 um of its place
 # Legalization among the read registers and tie cells at the pin edges moved
 # diodes up to 53 um from the places given them.
-set ocf_diode_pin_reach_um 60.0
-set ocf_diode_load_reach_um 60.0
+set ::ocf_diode_pin_reach_um 60.0
+set ::ocf_diode_load_reach_um 60.0
 
 # The diodes on a net, as instances
 proc ocf_net_diodes {net} {
