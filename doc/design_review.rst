@@ -32,7 +32,7 @@ Findings on the plan
      - After a core reset alone in mid-frame, the next row start is taken as row 0, so picture edges are wrong until the next reset.
      - high
      - A frame starts at the first row start after a gap of at least FRAME_GAP cycles, counted from reset release; rows pass through until then.
-     - core_reset (the reset is released while a row's entries are still offered and a ring write is in flight)
+     - core_reset (the reset is released while a row's entries are still offered and a ring write is in flight, and the rows before the first frame start after power-on and after each core reset hold labelled blocks that must pass through unfilled)
    * - R4
      - Configuration crossing by toggles: after an even number of writes a core reset leaves the core on defaults while ring reads return programmed values.
      - high

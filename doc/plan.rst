@@ -425,7 +425,7 @@ workload        Sustained verification at a fetch latency of 100 cycles in rows 
 edges           Picture edges, zero and largest vectors, all directions, STEPS 1 and 8, configuration changes, searches that meet vectors already collected
 frame_boundary  Covering bands in rows 90 to 95 across frame boundaries (R1, S1)
 overrun         Row periods shorter than processing, with requests in flight (R2, S2)
-core_reset      Core reset alone in mid-frame with 16 requests outstanding (R3, R7, R4)
+core_reset      Core reset alone in mid-frame with 16 requests outstanding, and labelled rows before the first frame start after power-on and after each core reset, which pass through with a zero status (R3, R7, R4)
 ring_reset      Ring reset alone after even and odd write counts, in mid-frame (R4, S3, S5)
 short_long      Rows of 170, 173 and no entries (R8)
 fallback        A 40-block band whose candidates all fail (R9)

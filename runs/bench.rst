@@ -170,3 +170,76 @@ Each new check was seen to fail: optional words 129 and 130 swapped in a scratch
 Coverage on the new RTL read 99.86% of lines and 99.06% of branches, and the mutant draw left the same three survivors (1, 18 and 102).
 
 Not tested on the bench: a block that starts with fewer than eight left and is cut off by a row start (STATUS_ROW of a cut row is read only as an upper bound), and a dropped block with seven candidates requested, which only the model tests cover.
+
+Rows before the first frame start
+---------------------------------
+
+The frame gap is counted from core reset release, so a row start less than FRAME_GAP cycles after the release, with no row start since, is not a frame start and its row passes through unfilled.
+With the reset value of row_control's gap counter changed from zero to all ones (line 117 of rtl/row_control.sv, ``gap_count <= '1;``), the first row start after every reset is a frame start and its row is filled.
+That RTL passes all twelve bench runs of commit fa36293.
+The only rows that arrive before a frame start are the prologue row of each case and the two rows after each core reset of the core_reset case, and they held no labelled block, so their output was the same whether they were filled or not.
+
+The core_reset case now places two horizontal groups (labelled blocks at columns 60, 69, 70 and 79) in its prologue row and in both rows before the frame start after each of its two core resets.
+Processed as row 0 of a frame, each of those blocks would collect a candidate at every search step from its own row and be refilled, so a wrong frame start adds patch requests and changes the output.
+A read of STATUS_ROW and STATUS_TIME after each of the three must return zero.
+The generator places it no earlier than the row start plus the time that the row's labelled blocks would take with eight candidates each, plus the status crossing, so that a wrongly processed row has ended and its status has crossed.
+The groups take their own random source, so the other rows of the case and its request stream are unchanged, and ``make cases`` changed only the core_reset case.
+A model test holds the layout (five unframed rows, each of whose four blocks would be verified and changed if framed, and three zero status reads), and it fails on the generator of fa36293.
+
+The runs below are named by their ``--out`` folder, those of the scratch copy with the prefix mutant_gap.
+``signoff run signoff/occlusion_filler.toml -j 4 --only lock,design,bench`` on the RTL of eef3a8b with the new cases (run bench) gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 23 s
+   figures: bench_cycles_per_candidate=9 bench_cycles_per_block=72 bench_cycles=1.2539e+05 bench_cycles_per_candidate_after_reset=9.01
+
+The same command in a scratch copy of the repository, kept outside it with its own build folder and with line 117 changed, failed in the core_reset run alone (run mutant_gap/bench):
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 17 s
+           fail run/test=core_reset: BENCH FAIL 603 mismatches, ...
+   MISMATCH request 1: cycle 6979 patch_req_data: request 0 expected 0x8bafa70b1fc4 (side 1 a -60,177 b -178,373), got 0x83387102218b (side 1 a 395,34 b 226,103)
+   MISMATCH ring_read 1: ring cycle 1708 ring read of register 8: expected 0x00000000, got 0x00000020
+   MISMATCH ring_read 2: ring cycle 1725 ring read of register 10: expected 0x00000000, got 0x0000018a
+   MISMATCH vec_out 1: cycle 8975 vec_out_data: output row 0 column 60 expected 0x909d48ae (v -892,-174 label 2 class 0x2e), got 0xad94189f (v -660,-762 label 2 class 0x1f)
+   MISMATCH ring_read 3: ring cycle 7518 ring read of register 8: expected 0x00000000, got 0x00000020
+   MISMATCH ring_read 5: ring cycle 13355 ring read of register 8: expected 0x00000000, got 0x00020018
+   mismatches of request: 578
+   mismatches of ring_read: 6
+   mismatches of vec_out: 19
+
+The first two ring reads show the prologue row processed after power-on, with 32 candidates in 394 cycles, and the third and fifth show the rows after the two core resets.
+With the cases of fa36293 restored in that copy, the same command passed all 16 items (run mutant_gap/bench_old_cases), which is the fault that went unseen.
+The lock check read N/A in the copy, which has no lock folder beside it.
+
+==========================  ====================  ==========  ===================================================
+Run                         RTL                   Cases       Result
+==========================  ====================  ==========  ===================================================
+bench_before                eef3a8b               fa36293     Pass; core_reset 71,159 cycles, 5 ring reads
+mutant_gap/bench_old_cases  eef3a8b, line 117     fa36293     Pass; core_reset 71,159 cycles, 5 ring reads
+bench                       eef3a8b               new         Pass; core_reset 75,941 cycles, 11 ring reads
+mutant_gap/bench            eef3a8b, line 117     new         Fail; core_reset 603 mismatches
+==========================  ====================  ==========  ===================================================
+
+The sign-off figures did not move.
+``signoff run signoff/occlusion_filler.toml -j 4 --only coverage,mutants`` with the new cases (run mut) drew the same three survivors as signoff-21 (1, 18 and 102), which ran the same RTL with the cases of fa36293.
+The changed reset value is not in the mutant draw.
+
+==================================  ========================  ========================
+Figure                              Before                    After
+==================================  ========================  ========================
+bench_cycles (workload run)         125,388 (bench_before)    125,388 (bench)
+Cycles a candidate, a block         9, 72 (bench_before)      9, 72 (bench)
+Cycles a candidate after reset      9.01 (bench_before)       9.01 (bench)
+Lines and branches covered          99.86%, 99.06%            99.86%, 99.06% (mut)
+                                    (signoff-21)
+Mutants caught, all and control     28 of 30, 19 of 20        28 of 30, 19 of 20 (mut)
+                                    (signoff-21)
+==================================  ========================  ========================
+
+Not run: gate-level simulation of the new case, and a whole ``signoff run``.
+Only the core_reset case holds labelled rows before a frame start, and the prologue rows of the other cases are still background rows.

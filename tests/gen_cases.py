@@ -80,6 +80,10 @@ class CaseError(Exception):
     pass
 
 
+def processing_allowance(labelled, requests, latency):
+    return 300 + 100 * labelled + 9 * requests + 2 * latency
+
+
 def work_allowance(processed, latency):
     if processed is None or processed.passed_through:
         return MIN_ROW_PERIOD
@@ -88,7 +92,7 @@ def work_allowance(processed, latency):
     # on top of 171 entries and nine cycles of valid gaps
     if processed.labelled == 0:
         return SCANNED_ROW_PERIOD
-    return 300 + 100 * processed.labelled + 9 * len(processed.request_stream) + 2 * latency
+    return processing_allowance(processed.labelled, len(processed.request_stream), latency)
 
 
 @dataclass
@@ -382,14 +386,30 @@ class Case:
             raise CaseError(f"register {index} is not a status register")
         return cycle
 
-    def read_passed_status(self):
-        # Both the row in processing and the one before pass through, so the status reads zero
+    def read_passed_status(self, unframed=False):
+        # Both the row in processing and the one before pass through, so the
+        # status reads zero. A period with no row processed since reset also
+        # reads zero, once the first status set after the reset has crossed.
         for period in self.periods[-2:]:
+            if period.processed is None and unframed:
+                continue
             if period.processed is None or not period.processed.passed_through or period.cut:
                 raise CaseError("zero status read needs two rows passing through")
         period = self.periods[-1]
+        earliest = period.start + STATUS_SETTLE
+
+        # Read an unframed row's status only after the time that its labelled
+        # blocks would take if the row were processed, so that a wrong frame
+        # start shows as a nonzero status
+        if unframed:
+            if period.processed.number is not None:
+                raise CaseError("row in processing belongs to a frame")
+            labelled = sum(entry.labelled for entry in period.processed.entries)
+            allowance = processing_allowance(labelled, model.MAX_CANDIDATES * labelled, period.latency)
+            earliest = max(earliest, period.start + allowance + STATUS_CROSSING)
+
         for index in (model.STATUS_ROW, model.STATUS_TIME):
-            cycle = self.status_slot(period, period.start + STATUS_SETTLE)
+            cycle = self.status_slot(period, earliest)
             self.events.append((cycle, RING_READ, index, 0))
         return cycle
 
@@ -628,10 +648,10 @@ def sad_quantile(processed_rows, fraction):
     return sads[min(len(sads) - 1, int(fraction * len(sads)))] + 1
 
 
-def start_frame(case, rng, first_row=None):
+def start_frame(case, rng, first_row=None, prologue=None):
     # Prologue row, so that the programmed frame gap is in force before the frame start
     case.at(700)
-    case.row(background(rng), frame_start=False)
+    case.row(prologue or background(rng), frame_start=False)
     return case.row(first_row or background(rng), frame_start=True)
 
 
@@ -955,11 +975,23 @@ def core_reset():
     # the reset. Rows pass through until the next frame gap counted from the
     # release, and a ring write is on the ring as the reset is released.
     # A second core reset follows an even number of ring writes.
+    #
+    # The rows before the first frame start after power-on (the prologue) and
+    # after each core reset (two rows) hold two horizontal groups whose blocks
+    # would find a candidate at every step in their own row. They must pass
+    # through unfilled with no request, and the status reads zero once each of
+    # them would have been processed. The groups take their own random
+    # source, which leaves the other rows as they were.
     case = Case("core_reset", 5, frame_gap=5000)
     rng = case.rng
     case.write(model.THRESHOLD, 4500)
     case.write(model.DISTANCE, 40)
-    start_frame(case, rng)
+    unframed = random.Random(50)
+
+    def unframed_row():
+        return horizontal_groups(unframed, background(rng), 60, 2, distance=40)
+
+    start_frame(case, rng, prologue=unframed_row())
     for number in range(1, 41):
         row = background(rng)
         if number in (10, 11):
@@ -972,6 +1004,8 @@ def core_reset():
             case.fetch_latency(300, at=case.row_floor() - 60)
             row = row + [unlabelled(rng).word for _ in range(500)]
         case.row(row)
+        if number == 3:
+            case.read_passed_status(unframed=True)
     case.core_reset(20, at=case.periods[-1].start + 390)
     case.fetch_latency(DEFAULT_LATENCY, at=case.core_release + 4)
     case.at(case.core_release - 12)
@@ -979,8 +1013,8 @@ def core_reset():
     case.read(model.DISTANCE)
 
     def frame_after_reset(groups_rows):
-        case.row(background(rng), frame_start=False, min_gap=1000)
-        case.row(background(rng), frame_start=False)
+        case.row(unframed_row(), frame_start=False, min_gap=1000)
+        case.row(unframed_row(), frame_start=False)
         for number in range(14):
             row = background(rng)
             if number in groups_rows:
@@ -988,6 +1022,8 @@ def core_reset():
                 row[1] = searching(rng, 0, -1)
                 row[169] = searching(rng, 1, 1)
             case.row(row, frame_start=(number == 0))
+            if number == 3:
+                case.read_passed_status(unframed=True)
             if number == groups_rows[-1] + 4:
                 case.read_status(model.STATUS_ROW)
                 case.read_status(model.STATUS_RUN)

@@ -603,6 +603,31 @@ def test_budget_case_layout():
     assert rows[23].status_row in reads and rows[29].status_row in reads
 
 
+def test_core_reset_case_layout():
+    case = gen_cases.core_reset()
+
+    # Rows before the first frame start after power-on and after each core reset
+    unframed = [period.processed for period in case.periods
+                if period.processed is not None and period.processed.number is None]
+    assert len(unframed) == 5
+    for processed in unframed:
+        assert processed.passed_through and processed.status_row == 0
+
+        # Processed as row 0 of a frame, every labelled block would request a
+        # candidate at every step and leave changed
+        record = model.RowRecord(processed.index, 0, processed.entries, 1, 0, True, COLUMNS)
+        framed = model.process_row(record, row_window(processed.entries, 0), processed.config, processed.n)
+        assert [block.column for block in framed.blocks] == [60, 69, 70, 79]
+        assert all(len(block.candidates) == processed.config.steps and block.verified for block in framed.blocks)
+        changed = [column for column, (old, new) in enumerate(zip(processed.output, framed.output)) if old != new]
+        assert changed == [60, 69, 70, 79]
+
+    # Zero status read after each of them
+    zero_reads = [cycle for cycle, kind, index, value in case.events
+                  if kind == gen_cases.RING_READ and index == model.STATUS_ROW and value == 0]
+    assert len(zero_reads) == 3
+
+
 def test_committed_cases_match_the_model(tmp_path):
     committed = Path(__file__).resolve().parent / "cases"
     for name, build in gen_cases.CASES.items():
