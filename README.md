@@ -77,14 +77,14 @@ The integration notes (doc/integration.rst) give what the chip needs to place, f
 | `make clock-gates` | Counts the registers behind a clock gate in each unit of the synthesized netlist |
 | `make mutant-proofs` | Proves the surviving mutants equal to the design, beside controls that must differ; fails while one proof rests on an unproved assumption |
 | `make rtl-compare` | Proves each unit's RTL sequentially equivalent to that of an earlier commit (RTL_COMPARE_BASE, 85a69b1 by default) in the functional mode, with the ports that a unit gained since then idle |
-| `make checks` | The project's own checks on the routed block: four-state RTL run, scan shift through every chain, verify latency, stage balance, fan-out, and the abstract check |
+| `make checks` | The project's own checks on the routed block: four-state RTL run, scan shift through every chain, verify latency, stage balance, fan-out, the abstract check, and the antenna ratios on the GDS with the SRAMs' own metal and gates (`make antenna-gds`, 30 to 60 minutes) |
 | `make signoff` | Every stage from a clean checkout to GDS, the views, and the whole `signoff run` with the own checks running beside it (`SIGNOFF_ARGS=--record` renews runs/signoff.csv; `SIGNOFF_ARGS=--release` applies the release bars and holds the figures to that record, in a call of its own) |
 | `make layout-picture` | Renders the routed GDS to build/flow/layout.png (runs/layout.png is a copy) |
 | `make cases` | Regenerates the bench cases in tests/cases/ from the reference model |
 
-The flow's stages, in order: synthesis with the RTL's clock gates and each lane's fraction registers kept; the fixed outline, macros, pins on fixed pitches, grid and scan flops; global placement with the verdict registers held between the two slots, then tie cells moved to their SRAM pins, register cloning and chain stitching; repair and legalization; clock tree with leaf buffers for far registers, a diode at every input port, and repair after it; global route with repair and antenna repair; detailed route (at most 20 iterations, two antenna rounds) and fill cells; the eco stage; then fill, the final report and the GDS.
-The eco stage extracts the routed and filled block in an OpenROAD session of its own and prints its figures on one line, `eco round 0:`, with setup WNS and TNS, hold WNS at each corner, the slew, capacitance, fan-out (antenna diodes aside, as sign-off counts) and router violation counts, the register clock pins far from their clock driver, and the verify stages whose worst register-to-register delay is under 77% of the slowest stage's (balance).
-While any slack is negative or any count is above zero, the next round repairs on that extraction's SPEF with the setup and hold margins (first, while every wire is still extracted, sizing up the driver of each slew or capacitance miss by one step and strengthening to sg13g2_buf_4 every weaker buffer on a path short of the setup margin, since repair_design and repair_timing time the nets of the cells they change without their wires and read such long-wire misses as mended when they were not), sizes up by one step every cell on a verify path above the lowest stage's worst delay / 0.77 while the stages are out of balance, legalizes only new and changed cells, reroutes the touched nets and those that the last router report names, repairs antennas and fills, and its block is then extracted and printed as `eco round N:`.
+The flow's stages, in order: synthesis with the RTL's clock gates and each lane's fraction registers kept; the fixed outline, macros, pins on fixed pitches, grid and scan flops; global placement with the verdict registers held between the two slots, then tie cells moved to their SRAM pins, register cloning and chain stitching; repair and legalization; clock tree with leaf buffers for far registers, a diode at every input port, at every SRAM input that a cell drives and beside every cell that an SRAM output drives, and repair after it; global route with repair and antenna repair; detailed route (at most 20 iterations, two antenna rounds) and fill cells; the eco stage; then fill, the final report and the GDS.
+The eco stage extracts the routed and filled block in an OpenROAD session of its own and prints its figures on one line, `eco round 0:`, with setup WNS and TNS, hold WNS at each corner, the slew, capacitance, fan-out (antenna diodes aside, as sign-off counts) and router violation counts, the register clock pins far from their clock driver, the verify stages whose worst register-to-register delay is under 77% of the slowest stage's (balance), and the SRAM inputs and SRAM-driven cell inputs with no diode within 60 um of their place (bare pins).
+While any slack is negative or any count is above zero, the next round repairs on that extraction's SPEF with the setup and hold margins (first, while every wire is still extracted, sizing up the driver of each slew or capacitance miss by one step and strengthening to sg13g2_buf_4 every weaker buffer on a path short of the setup margin, since repair_design and repair_timing time the nets of the cells they change without their wires and read such long-wire misses as mended when they were not), sizes up by one step every cell on a verify path above the lowest stage's worst delay / 0.77 while the stages are out of balance, places a diode at each bare pin, legalizes only new and changed cells, reroutes the touched nets and those that the last router report names, repairs antennas and fills, and its block is then extracted and printed as `eco round N:`.
 The first round runs even on a clean block, and before repairing it takes out the delay cells that hold repair put in after the clock tree and after global route, against estimated wires and the flow's wider margin at the SRAM clock pins, where the extracted block does not need them (flow/scripts/eco_recover.tcl): each delay cell in turn has its loads joined to its input net, or else, load by load, each load that does not need the delay, or else, on a path within 3 ns of the setup limit, it goes and each of the at most two register or macro pins that need its delay gets a delay cell of its own, so that the delay stays off the longer paths through its loads; a change stays only if hold through that net's driver keeps the 0.05 ns margin at both corners, setup through it (and at the endpoints that take a delay cell of their own) keeps 0.53 ns (0.5 ns for the wire that the estimate leaves out), and the net stays within the fanout limit of 8.
 5_route.odb is written only from a block that an extraction finds clean, and the stage fails with no 5_route.odb if a block still fails after `ECO_ROUNDS` rounds (6 by default; 0 only reports).
 The stage judges setup in the flow's own mode, which gives the SRAM clock pins 0.2 ns more uncertainty than sign-off, so it can repair a block that sign-off would pass.
