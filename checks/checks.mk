@@ -93,6 +93,6 @@ rtl-compare:
 # Everything that needs the routed block, and the four-state run
 # Each check also runs on an earlier stage while you work, so this target
 # insists on the final database.
-checks: four-state scan-shift latency balance fanout abstract antenna-gds
+checks: antenna-gds four-state scan-shift latency balance fanout abstract
 	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "checks: FAIL no routed database, the checks ran on an earlier stage"; exit 1; }
 	@echo "checks: PASS"
