@@ -113,7 +113,8 @@ def main():
     deck = strict_deck(kit_deck, args.work)
 
     # Run the deck
-    report = os.path.join(args.work, 'antenna.lyrdb')
+    # The deck resolves a relative report path from the GDS's folder
+    report = os.path.abspath(os.path.join(args.work, 'antenna.lyrdb'))
     if os.path.exists(report):
         os.remove(report)
     command = ['klayout', '-b', '-r', deck, '-rd', f'input={os.path.abspath(args.gds)}',
