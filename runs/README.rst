@@ -549,3 +549,21 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 763,371
      - route-18.rst
+   * - route-19
+     - make final views from the clock tree at d43be54, synthesis through placement reused from a build of fa36293 from an empty build folder, with a diode at every SRAM input that a cell drives and beside every cell that an SRAM output drives: eco stage clean after two rounds, 86 diodes placed again where repair had parted them
+     - +0.261
+     - 0
+     - +0.050
+     - 0
+     - 0
+     -
+     - route-19.rst
+   * - signoff-23
+     - route-19, make signoff SIGNOFF_ARGS=--record at 5072203, every stage reused: SIGNOFF PASS, 29 passed, runs/signoff.csv renewed; own checks pass except the GDS antenna check, which could not write its report, and was run again alone (route-19.rst)
+     - +0.261
+     - 0
+     - +0.053
+     -
+     - 0
+     - 768,025
+     - route-19.rst

@@ -12,6 +12,9 @@ The picture shows the routed block of run route-18 (runs/layout.png, rendered fr
 
 The block is **signed off**: release 1.5 (commit 8aa9bcb) passed `signoff run --release` (signoff-22, SIGNOFF PASS, 30 passed) on route-18 with every own check passing and signoff/pending empty (runs/route-18.rst).
 Route-18 requests every candidate that fits in the budget left during its block's search, so the block verifies one candidate every nine cycles at a fetch latency of 100 cycles, which the interface promises, also in the last blocks of a row under a lowered BUDGET; release 1.4 fell to 9.38 cycles a candidate in such a row, and release 1.3 to 12.3 in any row.
+Release 1.5's GDS breaks the antenna ratio of 200 at two window-bank address inputs (237.5 and 220.6, `make antenna-gds` on a build of its inputs), which sign-off's antenna check does not see, because check_antennas counts neither an SRAM's own metal nor its gates.
+Route-19 places a diode at every SRAM input that a cell drives and beside every cell that an SRAM output drives (runs/route-19.rst) and passed `signoff run --record` as signoff-23 (SIGNOFF PASS, 29 passed, runs/signoff.csv renewed). `make antenna-gds` on its GDS passed: no SRAM net is over 200, and one standard-cell net reads 202.1, which stands within the 220 that sign-off's guidance allows and is listed below.
+Route-19 has not been through `signoff run --release`, so it is no release, and the figures below stay route-18's.
 `make signoff` builds the full-size block from RTL to GDS (scan, the RTL's clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 
 Route-18 was built in a fresh clone with an empty build folder, at FLOW_THREADS=8 and SIGNOFF_THREADS=8: `make final views` at eef3a8b ran every stage, and its eco stage left one slew miss at an SRAM pin whose driver, a hold delay cell, has no larger size, so the run was stopped in its fifth eco round.
@@ -56,7 +59,7 @@ Its RTL also requests a candidate of a block that the budget can still drop, as 
 Its bench adds two workload rows under BUDGET 100 at a fetch latency of 100 cycles, held to 9 cycles a candidate like every busy row of the workload, and budget rows at a fetch latency of 4 whose last block fits or is dropped after its verdicts are back; its eco stage buffers a slew miss at its load pin where the driver has no larger size.
 Constraints, floorplan and the other flow settings are those of release 1.4.
 Route-18 is `make final views` at eef3a8b from an empty build folder, stopped in its eco stage, then `make final views` at af1109d in the same build folder from the eco stage on, `make signoff SIGNOFF_ARGS=--record` at af1109d (signoff-21, SIGNOFF PASS, 29 passed, writing runs/signoff.csv) and `SIGNOFF_ARGS=--release` at 8aa9bcb (signoff-22, SIGNOFF PASS, 30 passed), reusing every stage, with every own check passing (runs/route-18.rst).
-The commits after it add records and documents.
+The commits after it add records and documents, the GDS antenna check and route-19's diodes at the SRAM pins, which are not released, and a bench change: the core_reset case places labelled blocks in the rows before the first frame start after power-on and after each core reset, which must pass through unfilled (runs/bench.rst, "Rows before the first frame start").
 It replaces release 1.4 (commit 9bc9a18, route-17), release 1.3 (commit f6ba3ce, route-16), release 1.2 (commit 77c70cb, route-15), release 1.1 (commit 11b2255, route-14) and release 1.0 (commit 87976b2, route-10).
 The hand-off views (below) are built by `make views`; none is committed.
 The open items and weaknesses below stand for the release.
@@ -134,7 +137,8 @@ Excerpts of route-18's hand-off reports are in runs/excerpts/handoff-route-18.tx
 - The eco stage's estimates leave out the wires of the nets that a round changes. repair_timing and repair_design read long-wire misses as mended on route-8 and left them for the next extraction; the stage now sizes up drivers of slew and capacitance misses and strengthens the buffers of failing paths on the extracted wires first, but a miss that needs more than a larger cell still depends on those estimates. The recovery allows 0.5 ns of setup for the same reason.
 - Release 1.0's flow does not build one block in two runs. Its floorplan step (flow/scripts/scan_insert.tcl) and its global placement step (flow/scripts/clone_registers.tcl) destroyed cells in the order of the text of their database handles, which holds memory addresses, so route-7 to route-10 placed, routed and repaired four different blocks from the same inputs. Since release 1.0 both scripts destroy in name order, and two clean builds in different clones (route-12 at af33a21 and route-13 at d37d3da, whose stage inputs agree up to the eco stage) wrote byte-identical databases from synthesis through detailed route and fill. Route-15 ran route-14's stage inputs again on a new machine, the eco stage and the stages after it included, and printed the same eco rounds and wrote the same sign-off record; the two blocks' databases were not compared byte for byte, since route-14's were on the replaced machine.
 - The flow's mode times the scan_en paths into the clock gates' enables at the functional period, while sign-off times them only in shift mode at 40 ns; the eco stage strengthens them to meet the flow's mode, which costs area that sign-off does not ask for. Each round of the eco stage can also slow a high-fanout tree (scan_en on route-8, the core reset on route-9) in ways its own estimates do not show, so the stage may need several rounds.
-- The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. A round takes 10 to 40 minutes at 8 threads, with its extraction about 10 more.
+- The eco stage's verdict leaves out antenna violations that remain after a round's last antenna pass; sign-off's antenna check judges them. Sign-off's antenna check (check_antennas) sees of an SRAM only its abstract, whose own metal and gate areas it does not count, so `make antenna-gds` stands in for it at the SRAM pins: it runs the kit's antenna deck on the GDS, changed so that a diode or driver counts only from the layer that joins it, and lets a metal ratio of up to 220 stand against the limit of 200, as sign-off's guidance for the kit allows. It takes about 20 minutes at four threads. On route-19 one standard-cell net reads 202.1 from Metal2 up, above the limit of 200 by the deck's measure, and stands within 220 (runs/route-19.rst). The eco stage counts a diode as beside its SRAM pin within 60 um of its place, since legalization moved some that far; only the GDS check judges whether that is near enough. A round takes 10 to 40 minutes at 8 threads, with its extraction about 10 more.
+- The frame gap after a reset is counted from core reset release, and only the core_reset case holds labelled rows before the first frame start (after power-on and after each of its two core resets); the prologue rows of the other cases are background rows, which come out the same whether framed or not.
 - The eco stage's repair times the nets it creates without wires, since estimating them would replace the extracted parasitics, so its figures are only known after the reporting extraction that ends the stage.
 - The eco stage's clock-reach step (flow/scripts/eco_clock.tcl) stands in for sign-off's clock-pin slew bar of 150 ps at the typical corner, which the flow does not time: it buffers register clock pins over 800 um from their clock driver, set from route-10, where a pin 1,165 um away failed at 202.4 ps and one 888 um away passed. A pin nearer than 800 um on a weak or loaded net could still fail sign-off. The clock tree builder, which leaves such registers on upper nets of small gated trees, was not changed.
 - Hold repair in this OpenROAD build leaves the nets it changes without wires, so an eco round's count of removed wires can read 0 (route-10); detailed routing routes every net without a wire, and the extraction after each round found every signal net routed.
