@@ -7,7 +7,7 @@ You place it from its LEF abstract, time it at chip level from its Liberty views
 The behaviour at the ports is specified in the interface description (doc/interface.rst), and the structure behind it in the plan (doc/plan.rst).
 
 The pin map in this guide is that of the present floorplan (flow/scripts/pins.tcl).
-The measured figures come from run route-18 (runs/route-18.rst), the block whose candidates are requested during their search whenever they fit in the budget left, built from an empty build folder at commit eef3a8b with the eco stage run again at af1109d, and its sign-off run signoff-21.
+The measured figures come from run route-19 (runs/route-19.rst), the block with a diode at every SRAM input that logic drives and beside every cell input that an SRAM output drives, and from its sign-off run signoff-24, in which the project's own checks ran too.
 
 Outline
 -------
@@ -459,7 +459,7 @@ The stripes of the two nets alternate, 15 um apart.
 
 The VDD stripes run from y = 11.12 to 1,190.92 um and the VSS stripes from y = 10.71 to 1,191.33 um (to 1,190.92 um over the patch buffers).
 Feed every stripe from your TopMetal2 grid, with TopVia2 arrays spread along its length.
-The block's static drop was measured with the stripes fed over their whole length, as 0.19% (2.33 mV) with the workload's activity at the typical corner, at 45.3 mW or about 38 mA (signoff-21).
+The block's static drop was measured with the stripes fed over their whole length, as 0.18% (2.21 mV) with the workload's activity at the typical corner, at 45.4 mW or about 38 mA (signoff-24).
 The chip's drop and the block's drop share the limit of 3%, so your grid may drop at most 2.81% (33.7 mV at 1.2 V) from the supply to the stripes.
 A grid that feeds the stripes at fewer points than their whole length raises the block's own share above the measured figure.
 
@@ -489,39 +489,39 @@ The port budgets count from the insertion delay, so give each clock pin the inse
      - Run
    * - core_clk
      - slow
-     - 2.354
-     - 0.616
-     - route-18
+     - 2.369
+     - 0.670
+     - route-19
    * - core_clk
      - typical
-     - 1.503
-     - 0.392
-     - route-18
+     - 1.513
+     - 0.431
+     - route-19
    * - core_clk
      - fast
-     - 1.036
-     - 0.273
-     - route-18
+     - 1.042
+     - 0.301
+     - route-19
    * - ring_clk
      - slow
-     - 1.141
-     - 0.080
-     - route-18
+     - 1.135
+     - 0.085
+     - route-19
    * - ring_clk
      - typical
-     - 0.729
-     - 0.045
-     - route-18
+     - 0.724
+     - 0.049
+     - route-19
    * - ring_clk
      - fast
-     - 0.495
-     - 0.039
-     - route-18
+     - 0.490
+     - 0.043
+     - route-19
 
-The figures come from the views of route-18 (build/views/reports/clocks_CORNER.rpt, written by `make views`), with each corner in a session of its own; sign-off's clocks check read the same mean arrivals.
-At the slow corner in signoff-21 the registers on port paths lay within 0.351 ns of the mean arrival.
+The figures come from the views of route-19 (build/views/reports/clocks_CORNER.rpt, written by `make views`), with each corner in a session of its own; sign-off's clocks check read the same mean arrivals.
+At the slow corner in signoff-24 the registers on port paths lay within 0.401 ns of the mean arrival.
 
-The clock pins are timed with sg13g2_buf_4 driving them, and the clock-pin slew inside the block reached 94.3 ps at the typical corner in signoff-21, against 150 ps.
+The clock pins are timed with sg13g2_buf_4 driving them, and the clock-pin slew inside the block reached 89.3 ps at the typical corner in signoff-24, against 150 ps.
 Drive each clock pin at least as strongly, so that its slew at the pin is no worse.
 
 Resets
@@ -571,7 +571,7 @@ Chain  Clock     Flops  Scan input   Scan output
 7      ring_clk  274    scan_in[7]   scan_out[7]
 =====  ========  =====  ===========  ============
 
-The lengths are those of route-18 (785 flops in chains 0, 1, 3 and 5, 784 in chains 2, 4 and 6), and the chains are stitched again by location on every build.
+The lengths are those of route-19 (785 flops in chains 0, 1, 3 and 5, 784 in chains 2, 4 and 6), and the chains are stitched again by location on every build.
 Scan test sets scan_mode high, which bypasses the reset synchronizers, and scan_mode changes only while both clocks are stopped.
 scan_en selects shift and drives the test enable of every clock gate.
 Shift runs at 25 MHz (40 ns) on both clocks together.
@@ -595,7 +595,7 @@ Fill and density
 ----------------
 
 The block carries no metal or active fill, because the kit's filler fills only inside the chip's seal ring.
-Your fill run therefore fills the block's area too, and that fill is not in the block's extraction or its Liberty views, so its effect on the block's timing is not known (the thinnest margin is hold at the fast corner, +0.052 ns on route-18).
+Your fill run therefore fills the block's area too, and that fill is not in the block's extraction or its Liberty views, so its effect on the block's timing is not known (the thinnest margin is hold at the fast corner, +0.053 ns on route-19).
 The kit's density rules, run alone on the block, find it below the global minimum of 35% on Activ and on Metal1 to Metal5, and below 25% on TopMetal1 (runs/density-1.rst).
 With a seal ring drawn around a copy of route-15's block, whose layers differ from route-16's by at most 0.15 points, one pass of the kit's filler left it below those minima, as the table shows, and left 1 to 15 windows of 800 x 800 um below 25% on each metal layer.
 
@@ -617,13 +617,13 @@ Plan the chip's fill with this in mind: the global figures are judged over the w
 What sign-off covered
 ---------------------
 
-The block was checked alone by the project's sign-off on route-18 (signoff-21, SIGNOFF PASS): function, logic equivalence, the crossings, placement, the grid, antennas, routing, IR drop, power, setup and hold in both modes at the slow, typical and fast corners, slew, capacitance and fanout, the clocks, the constraints, DRC and LVS all passed.
-The project's own checks passed on the same block: the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 78.5%, the verify fan-out of 15 loads at most, and the abstract check (runs/route-18.rst).
+The block was checked alone by the project's sign-off on route-19 (signoff-24, SIGNOFF PASS): function, logic equivalence, the crossings, placement, the grid, antennas, routing, IR drop, power, setup and hold in both modes at the slow, typical and fast corners, slew, capacitance and fanout, the clocks, the constraints, DRC and LVS all passed.
+The project's own checks passed in the same run: the antenna ratios on the GDS with the SRAMs' own metal and gates (one standard-cell net at 202.1, within the 220 that may stand against the limit of 200), the four-state run, the scan shift through all eight chains, the verify latency of 6 cycles, stage balance at 78.5%, the verify fan-out of 15 loads at most, and the abstract check (runs/route-19.rst).
 
 =========================================  ==============================================================
 Left out                                   Reason
 =========================================  ==============================================================
-The kit's extra DRC rule set               Left out as a release run leaves it out above 10,000 cells; run alone to its end on route-17's GDS, it marked nothing, and it was not run on route-18's
+The kit's extra DRC rule set               Left out as a release run leaves it out above 10,000 cells; run alone to its end on route-17's GDS, it marked nothing; not run on route-18's or route-19's
 The inside of the SRAM macros              Checked by sign-off as black boxes; the kit's main rule set on the merged GDS marks 16 offgrid Metal1 pin corners in the kit's cell RM_IHPSG13_1P_BLDRV, and nothing else
 Density                                    Not checked by sign-off; the kit's density deck run alone fails at the block (see Fill and density)
 Timing of the block inside the chip        Sign-off times the block alone against its port budgets, and the chip times it from its Liberty views

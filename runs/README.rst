@@ -567,3 +567,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 768,025
      - route-19.rst
+   * - signoff-24
+     - route-19, make signoff at 16adbc2, every stage reused: SIGNOFF PASS, 30 passed, record check holding 19 figures to runs/signoff.csv; every own check passes in the same run, the GDS antenna check included (route-19.rst)
+     - +0.261
+     - 0
+     - +0.053
+     -
+     - 0
+     - 768,025
+     - route-19.rst
