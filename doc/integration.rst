@@ -7,7 +7,7 @@ You place it from its LEF abstract, time it at chip level from its Liberty views
 The behaviour at the ports is specified in the interface description (doc/interface.rst), and the structure behind it in the plan (doc/plan.rst).
 
 The pin map in this guide is that of the present floorplan (flow/scripts/pins.tcl).
-The measured figures come from run route-19 (runs/route-19.rst), the block with a diode at every SRAM input that logic drives and beside every cell input that an SRAM output drives, and from its sign-off run signoff-24, in which the project's own checks ran too.
+The measured figures come from run route-19 (runs/route-19.rst), the block of release 1.6, with a diode at every SRAM input that logic drives and beside every cell input that an SRAM output drives, and from its sign-off run signoff-24, in which the project's own checks ran too.
 
 Outline
 -------

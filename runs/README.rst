@@ -576,3 +576,12 @@ The records beside this table give the cause and the fix; excerpts/ holds the to
      - 0
      - 768,025
      - route-19.rst
+   * - signoff-25
+     - route-19, make signoff SIGNOFF_ARGS=--release at 9e34965 (release 1.6), every stage reused: SIGNOFF PASS, 30 passed; every own check passes in the same run, the GDS antenna check included (route-19.rst)
+     - +0.261
+     - 0
+     - +0.053
+     -
+     - 0
+     - 768,025
+     - route-19.rst

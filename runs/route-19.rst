@@ -93,6 +93,27 @@ Every own check passed in the same run: the GDS antenna check (1,062 s at four t
 
 Its lines are in excerpts/signoff-24.txt, and the hand-off reports in excerpts/handoff-route-19.txt.
 
+Release 1.6
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` at 9e34965, which adds only signoff-24's records and documents to 16adbc2, kept every stage again and ran sign-off with the release bars beside the own checks (signoff-25).
+Sign-off ended in SIGNOFF PASS with 30 passed and its record check holding 19 figures to runs/signoff.csv; its figures equal signoff-24's but the RTL simulation's run time.
+Its DRC notes that the kit's extra rules were left out, as a release of over 10,000 cells leaves them.
+Every own check passed in the same run, the GDS antenna check in 1,133 s with the same 12 markers at 202.1, and make ended with status 0.
+9e34965 is release 1.6, and route-19's GDS, LEF, Liberty views, netlist, SPEF and SDC from this build are its hand-off.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1336 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS occlusion_filler: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   antenna-gds: PASS (1133 s)
+   checks: PASS
+   make signoff exit 0
+
+Its lines are in excerpts/signoff-25.txt.
+
 Not checked
 -----------
 

@@ -11,7 +11,7 @@ The picture shows the routed block of run route-19 (runs/layout.png, rendered fr
 ## Status
 
 The block is **signed off**: `make signoff` at 16adbc2 (signoff-24) reused every stage of route-19 and ended in SIGNOFF PASS (30 passed, its record check holding 19 figures to runs/signoff.csv), and every own check passed in the same run, `make antenna-gds` on the GDS included, with signoff/pending empty (runs/route-19.rst).
-The release run on that build, `make signoff SIGNOFF_ARGS=--release` at the commit that adds signoff-24's records, is to make release 1.6; until it passes, release 1.5 (commit 8aa9bcb) is the last release, and its GDS breaks the antenna rule (see Release 1.6).
+Release 1.6 (commit 9e34965) is the release run on that build: `make signoff SIGNOFF_ARGS=--release` (signoff-25) reused every stage and ended in SIGNOFF PASS (30 passed), again with every own check passing.
 The hand-off is route-19's GDS, LEF abstract, Liberty views, netlist, SPEF, SDC and reports, which `make views` builds (see Hand-off views).
 `make signoff` builds the full-size block from RTL to GDS (scan, the RTL's clock gates, register cloning, clock trees, global and detailed route, the eco stage, fill and the hand-off views) and runs the whole `signoff run` in both modes at every corner beside the project's own checks.
 `signoff run` takes `--record` and `--release` only in runs of their own, so a release is a second call of `make signoff` that reuses every stage of the first.
@@ -53,7 +53,7 @@ The outline is fixed in the flow's settings: a die of 2,375.04 x 1,202.04 um (2,
 
 ## Release 1.6
 
-Release 1.6 is to be the block of route-19, made by the release run named under Status.
+Release 1.6 is commit 9e34965, the block of route-19.
 Its RTL is that of release 1.5 (eef3a8b): a block's candidates are requested during its search while they fit in the budget left, those of a block that the budget can still drop tentatively, and the block's end confirms them or drops the block, whose requested candidates (up to seven) are cancelled and whose verdicts are discarded; STATUS_ROW counts a held verdict only once its block is confirmed. The block verifies one candidate every nine cycles at a fetch latency of 100 cycles, which the interface promises, also in the last blocks of a row under a lowered BUDGET.
 Over release 1.5 it adds the diodes at the SRAM pins in the clock-tree and eco stages, the GDS antenna check in `make checks`, and labelled blocks in the core_reset case's rows before the first frame start after power-on and after each core reset, which must pass through unfilled (runs/bench.rst, "Rows before the first frame start"). Constraints, floorplan and the other flow settings are those of release 1.5.
 It replaces release 1.5 (commit 8aa9bcb, route-18), whose GDS breaks the antenna ratio of 200 at two window-bank address inputs (237.5 and 220.6, `make antenna-gds` on a build of its inputs, runs/route-19.rst), and the earlier releases 1.4 (commit 9bc9a18, route-17), 1.3 (commit f6ba3ce, route-16), 1.2 (commit 77c70cb, route-15), 1.1 (commit 11b2255, route-14) and 1.0 (commit 87976b2, route-10).
